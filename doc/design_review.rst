@@ -154,15 +154,20 @@ Findings
        ``window`` (a hit beside a displaced entry)
      - passed (bench runs ``boundaries``, ``window``)
    * - DR-12
-     - Metal5 runs east to west and the macros block Metal1 to Metal4, so the
-       20 north stream signals cannot cross an unrotated north strip, and the
-       record FIFO would block the routes of the DAQ and ``clk_core`` pads.
+     - Metal5 runs east to west and the macros block Metal1 to Metal4, so a
+       strip of macros across the die would stop every north-south signal,
+       and the record FIFO must not block the routes of the DAQ and
+       ``clk_core`` pads. Rotating the north macros, as first planned, closed
+       Metal5 over them as well (their supply straps come down from TopMetal1
+       through stacked vias), and the first global route had 1,106 overflow
+       there (run r03).
      - medium
-     - The north macros are rotated, with north-south channels, and the
-       record FIFO is rotated at the south-east corner, clear of those pads.
-     - global route of the first placement, floorplan check
-     - passed: global route of the first placement with no overflow,
-       floorplan check
+     - Every macro stands unrotated. The north block is a stack of two pairs
+       like the west block, so north signals pass its ends; the record FIFO
+       stands one halo above the south core edge, east of the ``clk_core``
+       pad.
+     - global route of the back end, floorplan check
+     - open until a global route of this floorplan has no overflow
    * - DR-13
      - In a daisy chain of two chips with ``CONFIG`` selected, each chip sees
        378 bits between Capture-DR and Update-DR. The rule that loaded only

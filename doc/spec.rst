@@ -455,28 +455,32 @@ Macro placement
 ~~~~~~~~~~~~~~~
 
 The SRAM macros block Metal1 to Metal4, and Metal5 runs east to west, so a
-signal can cross a macro only from east to west. The placement follows from
-that and from the data flow.
+signal can cross a macro only from east to west, on Metal5. Every macro
+stands unrotated: its Metal4 supply pins then run north to south, the Metal5
+straps that feed it cross them, and the rest of Metal5 stays free for the
+signals. A rotated macro has its supply pins parallel to Metal5; its straps
+must come down from TopMetal1 through stacked vias, which close Metal5 too,
+and the first global route of a rotated north block left zero-capacity cells
+over it. The placement follows from that and from the data flow.
 
-* The stream buffers form two blocks of four, each of two face-to-face pairs.
-  The logic channel of a pair runs between the two pin edges, from the stream
-  pads toward the merge. The ingress logic sits at the channel end nearest the
-  pads, the capture flops at the macro pins, and the read logic at the end
-  nearest the merge.
-* Streams 0 to 3 sit unrotated near the west edge (703 by 137 um), so their
-  channels run east to west.
-* Streams 4 to 7 sit rotated near the north edge (137 by 703 um), with
-  north-south channels. Unrotated, this block would be a strip that no signal
-  could cross from north to south, and the 20 signals of the north pads
-  could not reach the merge.
-* The merge and the window sit at the inner corner between the two blocks,
-  where the read ends of all eight channels meet.
-* The cluster buffer stands rotated on the east edge with its pins facing west
-  to the matcher, which sits east of the window.
-* The record FIFO stands rotated in the south-east corner with its pins
-  facing west to the readout logic. Rotated, it takes 191 um of the south edge
-  instead of 784 um and leaves the north-south routes from the DAQ and
-  ``clk_core`` pads free.
+* The stream buffers form two blocks of four, each of two face-to-face pairs
+  stacked north to south (703 by 137 um a macro). The logic channel of a
+  pair runs east to west between the two pin edges. The ingress logic sits
+  at the channel end nearest the pads, the capture flops at the macro pins,
+  and the read logic at the end nearest the merge.
+* Streams 0 to 3 sit near the west edge, with the west pads at the west
+  ends of their channels.
+* Streams 4 to 7 sit under the north ingress logic, east of the west block.
+  The signals of the north pads run down past either end of the block into
+  its channels; no signal needs to cross it from north to south.
+* The merge and the window sit below and between the two blocks, where the
+  read ends of the channels meet.
+* The cluster buffer stands on the east edge, above the record FIFO, with its
+  pins facing north to the matcher.
+* The record FIFO stands in the south-east corner with its pins facing north
+  to the readout logic, one halo above the core edge. The DAQ pads beneath
+  it are reached under it and past its west end; the ``clk_core`` pad lies
+  west of it.
 
 =========================================== =========== =========== ====================================
 Instance                                    Orientation Pins face   Place
@@ -485,12 +489,12 @@ Instance                                    Orientation Pins face   Place
 ``u_core.stream[1].u_buffer.u_ram.u_macro`` R0          south       west block, faces stream 0
 ``u_core.stream[2].u_buffer.u_ram.u_macro`` MX          north       west block, back to stream 1
 ``u_core.stream[3].u_buffer.u_ram.u_macro`` R0          south       west block, top, faces stream 2
-``u_core.stream[4].u_buffer.u_ram.u_macro`` R90         east        north block, west end
-``u_core.stream[5].u_buffer.u_ram.u_macro`` R270        west        north block, faces stream 4
-``u_core.stream[6].u_buffer.u_ram.u_macro`` R90         east        north block, back to stream 5
-``u_core.stream[7].u_buffer.u_ram.u_macro`` R270        west        north block, east end, faces 6
-``u_core.u_matcher.u_ram.u_macro``          R270        west        east edge, above the record FIFO
-``u_core.u_readout.u_ram.u_macro``          R270        west        south-east corner, one halo up
+``u_core.stream[4].u_buffer.u_ram.u_macro`` MX          north       north block, bottom
+``u_core.stream[5].u_buffer.u_ram.u_macro`` R0          south       north block, faces stream 4
+``u_core.stream[6].u_buffer.u_ram.u_macro`` MX          north       north block, back to stream 5
+``u_core.stream[7].u_buffer.u_ram.u_macro`` R0          south       north block, top, faces stream 6
+``u_core.u_matcher.u_ram.u_macro``          MX          north       east edge, two halos above the record FIFO
+``u_core.u_readout.u_ram.u_macro``          MX          north       south-east corner, one halo up
 =========================================== =========== =========== ====================================
 
 Halos and channels
@@ -501,8 +505,8 @@ stands in it. A face-to-face channel is 120 um wide, two halos and 40 um of
 rows for the capture flops at the macro pins. Macros of two pairs stand back
 to back one halo apart. The west block is 4 x 136.97 + 2 x 120 + 40 = 828 um
 high and centred on the west side, 160 um in from the core edge to leave room
-for the ingress logic. The north block is as wide, 160 um below the north
-edge and 160 um east of the west block's read end. Soft blockages of 50 um
+for the ingress logic. The north block is built alike, 160 um below the north
+edge and 200 um east of the west block's read end. Soft blockages of 50 um
 cover both mouths of each channel, so the placer leaves wiring room where the
 channel meets the logic outside. The record FIFO stands one halo above the
 south core edge so that the routes from the south pads beneath it pass clear
@@ -589,17 +593,13 @@ Metal1 rail       about 10 uA (50 um of cells on each side   0.03 um         0.4
                   at the mean density)                                       (0.15 mA)
 rail stack        twice the rail current                    1 cut a level    7 cuts a level
                                                                              or more (1 mA)
-memory strap      2.6 mA (a stream buffer reading every     3.7 um Metal5    4 um Metal5 or
-                  core cycle, 26 pJ at 120 MHz)                              TopMetal1
+memory strap      2.6 mA (a stream buffer reading every     3.7 um Metal5    4 um Metal5
+                  core cycle, 26 pJ at 120 MHz)
 ================= ========================================= ================ ===============
 
-Over the unrotated stream buffers, Metal5 straps cross the vertical Metal4
-supply pins, two for each rail and macro, and take 12 % of the Metal5 tracks
-over the west block. The rest is left to the east-west signals that cross
-it. The rotated macros have their Metal4 pins running east to west, parallel
-to Metal5, so TopMetal1 straps of the same width cross them instead and drop
-to Metal4 through stacked vias. At a pitch of 75 um at least one TopMetal1
-strap crosses even the narrowest rotated macro (118.78 um).
+Over every macro, Metal5 straps 4 um wide cross the vertical Metal4 supply
+pins, two for each rail and macro, and take 12 % of the Metal5 tracks over
+it. The rest is left to the east-west signals that cross it.
 
 TopMetal2 lines wider than 5 um keep 5 um to any parallel neighbour longer
 than 50 um (the PDK's rule TM2.bR). The ring's two rails stand 5 um apart, the

@@ -25,7 +25,6 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(BACKEND_SCRIPTS)/post_cts.tcl
 export BACKEND_SDC = $(BACKEND_FLOW)/sdc/ths_chip_func.sdc
-export BACKEND_SCAN_SDC = $(BACKEND_SCRIPTS)/scan_inputs.sdc
 export SETUP_SLACK_MARGIN = 0.0
 export HOLD_SLACK_MARGIN = 0.05
 
@@ -52,7 +51,7 @@ BACKEND_RESULTS = $(BACKEND_WORK)/results/ihp-sg13g2/ths_chip/$(BACKEND_VARIANT)
 BACKEND_REPORTS = $(BACKEND_WORK)/reports/ihp-sg13g2/ths_chip/$(BACKEND_VARIANT)
 BACKEND_LOGS = $(BACKEND_WORK)/logs/ihp-sg13g2/ths_chip/$(BACKEND_VARIANT)
 BACKEND_CONFIG = $(BACKEND_WORK)/config.mk
-BACKEND_CORES ?= 4
+BACKEND_CORES ?= 8
 ECO_VARIANT ?= $(BACKEND_VARIANT)_eco
 KIT_SCRIPTS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
 
@@ -60,7 +59,7 @@ BACKEND_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath $(BACKEND_CONFIG)) WORK_HOME=$(abspath $(BACKEND_WORK)) \
   FLOW_VARIANT=$(BACKEND_VARIANT) NUM_CORES=$(BACKEND_CORES)
 
-CTS_INPUTS = $(BACKEND_MK) $(BACKEND_SDC_SOURCE) $(addprefix $(BACKEND_FLOW)/backend/,scan_stitch.tcl cts.tcl post_cts.tcl report.tcl scan_inputs.sdc)
+CTS_INPUTS = $(BACKEND_MK) $(BACKEND_SDC_SOURCE) $(addprefix $(BACKEND_FLOW)/backend/,scan_stitch.tcl cts.tcl post_cts.tcl report.tcl)
 ROUTE_INPUTS = $(BACKEND_FLOW)/backend/post_global_route.tcl $(BACKEND_FLOW)/fastroute.tcl
 DETAIL_INPUTS = $(BACKEND_FLOW)/backend/post_detail_route.tcl
 GDS_INPUTS = $(BACKEND_FLOW)/backend/finish_gds.py
@@ -78,7 +77,7 @@ $(BACKEND_CONFIG): $(BACKEND_MK)
 $(BACKEND_RESULTS)/3_place.odb: $(PLACED_ODB)
 	@mkdir -p $(dir $@)
 	cp $(PLACED_ODB) $@
-	cp $(basename $(PLACED_ODB)).sdc $(basename $@).sdc
+	cp $(FLOW_RESULTS)/3_place.sdc $(basename $@).sdc
 
 $(BACKEND_RESULTS)/4_cts.odb: $(BACKEND_RESULTS)/3_place.odb $(BACKEND_CONFIG) $(CTS_INPUTS)
 	$(BACKEND_ORFS) do-cts

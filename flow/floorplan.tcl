@@ -1,13 +1,21 @@
 # Macro placement and channel blockages, from the data flow
 #
-# Stream buffers 0 to 3 form the west block, unrotated, two face-to-face pairs
-# with east-west channels from the west pads toward the merge. Stream buffers
-# 4 to 7 form the north block, rotated, with north-south channels from the
-# north pads. The merge and window sit at the inner corner between the blocks,
-# the cluster buffer on the east edge and the record FIFO at the south-east
-# corner, both with their pins facing west to their logic. The halos are kept
-# by cutting the rows around each macro (rows.tcl), so the power grid and the
-# placer see the macros' own outlines.
+# Every macro stands unrotated. The macros block Metal1 to Metal4, and an
+# unrotated macro's Metal4 supply pins run north to south, so the Metal5
+# straps that feed it leave Metal5 free for east-west signals across it.
+# Rotated, the supply pins run east to west and the straps must come down
+# from TopMetal1 through stacked vias, which closes Metal5 as well: the first
+# global route of a rotated north block left zero-capacity cells over it.
+#
+# Stream buffers 0 to 3 form the west block, two face-to-face pairs with
+# east-west channels from the west pads toward the merge. Stream buffers 4 to
+# 7 form the north block, built alike, under the north ingress logic and east
+# of the west block; its channels open to the west, toward the merge, and to
+# the east. The merge and window sit below and between the blocks, the
+# cluster buffer on the east edge and the record FIFO at the south-east
+# corner, both with their pins facing north to their logic. The halos are
+# kept by cutting the rows around each macro (rows.tcl), so the power grid
+# and the placer see the macros' own outlines.
 
 package require json
 
@@ -56,7 +64,7 @@ proc place_at {inst orient x y} {
 set ingress_depth 160.0
 set channel 120.0
 set back_gap $halo
-set block_gap 160.0
+set block_gap 200.0
 
 proc snap_up {value grid} {
   return [expr {ceil($value / $grid - 1e-6) * $grid}]
@@ -103,17 +111,18 @@ foreach macro $west space [list $channel $back_gap $channel 0] {
   set y [snap_up [expr {$y + $height + $space}] 3.78]
 }
 
-# North block, under the north ingress logic, east of the west block's read logic
-set macro_width [lindex $north 0 2]
-set north_height [lindex $north 0 3]
-set north_y [expr {floor(($core_height - $ingress_depth - $north_height) / 3.78) * 3.78}]
-set x [snap_up [expr {$ingress_depth + $west_width + $block_gap}] 0.48]
-set north_columns {}
+# North block, a stack like the west block, under the north ingress logic
+# and one block gap east of the west block's read end
+set north_x [snap_up [expr {$ingress_depth + $west_width + $block_gap}] 0.48]
+set north_width [lindex $north 0 2]
+set north_height [expr {4 * [lindex $north 0 3] + 2 * $channel + $back_gap}]
+set y [expr {floor(($core_height - $ingress_depth - $north_height) / 3.78) * 3.78}]
+set north_rows {}
 foreach macro $north space [list $channel $back_gap $channel 0] {
   lassign $macro inst orient width height
-  place_at $inst $orient $x $north_y
-  lappend north_columns $x
-  set x [snap_up [expr {$x + $width + $space}] 0.48]
+  place_at $inst $orient $north_x $y
+  lappend north_rows $y
+  set y [snap_up [expr {$y + $height + $space}] 3.78]
 }
 
 # Record FIFO at the south-east corner. It stands one halo above the core
@@ -123,10 +132,11 @@ set record_x [expr {$core_width - $width}]
 place_at $inst $orient $record_x [snap_up $halo 3.78]
 set record_top [expr {$halo + $height}]
 
-# Cluster buffer on the east edge, above the record FIFO and beside the matcher
+# Cluster buffer on the east edge, two halos above the record FIFO and below
+# the north block's east mouths, beside the matcher
 lassign $cluster inst orient width height
 set cluster_x [expr {$core_width - $width}]
-set cluster_y [expr {max($record_top + 2 * $halo, ($core_height - $height) / 2.0)}]
+set cluster_y [snap_up [expr {$record_top + 2 * $halo}] 3.78]
 place_at $inst $orient $cluster_x $cluster_y
 
 # Every macro inside the core, and no two closer than one halo
@@ -165,9 +175,9 @@ foreach lower {0 2} {
   soft_blockage $ingress_depth $y0 [expr {$ingress_depth + $mouth}] $y1
   soft_blockage [expr {$ingress_depth + $west_width - $mouth}] $y0 [expr {$ingress_depth + $west_width}] $y1
 }
-foreach left {0 2} {
-  set x0 [expr {[lindex $north_columns $left] + $macro_width + $halo}]
-  set x1 [expr {[lindex $north_columns [expr {$left + 1}]] - $halo}]
-  soft_blockage $x0 $north_y $x1 [expr {$north_y + $mouth}]
-  soft_blockage $x0 [expr {$north_y + $north_height - $mouth}] $x1 [expr {$north_y + $north_height}]
+foreach lower {0 2} {
+  set y0 [expr {[lindex $north_rows $lower] + $macro_height + $halo}]
+  set y1 [expr {[lindex $north_rows [expr {$lower + 1}]] - $halo}]
+  soft_blockage $north_x $y0 [expr {$north_x + $mouth}] $y1
+  soft_blockage [expr {$north_x + $north_width - $mouth}] $y0 [expr {$north_x + $north_width}] $y1
 }

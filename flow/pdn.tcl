@@ -24,14 +24,11 @@
 # density, and each stack to TopMetal1 holds seven cuts or more a level (1 mA).
 #
 # Memories. A stream buffer that reads in every core cycle draws 26 pJ at
-# 120 MHz, 3.1 mW or 2.6 mA, the most of the three kinds. Over the unrotated
-# buffers, Metal5 straps 4 um wide cross the Metal4 supply pins (2.8 mA each,
-# so one strap could feed the whole macro). Two VDD and two VSS straps per
-# macro reach both VDD! and VDDARRAY!, and take 12% of the Metal5 tracks over
-# the west block, which are left to the east-west signals crossing it. The
-# rotated memories have their pins running east-west, parallel to Metal5, so
-# TopMetal1 straps of the same width cross them instead and drop to Metal4
-# through stacked vias.
+# 120 MHz, 3.1 mW or 2.6 mA, the most of the three kinds. Every memory stands
+# unrotated, and Metal5 straps 4 um wide cross its Metal4 supply pins (2.8 mA
+# each, so one strap could feed the whole macro). Two VDD and two VSS straps
+# per macro reach both VDD! and VDDARRAY!, and take 12% of the Metal5 tracks
+# over a macro, which are left to the east-west signals crossing it.
 #
 # TopMetal2 lines wider than 5 um keep 5 um to any parallel neighbour longer
 # than 50 um (the kit's TM2.bR): the ring's two rails stand 5 um apart and the
@@ -63,18 +60,10 @@ add_pdn_stripe -grid core -layer TopMetal2 -width 4.0 -pitch 100.0 -spacing 46.0
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
-# Unrotated memories: Metal5 straps across the Metal4 pins
+# Memories: Metal5 straps across the Metal4 pins
 define_pdn_grid -macro -name memory_rows -orient {R0 R180 MX MY} -grid_over_boundary \
   -voltage_domains CORE -cells {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist
     RM_IHPSG13_1P_512x64_c2_bm_bist}
 add_pdn_stripe -grid memory_rows -layer Metal5 -width 4.0 -pitch 75.0 -spacing 11.0 -offset 18.0
 add_pdn_connect -grid memory_rows -layers {Metal4 Metal5}
 add_pdn_connect -grid memory_rows -layers {Metal5 TopMetal1}
-
-# Rotated memories: TopMetal1 straps across the Metal4 pins
-define_pdn_grid -macro -name memory_columns -orient {R90 R270 MXR90 MYR90} -grid_over_boundary \
-  -voltage_domains CORE -cells {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist
-    RM_IHPSG13_1P_512x64_c2_bm_bist}
-add_pdn_stripe -grid memory_columns -layer TopMetal1 -width 4.0 -pitch 75.0 -spacing 11.0 -offset 18.0
-add_pdn_connect -grid memory_columns -layers {Metal4 TopMetal1}
-add_pdn_connect -grid memory_columns -layers {TopMetal1 TopMetal2}

@@ -2,8 +2,8 @@
 # The cut is widened to whole sites, because a row that starts off the site
 # grid leaves the detailed placer with misaligned cells. Pieces of row shorter
 # than half a halo are dropped: such slivers between the halos of three
-# macros are out of reach of the power grid. The channels of the north block,
-# 40 um of rows between two halos, stay.
+# macros are out of reach of the power grid. The channels, 40 um of
+# rows between two halos, stay.
 lassign $::env(MACRO_PLACE_HALO) halo_x halo_y
 set site [[lindex [[ord::get_db_block] getRows] 0] getSite]
 set site_width [ord::dbu_to_microns [$site getWidth]]

@@ -83,18 +83,25 @@ if {$clock eq ""} { give_up "the SDC defines no clock $clock_name" }
 set period [get_property $clock period]
 set half [expr {$period / 2.0}]
 
-# Arrival at each register clock pin, less the source edge it comes from.
-# Either edge can reach a pin through an inverting tree, so an arrival is
-# taken against the latest edge before it; latencies stay far below half a period.
+# Arrival of the active edge at each register clock pin, less the source
+# edge it comes from. Every flip-flop and memory of the kit captures at the
+# rising transition of its clock pin, so that transition is the insertion;
+# a latch closes at the falling one, so both count there. The source edge is
+# the latest before the arrival, so an inverting branch is measured from the
+# falling edge; latencies stay far below half a period.
 set pins [all_registers -clock $clock_name -clock_pins]
 if {[llength $pins] == 0} { give_up "no register clock pin on $clock_name" }
+set latch_pins [all_registers -clock $clock_name -clock_pins -level_sensitive]
+set latches [dict create]
+foreach pin $latch_pins { dict set latches [get_full_name $pin] 1 }
 set worst -1
 set worst_pin ""
 set least ""
 set over {}
 foreach pin $pins {
   set latency -1
-  foreach transition {rise fall} {
+  set transitions [expr {[dict exists $latches [get_full_name $pin]] ? {rise fall} : {rise}}]
+  foreach transition $transitions {
     set arrival [get_property $pin arrival_max_$transition]
     if {![string is double -strict $arrival]} { give_up "[get_full_name $pin] has no $transition arrival on $clock_name" }
     set edge [expr {floor($arrival / $half) * $half}]

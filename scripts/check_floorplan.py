@@ -145,12 +145,24 @@ def check(args):
                 + (f", missing {missing}" if missing else "") + (f", unplanned {extra}" if extra else ""))
     site = block.getRows()[0].getSite()
     sides = {"west": {"west"}, "north": {"north"}, "east": {"east"}, "south_east": {"east", "south"}}
+    # A block keeps its side when the outline of all its macros lies nearest
+    # that side of the core (both sides for a corner)
+    outlines = {}
     for name, entry in planned.items():
         inst = macros.get(name)
         if inst is None:
             continue
         box = inst.getBBox()
-        gaps = core_gaps(box, core)
+        edges = (box.xMin(), box.yMin(), box.xMax(), box.yMax())
+        held = outlines.get(entry["block"], edges)
+        outlines[entry["block"]] = (min(held[0], edges[0]), min(held[1], edges[1]),
+                                    max(held[2], edges[2]), max(held[3], edges[3]))
+    for name, entry in planned.items():
+        inst = macros.get(name)
+        if inst is None:
+            continue
+        box = inst.getBBox()
+        gaps = core_gaps(odb.Rect(*outlines[entry["block"]]), core)
         wanted = sides[entry["block"]]
         side_ok = set(sorted(gaps, key=gaps.get)[:len(wanted)]) == wanted
         orient = inst.getOrient()

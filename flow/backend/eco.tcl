@@ -8,7 +8,6 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ECO_SOURCE)
 set ::clock_tree_built 1
 read_sdc $::env(BACKEND_SDC)
-read_sdc $::env(BACKEND_SCAN_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_propagated_clock [all_clocks]
 foreach corner $::env(CORNERS) {

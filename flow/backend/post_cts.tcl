@@ -6,7 +6,6 @@ source $::env(BACKEND_SCRIPTS)/report.tcl
 # it stands. The flow has dropped SDC_FILE at this stage.
 set ::clock_tree_built 1
 read_sdc $::env(BACKEND_SDC)
-read_sdc $::env(BACKEND_SCAN_SDC)
 set_propagated_clock [all_clocks]
 
 # Trunks of clk_core and clk_sys at double width and spacing, from the pad
@@ -65,6 +64,7 @@ foreach clock {clk_core clk_sys clk_ring} {
 foreach clock {clk_sys clk_ring} {
   report::port_registers $channel "tree repaired" $clock
 }
+report::clock_path $channel "tree repaired" clk_sys
 report::trunks $channel "tree repaired"
 puts $channel [report::capture report_clock_skew -setup]
 puts $channel [report::capture report_checks -path_delay max -group_path_count 5 -format end]

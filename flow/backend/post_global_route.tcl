@@ -25,6 +25,7 @@ foreach clock {clk_core clk_sys clk_ring} {
 foreach clock {clk_sys clk_ring} {
   report::port_registers $channel "global route" $clock
 }
+report::clock_path $channel "global route" clk_sys
 report::trunks $channel "global route"
 puts $channel [report::capture report_checks -path_delay max -group_path_count 5 -format end]
 puts $channel [report::capture report_checks -path_delay min -group_path_count 5 -format end]

@@ -110,3 +110,25 @@ proc report::trunks {channel stage} {
       [expr {[llength [$net getITerms]] - 1}]]
   }
 }
+
+# The clock path to the register of one clock that the rising edge reaches
+# last, stage by stage, from its port
+proc report::clock_path {channel stage clock} {
+  set worst ""
+  set latest -1
+  foreach pin [all_registers -clock $clock -clock_pins -edge_triggered] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {[string is double -strict $arrival] && $arrival > $latest} {
+      set latest $arrival
+      set worst $pin
+    }
+  }
+  if {$worst eq ""} {
+    line $channel "$stage: $clock reaches no register"
+    return
+  }
+  set inst [get_full_name [get_cells -of_objects $worst]]
+  line $channel [format "%s: %s reaches %s last, at %.3f ns" $stage $clock [get_full_name $worst] $latest]
+  puts $channel [report::capture report_checks -path_delay max -to [get_cells $inst] \
+    -format full_clock_expanded -fields {slew cap fanout} -digits 3]
+}

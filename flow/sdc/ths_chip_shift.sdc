@@ -34,6 +34,15 @@ foreach clock_port {clk_core clk_sys clk_ring} {
   set add_delay -add_delay
 }
 
+# The tester drives all three clock pads from one source, in phase, so a pin
+# timed against one clock and read or driven by a register of another lies
+# in the same tester cycle. These port paths keep the tester cycle, less the
+# setup uncertainty, as their bound, in place of the crossing bound below,
+# which is meant for the internal crossings. Hold between different clocks
+# is not timed, as for the crossings.
+set_max_delay 48.5 -from $timed_inputs
+set_max_delay 48.5 -to $timed_outputs
+
 # Asynchronous reset: in test mode it reaches every register through the
 # synchronizer bypass, so it keeps a bound but no hold check.
 set_max_delay 8.0 -from [get_ports rst_n]
