@@ -25,6 +25,8 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(BACKEND_SCRIPTS)/post_cts.tcl
 export BACKEND_SDC = $(BACKEND_FLOW)/sdc/ths_chip_func.sdc
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 export SETUP_SLACK_MARGIN = 0.0
 export HOLD_SLACK_MARGIN = 0.05
 

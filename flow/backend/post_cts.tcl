@@ -51,7 +51,12 @@ puts $channel [report::capture report_checks -path_delay max -fields {slew cap f
 puts $channel [report::capture report_checks -path_delay min -group_path_count 3 -fields {slew cap fanout} -digits 3]
 flush $channel
 
-# Repair setup and hold at both corners, then legalize
+# Slew, capacitance and fanout first: the clock gate copies load each enable
+# net with up to eight gates, and the enable drivers sized for one gate gave
+# slews of several nanoseconds. Then setup and hold at both corners, and
+# legalization.
+repair_design_helper
+estimate_parasitics -placement
 repair_timing_helper
 detailed_placement
 check_placement -verbose

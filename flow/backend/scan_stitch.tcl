@@ -357,7 +357,17 @@ proc scan::stitch {} {
         set chosen_length $length
       }
     }
-    set previous [pad_net u_pad_stream${k}_frame p2c]
+    # Scan input k: the frame pad reaches the chain through an AND gate
+    # with test_mode, so that in functional mode no path runs from the pad
+    # into the chain, whatever clock the chain has
+    lassign [lindex $ins $k] in_x in_y
+    set in_x [expr {min(max($in_x, [$core xMin]), [$core xMax] - 10000)}]
+    set in_y [expr {min(max($in_y, [$core yMin]), [$core yMax] - 10000)}]
+    set in_gate [new_inst sg13g2_and2_1 scan_in_gate_$k $in_x $in_y]
+    [$in_gate findITerm A] connect [pad_net u_pad_stream${k}_frame p2c]
+    [$in_gate findITerm B] connect $test_net
+    set previous [new_net scan_in_$k]
+    [$in_gate findITerm X] connect $previous
     set wire [distance [lindex $ins $k] [center [[lindex $chosen 0] findITerm SCD]]]
     set enables {}
     set last_point ""

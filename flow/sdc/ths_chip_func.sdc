@@ -49,18 +49,9 @@ set_input_delay -clock clk_ring -min 0.0 [get_ports {ring_mode ring_in}]
 set_output_delay -clock clk_ring -max 40.0 [get_ports ring_out]
 set_output_delay -clock clk_ring -min 0.0 [get_ports ring_out]
 
-# Scan inputs. Each stream frame pad is also the scan input of one chain and
-# reaches the SCD pin of the chain's first register, which may belong to
-# clk_core, clk_sys or clk_ring. With test_mode at 0 the pad mux holds every
-# scan enable low, so SCD is never captured in this mode, but the kit's
-# Liberty times SCD setup whatever SE is. Those paths keep a bound of 20 ns
-# from the clk_sys edge, 4 ns beyond the link's input delay, in place of the
-# crossing bound below; hold stays timed as elsewhere. Only chain heads are
-# reached from a port. The chains are stitched together with the clock tree,
-# so the exception stands once the tree is built.
-if {[info exists ::clock_tree_built] && $::clock_tree_built} {
-  set_max_delay 20.0 -ignore_clock_latency -from [get_ports {stream*_frame}] -to [get_pins */SCD]
-}
+# Scan inputs reach the chains through AND gates with test_mode, which case
+# analysis holds at 0 here, so no functional path leads from a pad into a
+# chain and no exception is needed.
 
 # Asynchronous inputs: rst_n and fill_sync enter through synchronizers only.
 # The bound keeps the pad-to-first-stage wire short; hold has no meaning there.

@@ -34,26 +34,12 @@ foreach clock_port {clk_core clk_sys clk_ring} {
   set add_delay -add_delay
 }
 
-# The tester drives all three clock pads from one source, in phase, so a pin
-# timed against one clock and read or driven by a register of another lies
-# in the same tester cycle. These port paths keep the tester cycle, less the
-# setup uncertainty, as their bound, in place of the crossing bound below,
-# which is meant for the internal crossings. Hold between different clocks
-# is not timed, as for the crossings.
-set_max_delay 48.5 -from $timed_inputs
-set_max_delay 48.5 -to $timed_outputs
-
 # Asynchronous reset: in test mode it reaches every register through the
 # synchronizer bypass, so it keeps a bound but no hold check.
 set_max_delay 8.0 -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
-# Chains never cross a clock domain; functional crossings are bounded as in
-# functional mode.
-foreach from_clock {clk_core clk_sys clk_ring} {
-  foreach to_clock {clk_core clk_sys clk_ring} {
-    if {$from_clock eq $to_clock} continue
-    set_max_delay 8.0 -ignore_clock_latency -from [get_clocks $from_clock] -to [get_clocks $to_clock]
-    set_false_path -hold -from [get_clocks $from_clock] -to [get_clocks $to_clock]
-  }
-}
+# The tester drives all three clock pads from one source, in phase, so in
+# this mode the three clocks are synchronous: every path between them, the
+# tester pins timed against another clock among them, is timed in full,
+# setup and hold, with no exception.

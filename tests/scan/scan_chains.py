@@ -356,6 +356,38 @@ def trace(netlist, cells):
         master = netlist.instances[inst][0]
         return [pin for pin, info in cells[master]["pins"].items() if info.get("direction") == "input"]
 
+    def from_test_mode(net):
+        """Whether a net is the test_mode pad's output, through buffers."""
+        for _ in range(64):
+            driver = drivers.get(net)
+            if driver is None:
+                return False
+            if driver == ("port", "test_mode") or driver == ("u_pad_test_mode", "p2c"):
+                return True
+            if kinds.get(driver[0]) != "buffer":
+                return False
+            net = pin_net(driver[0], input_pins(driver[0])[0])
+        return False
+
+    def test_gate_input(inst, pin):
+        """A scan input gate passes its other input while test_mode is high:
+        a two-input AND with one input from the test_mode pad. Returns the
+        other input's net, or None for any other cell."""
+        master = netlist.instances[inst][0]
+        function = cells[master]["pins"].get(pin, {}).get("function", "").replace(" ", "")
+        inputs = input_pins(inst)
+        if len(inputs) != 2 or function not in (f"({inputs[0]}&{inputs[1]})", f"({inputs[1]}&{inputs[0]})",
+                                                f"{inputs[0]}&{inputs[1]}", f"{inputs[1]}&{inputs[0]}"):
+            return None
+        nets = [pin_net(inst, one) for one in inputs]
+        if None in nets:
+            return None
+        if from_test_mode(nets[0]) and not from_test_mode(nets[1]):
+            return nets[1]
+        if from_test_mode(nets[1]) and not from_test_mode(nets[0]):
+            return nets[0]
+        return None
+
     heads = {}
     for k in range(CHAINS):
         pad = f"u_pad_stream{k}_frame"
@@ -389,6 +421,10 @@ def trace(netlist, cells):
             if kind in ("buffer", "inverter"):
                 inverted ^= kind == "inverter"
                 net = pin_net(inst, input_pins(inst)[0])
+                continue
+            gated = test_gate_input(inst, pin)
+            if gated is not None:
+                net = gated
                 continue
             if kind == "scan":
                 function = cells[netlist.instances[inst][0]]["pins"][pin].get("function", "")
