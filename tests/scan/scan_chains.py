@@ -374,10 +374,9 @@ def trace(netlist, cells):
         a two-input AND with one input from the test_mode pad. Returns the
         other input's net, or None for any other cell."""
         master = netlist.instances[inst][0]
-        function = cells[master]["pins"].get(pin, {}).get("function", "").replace(" ", "")
+        function = cells[master]["pins"].get(pin, {}).get("function", "").replace(" ", "").replace("*", "&")
         inputs = input_pins(inst)
-        if len(inputs) != 2 or function not in (f"({inputs[0]}&{inputs[1]})", f"({inputs[1]}&{inputs[0]})",
-                                                f"{inputs[0]}&{inputs[1]}", f"{inputs[1]}&{inputs[0]}"):
+        if len(inputs) != 2 or function.strip("()") not in (f"{inputs[0]}&{inputs[1]}", f"{inputs[1]}&{inputs[0]}"):
             return None
         nets = [pin_net(inst, one) for one in inputs]
         if None in nets:

@@ -6,10 +6,13 @@ beside two memories held off and a bond pad, which has no model.
 good.v      chains of 3 to 10 flops on the three clocks; chain 2 has a buffer
             between two flops, chain 4 an inverter, chain 6 two inverters,
             chain 7 starts with a flop whose inverted output feeds the next,
-            and chain 5 runs on a clock gate whose test enable is test_mode
+            chain 5 runs on a clock gate whose test enable is test_mode,
+            and the even chains take their scan input through an AND gate
+            with test_mode, as the flow stitches them
 bad_break.v chain 3 is broken: one scan input is tied low
 bad_gate.v  chain 5's clock gate has its test enable tied low, so the chain
             traces well but never shifts
+bad_in_gate.v chain 2's scan input gate reads fill_sync instead of test_mode
 """
 
 import os
@@ -57,7 +60,12 @@ def netlist(variant):
          B_WEN="tie_low", B_REN="tie_low", B_DLY="tie_high", B_BIST_EN="tie_low")
 
     for k in range(8):
-        cell("sg13g2_IOPadIn", f"u_pad_stream{k}_frame", pad=f"stream{k}_frame", p2c=f"scan_in_{k}")
+        if k % 2 == 0:
+            cell("sg13g2_IOPadIn", f"u_pad_stream{k}_frame", pad=f"stream{k}_frame", p2c=f"frame_{k}")
+            enable = "pad_fill_sync" if variant == "bad_in_gate" and k == 2 else "pad_test_mode"
+            cell("sg13g2_and2_1", f"u_scan_in{k}", A=f"frame_{k}", B=enable, X=f"scan_in_{k}")
+        else:
+            cell("sg13g2_IOPadIn", f"u_pad_stream{k}_frame", pad=f"stream{k}_frame", p2c=f"scan_in_{k}")
         clock = "gated_clk_sys" if k == 5 else f"pad_{CLOCKS[k]}"
         previous = f"scan_in_{k}"
         for index in range(3 + k):
@@ -100,6 +108,6 @@ def netlist(variant):
 if __name__ == "__main__":
     out = sys.argv[1]
     os.makedirs(out, exist_ok=True)
-    for variant in ("good", "bad_break", "bad_gate"):
+    for variant in ("good", "bad_break", "bad_gate", "bad_in_gate"):
         with open(os.path.join(out, f"{variant}.v"), "w") as stream:
             stream.write(netlist(variant))
