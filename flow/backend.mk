@@ -38,6 +38,8 @@ export SKIP_ANTENNA_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(BACKEND_SCRIPTS)/post_global_route.tcl
 export ANTENNA_RATIO_MARGIN = 30
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+# The flow passes FILL_CELLS to its route stage only; the hooks read this copy
+export BACKEND_FILL_CELLS = $(FILL_CELLS)
 export POST_DETAIL_ROUTE_TCL = $(BACKEND_SCRIPTS)/post_detail_route.tcl
 
 # Final stage: fill and seal ring are added to the GDS, not the database
@@ -78,8 +80,8 @@ $(BACKEND_CONFIG): $(BACKEND_MK)
 
 $(BACKEND_RESULTS)/3_place.odb: $(PLACED_ODB)
 	@mkdir -p $(dir $@)
-	cp $(PLACED_ODB) $@
 	cp $(FLOW_RESULTS)/3_place.sdc $(basename $@).sdc
+	cp $(PLACED_ODB) $@
 
 $(BACKEND_RESULTS)/4_cts.odb: $(BACKEND_RESULTS)/3_place.odb $(BACKEND_CONFIG) $(CTS_INPUTS)
 	$(BACKEND_ORFS) do-cts

@@ -84,7 +84,7 @@ detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -verbose 1
 if {[repair_antennas -ratio_margin $::env(ANTENNA_RATIO_MARGIN)]} {
   detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -verbose 1
 }
-filler_placement $::env(FILL_CELLS)
+filler_placement $::env(BACKEND_FILL_CELLS)
 global_connect
 check_placement -verbose
 

@@ -14,7 +14,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 report::line $channel "global route: $diodes antenna diodes"
 
 # Fillers before detailed routing, so the router sees every row full
-filler_placement $::env(FILL_CELLS)
+filler_placement $::env(BACKEND_FILL_CELLS)
 check_placement -verbose
 
 estimate_parasitics -global_routing
