@@ -1,4 +1,4 @@
-# Antenna repair, filler cells and figures after global routing
+# Antenna repair and figures after global routing
 
 source $::env(BACKEND_SCRIPTS)/report.tcl
 set channel [open $::env(REPORTS_DIR)/5_1_grt_backend.rpt w]
@@ -13,9 +13,9 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 report::line $channel "global route: $diodes antenna diodes"
 
-# Fillers before detailed routing, so the router sees every row full
-filler_placement $::env(BACKEND_FILL_CELLS)
-check_placement -verbose
+# Fillers go in after detailed routing (the flow's fill stage): the flow's
+# antenna repair after detailed routing places further diodes, and with the
+# rows already full of fillers it could not (DPL-0036 in run r04).
 
 estimate_parasitics -global_routing
 report::slack $channel "global route"
