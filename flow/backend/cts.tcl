@@ -9,8 +9,9 @@ namespace eval trunk {
   variable buffer sg13g2_buf_16
   variable step_um 1500.0
   variable rows {}
-  variable gate_sinks 8
-  variable gate_span_um 250.0
+  variable gate_sinks 4
+  variable gate_span_um 100.0
+  variable tap_sinks {}
 }
 
 proc trunk::um {value} { return [expr {$value / 1000.0}] }
@@ -107,11 +108,13 @@ proc trunk::path {start end} {
   return $best
 }
 
+# The buffer is named after its output net with "_buf" added: a netlist
+# cannot give an instance and a wire the same name.
 proc trunk::add_buffer {name point input} {
   variable buffer
   set block [ord::get_db_block]
-  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $buffer] $name]
-  if {$inst == "NULL"} { utl::error FLW 921 "Clock trunk: instance $name exists already." }
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $buffer] ${name}_buf]
+  if {$inst == "NULL"} { utl::error FLW 921 "Clock trunk: instance ${name}_buf exists already." }
   lassign [free_point $point] x y
   $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] $y
   $inst setPlacementStatus PLACED
@@ -208,7 +211,10 @@ proc trunk::groups {sinks} {
 }
 
 # Clock gates go to their registers. Each gate is copied so that every copy
-# drives at most eight registers in a small area, and stands among them. A
+# drives at most four registers within 100 um, and stands among them: the
+# kit has only a size-1 gate, whose output rises in about 4 ns/pF, and with
+# eight registers over 250 um half the register clock pins saw more than
+# 150 ps at the typical corner (run r04). A
 # gate whose registers spread over the die hangs a long, deep tree below its
 # own delay, which the tree builder does not balance against the ungated
 # registers.
@@ -364,6 +370,14 @@ proc trunk::build {} {
   lappend taps $ring_tap
 
   # Listed nets get a tree each. The gates drive their few registers directly.
+  # Each tap's sinks are kept, so that the step after the tree can find a
+  # sink that the tree builder left unconnected.
+  variable tap_sinks
+  set tap_sinks [dict create]
+  foreach tap $taps {
+    dict set tap_sinks [$tap getName] [lmap iterm [sinks $tap] {
+      list [[$iterm getInst] getName] [[$iterm getMTerm] getName] }]
+  }
   set clk_nets [lmap tap $taps { $tap getName }]
   if {![info exists ::env(CTS_ARGS)]} { utl::error FLW 924 "Clock trunk: CTS_ARGS is not set." }
   # The tree builder splits the names at blanks, so they go in unquoted

@@ -45,6 +45,52 @@ foreach net $trunk_nets {
 }
 
 set channel [open $::env(REPORTS_DIR)/4_cts_backend.rpt w]
+
+# A sink of a tap that the tree builder left unconnected (seen once, on a
+# clock gate, in run r04) joins the nearest leaf net of the same tap that
+# still has room under the fanout limit of eight.
+proc ::trunk::reconnect_orphans {channel} {
+  set block [ord::get_db_block]
+  set mended 0
+  dict for {tap pins} $::trunk::tap_sinks {
+    set orphans {}
+    set leaves [dict create]
+    foreach pin $pins {
+      lassign $pin inst_name term
+      set inst [$block findInst $inst_name]
+      if {$inst == "NULL"} continue
+      set iterm [$inst findITerm $term]
+      set net [$iterm getNet]
+      if {$net == "NULL"} {
+        lappend orphans $iterm
+      } else {
+        dict set leaves [$net getName] $net
+      }
+    }
+    foreach iterm $orphans {
+      lassign [::trunk::position $iterm] x y
+      set best ""
+      dict for {name net} $leaves {
+        if {[llength [::trunk::sinks $net]] >= 8} continue
+        set drive [::trunk::driver $net]
+        if {$drive == "NULL"} continue
+        lassign [::trunk::position $drive] dx dy
+        set gap [expr {abs($dx - $x) + abs($dy - $y)}]
+        if {$best eq "" || $gap < $least} {
+          set best $net
+          set least $gap
+        }
+      }
+      if {$best eq ""} { utl::error FLW 925 "Clock tree: [[$iterm getInst] getName] lost its clock and no leaf of $tap has room." }
+      $iterm connect $best
+      incr mended
+      puts $channel "tree built: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] was left unconnected; joined [$best getName]"
+    }
+  }
+  puts $channel "tree built: $mended sinks joined again"
+  return $mended
+}
+::trunk::reconnect_orphans $channel
 estimate_parasitics -placement
 report::slack $channel "tree built"
 puts $channel [report::capture report_checks -path_delay max -fields {slew cap fanout} -digits 3]

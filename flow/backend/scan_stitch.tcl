@@ -340,6 +340,11 @@ proc scan::stitch {} {
     [$gate findITerm X] connect $enable_net
   }
 
+  # The enable reaches the eight chains' buffer trees through one strong
+  # buffer: from the gate alone, the net across the die had a 5.5 ns slew.
+  set root_net [new_net scan_en_root]
+  set roots {}
+
   # Stitch
   set report [open $::env(REPORTS_DIR)/scan_chains.rpt w]
   puts $report [format "%-5s %-9s %6s %9s  %-s" chain domain flops wire_um "first flop / last flop"]
@@ -368,6 +373,18 @@ proc scan::stitch {} {
     [$in_gate findITerm B] connect $test_net
     set previous [new_net scan_in_$k]
     [$in_gate findITerm X] connect $previous
+    # In shift mode the tester may change a scan input right at its clock
+    # edge at the pad, while the chain's clock reaches its first register
+    # up to 3.4 ns later at the slow corner. Four delay cells (about 2.6 ns
+    # slow, 1.2 ns fast) hold the data past that edge. The functional
+    # repair never sees these paths, since test_mode is 0 there.
+    for {set stage 0} {$stage < 4} {incr stage} {
+      set delay [new_inst sg13g2_dlygate4sd3_1 scan_in_delay_${k}_$stage $in_x $in_y]
+      $delay setDoNotTouch 1
+      [$delay findITerm A] connect $previous
+      set previous [new_net scan_in_${k}_$stage]
+      [$delay findITerm X] connect $previous
+    }
     set wire [distance [lindex $ins $k] [center [[lindex $chosen 0] findITerm SCD]]]
     set enables {}
     set last_point ""
@@ -386,7 +403,9 @@ proc scan::stitch {} {
     }
     set wire [expr {$wire + [distance $last_point [lindex $outs $k]]}]
     set wire_total [expr {$wire_total + $wire}]
-    [enable_tree $k $enables] connect $enable_net
+    set root_pin [enable_tree $k $enables]
+    $root_pin connect $root_net
+    lappend roots $root_pin
     set replaced [output_mux $k $test_net $previous]
     set clock [lindex $piece_clock $piece_index]
     puts "Scan stitching: chain $k, $clock, [llength $chosen] flops, [expr {$wire / 1000}] um, $replaced replaced by scan_out_mux_$k"
@@ -396,6 +415,16 @@ proc scan::stitch {} {
       utl::error FLW 911 "Scan stitching: chain $k ends on a synchronizer's first stage."
     }
   }
+  set sx 0
+  set sy 0
+  foreach pin $roots {
+    lassign [center $pin] x y
+    incr sx $x
+    incr sy $y
+  }
+  set root [new_inst sg13g2_buf_16 scan_en_root_buf [expr {$sx / [llength $roots]}] [expr {$sy / [llength $roots]}]]
+  [$root findITerm A] connect $enable_net
+  [$root findITerm X] connect $root_net
   puts $report [format "%-15s %6d %9d" total [llength $flops] [expr {$wire_total / 1000}]]
   close $report
 }

@@ -28,7 +28,10 @@ set_load 5.0 [all_outputs]
 # Straw links
 set link_inputs [get_ports {stream*_data[*] stream*_frame}]
 set_input_delay -clock clk_sys -max 16.0 $link_inputs
-set_input_delay -clock clk_sys -min 2.0 $link_inputs
+# The links hold their data 2 ns after the clock at the pad; 0 ns is taken
+# here, as the tester does in shift mode, so that the hold repair of this
+# mode also covers the link inputs in shift mode.
+set_input_delay -clock clk_sys -min 0.0 $link_inputs
 
 # Calorimeter port
 set cal_inputs [get_ports {cal_data[*] cal_valid}]

@@ -34,10 +34,10 @@ foreach clock_port {clk_core clk_sys clk_ring} {
   set add_delay -add_delay
 }
 
-# Asynchronous reset: in test mode it reaches every register through the
-# synchronizer bypass, so it keeps a bound but no hold check.
-set_max_delay 8.0 -from [get_ports rst_n]
-set_false_path -hold -from [get_ports rst_n]
+# The reset pad is held high while the chains shift (in test mode it reaches
+# every register through the synchronizer bypass), so this mode times no
+# path from it.
+set_case_analysis 1 [get_ports rst_n]
 
 # The tester drives all three clock pads from one source, in phase, so in
 # this mode the three clocks are synchronous: every path between them, the
