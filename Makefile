@@ -51,8 +51,12 @@ ci: $(CI_STEPS)
 print-ci-steps:
 	@echo $(CI_STEPS)
 
-# Whole chip to GDS, the sign-off run and the own checks of the layout (hours; outside CI)
-FINAL = build/flow_backend/results/ihp-sg13g2/ths_chip/base
+# Whole chip to GDS, the sign-off run and the own checks of the layout (hours; outside CI).
+# The routed chip's parasitics come from a first sign-off run of the routed
+# database alone; the ECO stage repairs slew, capacitance, setup and hold on
+# them, and the whole sign-off run judges the repaired chip.
+ROUTED = build/flow_backend/results/ihp-sg13g2/ths_chip/base
+FINAL = build/flow_backend/results/ihp-sg13g2/ths_chip/base_eco
 own-checks:
 	python3 scripts/check_em.py --run build/signoff/ths_chip
 	python3 scripts/check_trunks.py $(FINAL)/6_final.odb
@@ -64,6 +68,8 @@ own-checks:
 
 signoff: place
 	$(MAKE) -f Makefile -f flow/backend.mk gds
+	signoff run $(CONFIG) -j $(JOBS) -D variant=base --only parasitics --out build/signoff/routed
+	$(MAKE) -f Makefile -f flow/backend.mk eco
 	signoff run $(CONFIG) -j $(JOBS) --out build/signoff/ths_chip
 	$(MAKE) own-checks
 

@@ -125,13 +125,15 @@ finish gds: $(BACKEND_RESULTS)/6_final.gds
 # 6_1_fill.odb the flow's final report and GDS steps take up. The
 # parasitics are sign-off's, one file a corner, in ECO_SPEF_DIR.
 ECO_RESULTS = $(BACKEND_WORK)/results/ihp-sg13g2/ths_chip/$(ECO_VARIANT)
-ECO_SPEF_DIR ?= build/signoff/ths_chip/parasitics
+ECO_SPEF_DIR ?= build/signoff/routed/parasitics
 ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath $(BACKEND_CONFIG)) WORK_HOME=$(abspath $(BACKEND_WORK)) \
   FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(BACKEND_CORES)
 
+ECO_OBJECTS = $(BACKEND_WORK)/objects/ihp-sg13g2/ths_chip
 $(ECO_RESULTS)/6_1_fill.odb: $(BACKEND_RESULTS)/6_final.odb $(BACKEND_FLOW)/backend/eco.tcl
-	@mkdir -p $(dir $@)
+	@mkdir -p $(dir $@) $(ECO_OBJECTS)/$(ECO_VARIANT)
+	cp -r $(ECO_OBJECTS)/$(BACKEND_VARIANT)/. $(ECO_OBJECTS)/$(ECO_VARIANT)/
 	ECO_SOURCE=$(abspath $(BACKEND_RESULTS)/6_final.odb) ECO_SPEF_DIR=$(abspath $(ECO_SPEF_DIR)) \
 	  $(ECO_ORFS) run RUN_SCRIPT=$(abspath $(BACKEND_FLOW)/backend/eco.tcl) RUN_LOG_NAME_STEM=6_0_eco
 

@@ -2,10 +2,15 @@ include = "signoff/ths_chip.limits.toml"
 design = "design.json"
 patience = 4
 
+# The signed-off layout is the ECO stage's; -D variant=base judges the routed
+# database before it
+[vars]
+variant = "base_eco"
+
 [files]
 synth = "build/flow/results/ihp-sg13g2/ths_chip/base/1_2_yosys.v"
-odb = "build/flow_backend/results/ihp-sg13g2/ths_chip/base/6_final.odb"
-gds = "build/flow_backend/results/ihp-sg13g2/ths_chip/base/6_final.gds"
+odb = "build/flow_backend/results/ihp-sg13g2/ths_chip/$variant/6_final.odb"
+gds = "build/flow_backend/results/ihp-sg13g2/ths_chip/$variant/6_final.gds"
 
 # Corners, with the pad ring's views beside the core cells
 [[corner]]

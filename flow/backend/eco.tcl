@@ -10,9 +10,10 @@ set ::clock_tree_built 1
 read_sdc $::env(BACKEND_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_propagated_clock [all_clocks]
+# Sign-off names its files after the full corner names (slow_1p08V_125C.spef)
 foreach corner $::env(CORNERS) {
-  set spef $::env(ECO_SPEF_DIR)/$corner.spef
-  if {![file exists $spef]} { utl::error FLW 940 "ECO: no parasitics $spef for corner $corner." }
+  set spef [lindex [glob -nocomplain $::env(ECO_SPEF_DIR)/${corner}_*.spef] 0]
+  if {$spef eq ""} { utl::error FLW 940 "ECO: no parasitics for corner $corner in $::env(ECO_SPEF_DIR)." }
   read_spef -corner $corner $spef
 }
 
@@ -33,8 +34,10 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] $nets]
 }
 
-# The change itself. Timing repair on sign-off's parasitics stands here; a
-# functional patch replaces it with its own netlist edits.
+# The change itself: slew, capacitance and fanout, then setup and hold, on
+# sign-off's parasitics. A functional patch replaces it with its own
+# netlist edits.
+repair_design_helper
 repair_timing_helper
 
 # New and resized cells, and the nets of every cell that changed or went

@@ -380,10 +380,10 @@ proc scan::stitch {} {
     # repair never sees these paths, since test_mode is 0 there.
     for {set stage 0} {$stage < 4} {incr stage} {
       set delay [new_inst sg13g2_dlygate4sd3_1 scan_in_delay_${k}_$stage $in_x $in_y]
-      $delay setDoNotTouch 1
       [$delay findITerm A] connect $previous
       set previous [new_net scan_in_${k}_$stage]
       [$delay findITerm X] connect $previous
+      $delay setDoNotTouch 1
     }
     set wire [distance [lindex $ins $k] [center [[lindex $chosen 0] findITerm SCD]]]
     set enables {}
