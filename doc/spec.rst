@@ -677,9 +677,14 @@ Every flop is a mux-D scan flop, and there are eight chains. With
 on ``daq_data[k]``. No chain crosses a clock domain, and the chains go to the
 domains in proportion to their flops, about 1,400 flops each. A chain never
 ends on a synchronizer's first stage.
-The scan enable reaches each group of eight flops through a buffer. In test
-mode the reset synchronizers are bypassed, the SRAM enables are held off and
-every clock gate is open. Shift runs at 20 MHz on all three clocks.
+The scan enable reaches each group of eight flops through a buffer, and the
+eight buffer trees hang from one strong buffer. Scan input k passes an AND
+gate with ``test_mode``, so no functional path runs from a frame pad into a
+chain, and four delay cells, so that the first register of the chain holds
+its data although the tester may change the pin at its clock edge at the
+pad. In test mode the reset synchronizers are bypassed, the SRAM enables are
+held off and every clock gate is open. Shift runs at 20 MHz on all three
+clocks, which the tester drives from one source, with ``rst_n`` held high.
 
 Verification
 ------------

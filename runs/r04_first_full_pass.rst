@@ -74,3 +74,69 @@ fillers (``5_1_grt_backend.rpt``)::
     global route: fast  setup WNS    4.477 ns TNS      0.000 ns, hold WNS    0.029 ns TNS    0.000 ns
     global route: slow  clk_sys insertion 3.320 ns from the rising edge, 3.990 ns from the falling edge
     global route: clk_sys 81 port registers, late arrival mean 2.420 ns, largest offset 0.657 ns
+
+Detailed routing, fill and GDS
+------------------------------
+
+The first detailed route (commit 36d2e01) reached 0 violations after the
+fourth iteration, in 12 minutes at eight threads, and then stopped in the
+flow's antenna repair::
+
+    [ERROR DPL-0036] Detailed placement failed.
+
+The fillers had been placed at global route, so the new diodes found no
+free site. The fillers now go in after detailed routing, in the flow's fill
+stage (commit 76fed79). The rerun routed with 0 violations, repaired the 5
+antenna violations that remained with diodes, and ended with no net over
+the antenna ratio (``5_2_route_backend.rpt``). The GDS step added the seal
+ring and the metal fill (``6_finish_gds.log``)::
+
+    finish_gds: seal ring 3020.0 x 2550.0 um at (0.0, 0.0), 307 shapes (4 s)
+    finish_gds: Activ     density  37.8 % (162 s)
+    finish_gds: Metal1    drawn  27.6 %,   913412 squares of 1.0 um at 1.80 um, density  39.5 % (280 s)
+    finish_gds: TopMetal2 drawn  24.9 %,    54053 squares of 5.0 um at 9.80 um, density  42.4 % (426 s)
+
+The flow's own final report read setup WNS -0.64 ns (a recovery path from
+``u_core.u_reset.core_run`` through a chain of ``sg13g2_buf_1`` fanout
+buffers).
+
+Sign-off of r04
+---------------
+
+``signoff run signoff/ths_chip.toml`` on this layout (commit 76fed79) showed
+what the next run had to fix:
+
+* Every tool that reads the final netlist stopped: the trunk buffers had the
+  names of their own output nets (``clk_core_trunk_0`` was both), which
+  Verilog does not allow (``Cannot add cell `\clk_core_trunk_0' because a
+  signal with the same name was already created``). gatesim, equiv, rtl,
+  structure, crossings, power and ir could not run, and 14 trunk nets had no
+  parasitics. The buffers are now named ``NET_buf``.
+* ``clocks``: 5,762 of 11,155 register clock pins had more than 150 ps of
+  slew at the typical corner, behind the size-1 clock gate copies of up to
+  eight registers. Copies now drive at most four registers within 100 um.
+* ``constrained``: five registers had no clock; the tree builder had left
+  the clock pin of one clock gate (``u_core.u_window.slot[1].u_first_gate``)
+  unconnected. A step after the tree now joins every tap sink that the tree
+  builder left open to the nearest leaf with room (three in r06).
+* ``electrical``: the scan enable net, driven by one ``sg13g2_and2_1`` across
+  the die, had a 5.5 ns slew; a ``sg13g2_buf_16`` now drives the eight
+  enable trees. Further slew and capacitance misses after routing (up to
+  4.3 ns on a few logic nets, 207 fF on record FIFO outputs against 64 fF)
+  are for the ECO stage.
+* ``slack``: func setup -1.256 ns (``u_core.u_merge.head_fill[7]`` to
+  ``hit_popped``, launched behind a clock gate 1.4 ns after the capturing
+  register's clock), func hold -0.31 ns; in shift mode hold -2.03 ns on the
+  scan inputs and -1.8 ns on the link inputs (the tester may change a pin at
+  its clock edge, and the chains' clocks arrive up to 3.4 ns later), and
+  setup -1.84 ns from ``rst_n``. Each scan input now passes four delay
+  cells, the functional SDC takes the links' hold as 0 ns so that the
+  repair covers shift, and ``rst_n`` is held high in shift mode.
+* ``routing``: 77 nets above Metal5, each a signal pad's connection from its
+  bond pad to its pad cell on TopMetal2 (see the pending list).
+* Passed on this layout: placement, macros, grid, antenna, corners, sdc,
+  exceptions, lvs (25 of 26 items; the 26th was the stale pending row), and
+  the function checks.
+
+Run r05 (the renaming alone) was stopped at global route in favour of r06,
+which takes all of the fixes above.

@@ -33,23 +33,28 @@ TOPMETAL1, TOPMETAL2, EDGESEAL, PASSIV, TRANS, NOMETFILLER = 126, 134, 39, 9, 26
 # Metal fill: name, layer, square side and space to other metal (um), the
 # densest and sparsest pitch, and the global density aimed at. The kit
 # allows 35 to 60 % on Metal1 to Metal5 and 25 to 70 % on the top metals.
+# In run r04 Metal2 reached only 33.6 % at the densest pitch of 3.2 um
+# (M2.j asks 35 %), so the lower metals may now go to 2.6 um.
 METALS = [
     ("Metal1", METAL1, 1.0, 0.42, 1.8, 6.0, 0.45),
-    ("Metal2", METAL2, 2.0, 0.42, 3.2, 8.0, 0.45),
-    ("Metal3", METAL3, 2.0, 0.42, 3.2, 8.0, 0.45),
-    ("Metal4", METAL4, 2.0, 0.42, 3.2, 8.0, 0.45),
-    ("Metal5", METAL5, 2.0, 0.42, 3.2, 8.0, 0.45),
+    ("Metal2", METAL2, 2.0, 0.42, 2.6, 8.0, 0.45),
+    ("Metal3", METAL3, 2.0, 0.42, 2.6, 8.0, 0.45),
+    ("Metal4", METAL4, 2.0, 0.42, 2.6, 8.0, 0.45),
+    ("Metal5", METAL5, 2.0, 0.42, 2.6, 8.0, 0.45),
     ("TopMetal1", TOPMETAL1, 5.0, 3.0, 8.0, 16.0, 0.40),
     ("TopMetal2", TOPMETAL2, 5.0, 3.0, 8.0, 16.0, 0.40),
 ]
 
 # Front-end fill, outside every cell: an Activ square of 3.4 um on a 5 um
 # grid, with GatPoly bars in the gaps above and beside it. GatPoly fill
-# keeps 0.8 um to other GatPoly fill; its spacing rule to Activ concerns
-# drawn Activ only.
+# keeps 0.8 um to other GatPoly fill (GFil.c), corner to corner too: the
+# bar above ends 0.8 um below the next row, and the bar beside ends 0.8 um
+# below the bar above. (Bars of 2.7 x 1.4 um in both gaps stood 0.14 um
+# apart at the corners of diagonal neighbours, 97,514 markers in run r04.)
+# Its spacing rule to Activ concerns drawn Activ only.
 FEOL_PITCH_UM = 5.0
 ACTIV_BOX = (0.0, 0.0, 3.4, 3.4)
-GATPOLY_BOXES = [(0.0, 3.5, 2.7, 4.9), (3.5, 0.0, 4.9, 2.7)]
+GATPOLY_BOXES = [(0.0, 3.5, 4.2, 4.2), (3.5, 0.0, 4.9, 2.7)]
 CELL_KEEPOUT_UM = 1.2
 
 

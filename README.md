@@ -8,14 +8,15 @@ records leave on a 12-bit valid/ready port. It is a full chip in IHP SG13G2
 (kit `ihp-sg13g2`): 93 pads, ten SRAM macros and about 46,600 standard cells,
 implemented flat as one level, `ths_chip`.
 
-![Placed chip, density map](runs/place_r02.png)
+![Routed chip](runs/r06_final.png)
 
-The chip is **not signed off**. The RTL, the bench, the model and the flow
-through placement are in place and pass their checks. The back end (scan
-stitching, clock trunks and tree, routing, seal ring and fill) is scripted
-but has only reached global route, with 1,106 overflow, on an earlier
-netlist (run r03); the routed chip, its GDS and the sign-off of the layout
-are open.
+The chip is **not signed off**. The RTL is frozen (see below). The whole
+flow runs from the RTL to a GDS with seal ring and fill: scan stitching,
+clock trunks and tree, global and detailed routing with no overflow and no
+router violation, an ECO stage on sign-off's parasitics, and the whole
+sign-off run in both modes. The misses that remain, with their figures,
+stand in `signoff/pending`; the run records in `runs/` give each one's
+cause.
 
 ## Targets and results
 
@@ -58,7 +59,17 @@ placed database, and the floorplan check. Other targets:
 | `make bench` | builds and runs the bench with Verilator |
 | `make model` | runs the two Murphi models (outside CI; installs rumur) |
 | `make synth floorplan place` | the flow stages, into `build/flow/` |
-| `make signoff` | back end to GDS, the whole sign-off run and the own checks of the layout (hours; does not complete yet) |
+| `make signoff` | back end to GDS, a sign-off run of the routed database for its parasitics, the ECO stage on them, the whole sign-off run of the repaired chip and the own checks of the layout (about three hours at eight threads) |
+
+## RTL freeze
+
+The RTL is frozen at commit 7e013bb (the last change to `rtl/`): the full
+pass of runs r04 to r06 asked for no RTL change. From here an RTL change
+needs a reason from a report, a review or a failing test. At freeze the
+placed chip holds 1,141,118 um2 of standard cells and 991,085 um2 of
+macros; 53.2 % of the core gives a core of 2,252.64 x 1,780.38 um
+(4,010,555 um2) and a die of 3,020 x 2,550 um (7,701,000 um2) (`make place`,
+r04).
 
 ## Tools
 
