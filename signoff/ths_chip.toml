@@ -106,8 +106,3 @@ from = ["rst_n"]
 to = ["u_core.u_reset.u_core_release.sync_stage", "u_core.u_reset.u_ring_release.sync_stage", "u_core.u_reset.u_sys_release.sync_stage"]
 reason = "the pad reset asserts at once and is released per domain through its synchronizer"
 
-[[crossing]]
-scheme = "other"
-modes = ["shift"]
-from = ["rst_n"]
-reason = "in test mode the reset synchronizers are bypassed and rst_n is held high while the chains shift"

@@ -88,6 +88,11 @@ if {[repair_antennas -ratio_margin $::env(ANTENNA_RATIO_MARGIN)]} {
   detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -verbose 1
 }
 filler_placement $::env(BACKEND_FILL_CELLS)
+# global_connect passes over dont_touch cells (the scan input delays, whose
+# 64 supply pins stayed open in run r06), so their mark is lifted first
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch]} { $inst setDoNotTouch 0 }
+}
 global_connect
 check_placement -verbose
 

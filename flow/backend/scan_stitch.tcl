@@ -3,6 +3,7 @@
 # The flow sources this inside a procedure, so shared state lives under ::scan.
 namespace eval scan {
   variable chains 8
+  variable delays {}
   variable first_stage {sync_stage\\?\[0\\?\]}
 }
 
@@ -383,7 +384,7 @@ proc scan::stitch {} {
       [$delay findITerm A] connect $previous
       set previous [new_net scan_in_${k}_$stage]
       [$delay findITerm X] connect $previous
-      $delay setDoNotTouch 1
+      lappend ::scan::delays $delay
     }
     set wire [distance [lindex $ins $k] [center [[lindex $chosen 0] findITerm SCD]]]
     set enables {}
@@ -422,6 +423,11 @@ proc scan::stitch {} {
     incr sx $x
     incr sy $y
   }
+  # The delay cells get their supplies now and are then left alone by the
+  # repairs; later supply connections pass over dont_touch cells
+  global_connect
+  foreach delay $::scan::delays { $delay setDoNotTouch 1 }
+
   set root [new_inst sg13g2_buf_16 scan_en_root_buf [expr {$sx / [llength $roots]}] [expr {$sy / [llength $roots]}]]
   [$root findITerm A] connect $enable_net
   [$root findITerm X] connect $root_net
