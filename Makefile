@@ -51,12 +51,11 @@ ci: $(CI_STEPS)
 print-ci-steps:
 	@echo $(CI_STEPS)
 
-# Whole chip to GDS, the sign-off run and the own checks of the layout (hours; outside CI).
-# The routed chip's parasitics come from a first sign-off run of the routed
-# database alone; the ECO stage repairs slew, capacitance, setup and hold on
-# them, and the whole sign-off run judges the repaired chip.
-ROUTED = build/flow_backend/results/ihp-sg13g2/ths_chip/base
-FINAL = build/flow_backend/results/ihp-sg13g2/ths_chip/base_eco
+# Whole chip to GDS, the sign-off run with its figures recorded, and the own
+# checks of the layout (hours; outside CI). The ECO stage (make -f Makefile
+# -f flow/backend.mk eco, on the parasitics of a sign-off run of the routed
+# database) is kept apart: on run r06 it made setup worse (runs/).
+FINAL = build/flow_backend/results/ihp-sg13g2/ths_chip/base
 own-checks:
 	python3 scripts/check_em.py --run build/signoff/ths_chip
 	python3 scripts/check_trunks.py $(FINAL)/6_final.odb
@@ -68,9 +67,7 @@ own-checks:
 
 signoff: place
 	$(MAKE) -f Makefile -f flow/backend.mk gds
-	signoff run $(CONFIG) -j $(JOBS) -D variant=base --only parasitics --out build/signoff/routed
-	$(MAKE) -f Makefile -f flow/backend.mk eco
-	signoff run $(CONFIG) -j $(JOBS) --out build/signoff/ths_chip
+	signoff run $(CONFIG) -j $(JOBS) --record --out build/signoff/ths_chip
 	$(MAKE) own-checks
 
 clean:

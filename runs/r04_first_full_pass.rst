@@ -140,3 +140,38 @@ what the next run had to fix:
 
 Run r05 (the renaming alone) was stopped at global route in favour of r06,
 which takes all of the fixes above.
+
+Run r06: the fixes, routed
+--------------------------
+
+Run r06 (commits 406fc50 to 6e40cfe on the same placement) takes every fix
+above. The tree builder again left three tap sinks unconnected, which the
+new step joined to their nearest leaves (``4_cts_backend.rpt``)::
+
+    tree built: 3 sinks joined again
+    tree repaired: 71408 standard cells, 1339454 um2
+    tree repaired: slow  setup WNS   -0.013 ns TNS     -0.019 ns, hold WNS    0.063 ns TNS    0.000 ns
+    tree repaired: fast  setup WNS    3.867 ns TNS      0.000 ns, hold WNS   -0.024 ns TNS   -0.024 ns
+    tree repaired: slow  clk_sys insertion 3.380 ns from the rising edge, 4.080 ns from the falling edge
+    tree repaired: clk_sys 90 port registers, late arrival mean 2.719 ns, largest offset 0.576 ns
+
+Global route had no overflow (Metal2 37.2 %, Metal3 34.8 %, Metal4 15.4 %,
+Metal5 12.1 % of their capacity) and read slow setup WNS -0.390 ns after
+435 antenna diodes; detailed routing ended with 0 router violations and no
+net over the antenna ratio. Run r06 took 63 minutes from the placed
+database to the GDS at eight threads.
+
+Own checks on the routed r06 database (``make own-checks`` steps, run one
+by one on the base variant):
+
+* trunks: PASS, ``clk_core`` 3 trunk nets and ``clk_sys`` 4, every wire
+  segment on the 2W2S rule;
+* utilization: PASS, 53.2 % placed, 58.4 % routed (bound 45 to 60 %);
+* clk_sys insertion: PASS at every corner, at most 3.478 ns slow, 2.212 ns
+  typical, 1.493 ns fast (bound 3.5 ns), on sign-off's parasitics;
+* scan flush: PASS, 256 bits out in order through each of the eight chains
+  (686 to 1,669 flops) on the final netlist;
+* TopMetal2 spacing: PASS, every TopMetal2 edge keeps 5 um to the 117
+  parts wider than 5 um where they run side by side over 50 um;
+* four-state reset check (Icarus, on the RTL): PASS, every control output
+  known after the release.

@@ -1,9 +1,10 @@
 Runs
 ====
 
-Each row is one run of the flow on committed sources, at four threads and
-seed 20. Timing is at the slow corner (setup) and at both corners (hold),
-with placement parasitics until the chip is routed. The records beside this
+Each row is one run of the flow on committed sources, at four threads up to
+placement and eight in the back end, seed 20. Timing is at the slow corner
+(setup) and at both corners (hold), with placement parasitics until the
+chip is routed; for routed runs it is sign-off's, on extracted parasitics. The records beside this
 table give the cause and the fix for every run that decided something.
 
 .. list-table::
@@ -69,3 +70,23 @@ table give the cause and the fix for every run that decided something.
      -
      - 1,317,383
      - ``r03_backend_trial.rst``
+   * - r04
+     - 76fed79
+     - unrotated floorplan, routed, GDS with seal ring and fill, whole sign-off run
+     - -1.256 (sign-off, func)
+     - -45.8
+     - -0.314 (func, slow); -2.03 (shift)
+     - 0
+     - 97,514 GFil.c and 15 others; router 0
+     - 1,273,471
+     - ``r04_first_full_pass.rst``
+   * - r06
+     - 406fc50, 6e40cfe
+     - fixes of r04, routed, GDS, whole sign-off run (base) and ECO
+     - see record
+     - see record
+     - see record
+     - 0
+     - see record
+     - 1,351,706
+     - ``r04_first_full_pass.rst``

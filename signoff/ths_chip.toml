@@ -2,10 +2,10 @@ include = "signoff/ths_chip.limits.toml"
 design = "design.json"
 patience = 4
 
-# The signed-off layout is the ECO stage's; -D variant=base judges the routed
-# database before it
+# The layout judged is the routed database (variant base); -D
+# variant=base_eco judges the ECO stage's layout instead
 [vars]
-variant = "base_eco"
+variant = "base"
 
 [files]
 synth = "build/flow/results/ihp-sg13g2/ths_chip/base/1_2_yosys.v"

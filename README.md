@@ -13,8 +13,9 @@ implemented flat as one level, `ths_chip`.
 The chip is **not signed off**. The RTL is frozen (see below). The whole
 flow runs from the RTL to a GDS with seal ring and fill: scan stitching,
 clock trunks and tree, global and detailed routing with no overflow and no
-router violation, an ECO stage on sign-off's parasitics, and the whole
-sign-off run in both modes. The misses that remain, with their figures,
+router violation, and the whole sign-off run in both modes. A scripted ECO
+stage on sign-off's parasitics exists but is kept apart (it made setup
+worse on run r06). The misses that remain, with their figures,
 stand in `signoff/pending`; the run records in `runs/` give each one's
 cause.
 
@@ -59,7 +60,8 @@ placed database, and the floorplan check. Other targets:
 | `make bench` | builds and runs the bench with Verilator |
 | `make model` | runs the two Murphi models (outside CI; installs rumur) |
 | `make synth floorplan place` | the flow stages, into `build/flow/` |
-| `make signoff` | back end to GDS, a sign-off run of the routed database for its parasitics, the ECO stage on them, the whole sign-off run of the repaired chip and the own checks of the layout (about three hours at eight threads) |
+| `make signoff` | back end to GDS, the whole sign-off run with its figures recorded in `runs/signoff.csv`, and the own checks of the layout (about two and a half hours at eight threads) |
+| `make -f Makefile -f flow/backend.mk eco` | ECO stage on the routed database with the parasitics of a sign-off run (`ECO_SPEF_DIR`); kept out of `make signoff`, since on run r06 it made setup worse |
 
 ## RTL freeze
 
