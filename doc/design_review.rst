@@ -167,7 +167,8 @@ Findings
        stands one halo above the south core edge, east of the ``clk_core``
        pad.
      - global route of the back end, floorplan check
-     - open until a global route of this floorplan has no overflow
+     - passed: global route of runs r04 and r06 with no overflow, floorplan
+       check
    * - DR-13
      - In a daisy chain of two chips with ``CONFIG`` selected, each chip sees
        378 bits between Capture-DR and Update-DR. The rule that loaded only

@@ -175,3 +175,59 @@ by one on the base variant):
   parts wider than 5 um where they run side by side over 50 um;
 * four-state reset check (Icarus, on the RTL): PASS, every control output
   known after the release.
+
+Sign-off of r06
+---------------
+
+The whole run of the r06 layout (``signoff run signoff/ths_chip.toml -D
+variant=base``, configuration of commit ca29231, 15:45 to about 16:55)
+passed lock, design, size, structure, equiv, rtl, gatesim, bench,
+coverage, mutants, placement, macros, antenna, parasitics, power, corners,
+sdc, constrained, exceptions and lvs (the only failing item of several was
+a pending row to remove). Its misses:
+
+* slack: func setup -1.783 ns at slow (``u_core.u_merge.stream[3].valid[0]``
+  to ``u_core.u_merge.hit_popped``; 185 of 26,383 endpoints, TNS -51.3 ns);
+  the launching registers sit behind clock gate copies, whose branch of the
+  tree the tree builder built apart from the registers' branch and did not
+  balance against it (its latency balancing found no clock paths below the
+  tap nets, ``CTS-0179``), so they are clocked up to 1.4 ns after the
+  capturing register. Func hold -0.028 / -0.043 / -0.071 ns at slow,
+  typical and fast (1, 7 and 18 endpoints). Shift hold -0.799 ns at slow
+  (217 endpoints), on crossings that shift mode times as synchronous and that
+  no repair step sees, since the flow repairs the functional mode only.
+  Shift setup is met (+13.9 ns).
+* electrical: 50 pins over the slew limit at slow (worst 5.37 ns), 51 over
+  their capacitance limit (record FIFO outputs up to 228 fF against 64 fF).
+* clocks: 2 of 11,160 register clock pins over 150 ps at typical (198 ps).
+* grid and ir: the 32 scan input delay cells, marked dont_touch, were passed
+  over by global_connect, so 64 supply pins are open and the drop cannot be
+  computed. Fixed in the flow by commit 6e40cfe, after this layout.
+* routing: ``top_layer``, the 77 pad connections on TopMetal2 (pending list).
+* crossings: the shift-mode entry for ``rst_n`` matched nothing once the
+  shift SDC held ``rst_n`` high; the entry is removed (commit 6e40cfe) and
+  the next run passes crossings (10 of 10).
+
+ECO on r06
+----------
+
+The ECO stage (commit 6e40cfe) read the parasitics of that run, and its
+repair reached -0.378 ns of setup on them with 95 buffers and 19 resized
+cells for slew and capacitance, 173 resized cells for setup and 101 hold
+buffers (``6_0_eco.rpt``, ``r06_eco`` log). After the incremental route,
+sign-off (``--only`` of every layout, logic and timing check, ``-D
+variant=base_eco``) read:
+
+* setup -2.201 ns at slow (626 endpoints, TNS -457 ns): worse;
+* routing: 4 trunk nets open (``clk_sys_trunk_0``, ``clk_core_trunk_0``,
+  ``pad_clk_sys``, ``net15235``), 5 shorts at the clock pads and 9
+  minimum-area markers on them. The router's incremental pass rerouted the
+  trunks, whose non-default rule it does not keep, and left them open.
+* met: func hold at every corner (+0.046 ns fast), crossings, constrained,
+  exceptions, sdc, power (37.7 mW at the ``fill_start`` workload, 28.4 mW
+  of it clock), ir (0.31 %, 3.8 mV, against 1.6 %); and the EM own check on
+  its current files: every segment and via of VDD and VSS under 3.2 % of the
+  LEF limit.
+
+So ``make signoff`` judges the routed database itself, and the ECO stage
+stays apart until it keeps the trunks (commit e7f7336).

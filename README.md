@@ -25,20 +25,23 @@ cause.
 | --- | --- | --- | --- |
 | throughput | 1.0 sorted hit per core cycle | 1.0000 | bench `saturate`, 2e261ba |
 | merge latency | at most 6 core cycles | 6 | `make latency`, 35b14c2 |
-| bench runs | all pass | 12 of 12 (17 of 17 sign-off items) | `signoff --only bench`, 7e013bb |
-| mutants | 85 % of 30, 70 % of 20 in control | 93 % (28 of 30), 85 % (17 of 20) | `signoff --only mutants`, 7e013bb |
-| coverage | 90 % of lines and branches | 99.3 % lines, 96.4 % branches | `signoff --only coverage`, 7e013bb |
-| clk_core setup, slow corner | met at 8.333 ns | -0.061 ns at placement | r02c, 1a9ab7e (open: not routed) |
-| hold, slow and fast | met | -0.0001 ns at placement | r02c, 1a9ab7e (open: not routed) |
-| core utilization | 53 % | 53.2 % | r02c, 1a9ab7e |
-| cells | about 30,000 (size bar 90,000) | 46,645 at W = 24 (ABC buffers aside) | r02c, 1a9ab7e |
-| supply EM | every segment and via below 35 % of the LEF DC limit | not measured | open |
-| static IR drop | 1.6 % at the workload's power | not measured | open |
-| clock trunks | double width and spacing, pad to first branch | not built | open |
-| clk_sys insertion | at most 3.5 ns from its pad | not measured | open |
-| TopMetal2 spacing | 5 um beside lines wider than 5 um over 50 um | not measured | open |
-| global route | no overflow | 1,106 (earlier netlist) | r03 (open) |
-| DRC, LVS | clean | not run | open |
+| bench runs | all pass | 12 of 12 (17 of 17 sign-off items) | sign-off of r06 (runs/) |
+| mutants | 85 % of 30, 70 % of 20 in control | passed | sign-off of r06 (runs/) |
+| coverage | 90 % of lines and branches | 99.3 % lines, 96.4 % branches | `signoff --only coverage`, 7e013bb; passed again in r06 |
+| gate-level bench, equivalence, RTL match | pass | pass on the final netlist | sign-off of r06 (runs/) |
+| clk_core setup, slow corner | met at 8.333 ns | -1.783 ns (185 endpoints) | sign-off of r06 (runs/) (open) |
+| hold, every corner | met | func -0.071 ns (18 endpoints, fast); shift -0.799 ns (slow) | sign-off of r06 (runs/) (open) |
+| core utilization | 53 % | 53.2 % placed, 58.4 % routed | r06, own check |
+| cells | about 30,000 (size bar 90,000) | 46,645 synthesized (ABC buffers aside); 72,485 instances routed | r02c, r06 |
+| supply EM | every segment and via below 35 % of the LEF DC limit | at most 3.2 % (ECO layout, same grid) | own check on r06 ECO (open on r06 itself) |
+| static IR drop | 1.6 % at the workload's power | 0.31 % at 37.7 mW (ECO layout, same grid) | sign-off of r06 ECO (open on r06 itself) |
+| clock trunks | double width and spacing, pad to first branch | pass, clk_core 3 nets, clk_sys 4 | own check, r06 |
+| clk_sys insertion | at most 3.5 ns from its pad | 3.478 ns slow, 2.212 typical, 1.493 fast | own check on sign-off's parasitics, r06 |
+| TopMetal2 spacing | 5 um beside lines wider than 5 um over 50 um | pass, 117 wide parts | own check, r06 |
+| scan flush | every chain shifts in order | pass, 8 chains, 256 bits each | own check on the final netlist, r06 |
+| global route | no overflow | 0 | r04, r06 |
+| detailed route | no violation | 0 router violations, 0 antenna nets | r06 |
+| DRC, LVS | clean | LVS clean; DRC see `signoff/pending` | sign-off of r06 (runs/) |
 
 Every open item stands in `signoff/pending`. The run records in `runs/`
 give the cause and fix behind each figure.
