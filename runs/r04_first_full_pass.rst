@@ -231,3 +231,24 @@ variant=base_eco``) read:
 
 So ``make signoff`` judges the routed database itself, and the ECO stage
 stays apart until it keeps the trunks (commit e7f7336).
+
+Design rule check of the r06 GDS
+--------------------------------
+
+The kit's deck, as sign-off runs it on the r06 GDS (marker counts from its
+result databases, ``drc/*.lyrdb`` of that run):
+
+============================= ========= ==========================================
+rule                          markers   cause
+============================= ========= ==========================================
+metal fill off grid           3,224,056 Metal2 to TopMetal2 fill squares at pitches
+                                        that are no multiple of 5 nm
+Pad.fR (Metal2 to TopMetal2)  989       at the pad cells
+TV2.a, TV2.b                  72, 72    TopVia2 arrays of the grid
+TM1.b, TM2.b                  2, 1      spacing near pad straps
+GFil.g                        1         GatPoly density 14.7 % of 15 %
+M2Fil.h, M3Fil.h              4, 2      800 um windows over the macro blocks
+============================= ========= ==========================================
+
+The GatPoly fill spacing (GFil.c, 97,514 markers in r04) and the global
+Metal2 density (M2.j) are clean after commit ca29231.

@@ -81,12 +81,22 @@ table give the cause and the fix for every run that decided something.
      - 1,273,471
      - ``r04_first_full_pass.rst``
    * - r06
-     - 406fc50, 6e40cfe
-     - fixes of r04, routed, GDS, whole sign-off run (base) and ECO
-     - see record
-     - see record
-     - see record
+     - 406fc50, ca29231
+     - fixes of r04, routed, GDS, whole sign-off run
+     - -1.783 (sign-off, func)
+     - -51.3
+     - -0.071 (func, fast); -0.799 (shift, slow)
      - 0
-     - see record
+     - router 0; deck: see record
      - 1,351,706
+     - ``r04_first_full_pass.rst``
+   * - r06 ECO
+     - 6e40cfe
+     - ECO on sign-off's parasitics of r06, routed, GDS
+     - -2.201 (sign-off, func)
+     - -457
+     - +0.046 (func); -0.653 (shift, slow)
+     - 0
+     - router: 4 opens, 5 shorts, 9 min-area on the trunks
+     - 1,355,259
      - ``r04_first_full_pass.rst``
