@@ -406,15 +406,15 @@ west    ``stream0_`` to ``stream3_`` (data and frame), one VDD, one VSS         
 north   ``stream4_`` to ``stream7_``, one VDD, one VSS                              22
 east    ``cal_data[11:0]``, ``cal_valid``, ``cal_hold``, ``clk_sys``, two VDD,      21
         two VSS, one IOVDD, one IOVSS
-south   ``daq_data[11:0]``, ``daq_valid``, ``daq_ready``, ``ring_*``, ``rst_n``,       28
-        ``fill_sync``, ``test_mode``, ``clk_core``, one VDD, one VSS, two IOVDD,
-        two IOVSS
+south   ``daq_data[11:0]``, ``daq_valid``, ``daq_ready``, ``clk_ring``, ``ring_*``,    28
+        ``rst_n``, ``fill_sync``, ``test_mode``, ``clk_core``, one VDD, one VSS,
+        two IOVDD, two IOVSS
 ======= ========================================================================== =======
 
 Inputs use ``sg13g2_IOPadIn`` and outputs ``sg13g2_IOPadOut16mA``. The pad
 order within each side is listed in ``flow/floorplan.json``, which the
-floorplan places as given, and the pinout table of the integration notes is
-generated from it.
+floorplan places as given. The pinout table of the integration notes is
+generated from the routed database and checked against that order.
 
 Floorplan
 ---------

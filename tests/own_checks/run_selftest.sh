@@ -70,6 +70,17 @@ expect utilization_high fail '^FAIL final .*: 72\.0 %' \
 expect utilization_low fail '^FAIL placed .*: 36\.0 %' \
   python3 scripts/check_utilization.py $cases/utilization/low.def $cases/utilization/good.def
 
+# Signal routing layers
+layers=$out/signal_layers
+python3 $cases/signal_layers/make_cases.py $cases/signal_layers/chip.def $layers > "$out/signal_layers_cases.log" 2>&1
+expect signal_layers_good pass '^PASS pad connections: 2 pad nets' python3 scripts/check_signal_layers.py $cases/signal_layers/chip.def
+expect signal_layers_good_db pass '^PASS signal nets: 5 checked, 0 ' python3 scripts/check_signal_layers.py $layers/good.odb
+expect signal_layers_bad_core fail '^FAIL core_mid: TopVia1, TopMetal1, .*not a pad connection' \
+  python3 scripts/check_signal_layers.py $layers/bad_core.odb
+expect signal_layers_bad_pad fail '^FAIL data_in: TopMetal2, .*beyond u_pad_in and its bond pad' \
+  python3 scripts/check_signal_layers.py $layers/bad_pad.odb
+expect signal_layers_missing_db fail '^FAIL no database' python3 scripts/check_signal_layers.py $out/none.odb
+
 # Scan flush
 python3 $cases/scan_flush/make_netlists.py $out/scan > "$out/scan_cases.log" 2>&1
 expect scan_good pass '^PASS scan_flush$' env OUT=$out/scan_good scripts/scan_flush.sh $out/scan/good.v
