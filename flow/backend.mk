@@ -28,12 +28,13 @@ export BACKEND_SDC = $(BACKEND_FLOW)/sdc/ths_chip_func.sdc
 export SLEW_MARGIN = 20
 export CAP_MARGIN = 20
 export SETUP_SLACK_MARGIN = 0.0
-export HOLD_SLACK_MARGIN = 0.05
+export HOLD_SLACK_MARGIN = 0.08
 
 # Routing. Global routing stops on overflow: with -allow_congestion the
 # router went on dropping non-default rules for over an hour here, the
 # trunks' among them. Antennas and filler cells go in after global routing.
 # Decap cells break Metal1 spacing on this kit, so only plain fillers go in.
+export PRE_GLOBAL_ROUTE_TCL = $(BACKEND_SCRIPTS)/set_rc.tcl
 export SKIP_ANTENNA_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(BACKEND_SCRIPTS)/post_global_route.tcl
 export ANTENNA_RATIO_MARGIN = 30
@@ -63,8 +64,8 @@ BACKEND_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath $(BACKEND_CONFIG)) WORK_HOME=$(abspath $(BACKEND_WORK)) \
   FLOW_VARIANT=$(BACKEND_VARIANT) NUM_CORES=$(BACKEND_CORES)
 
-CTS_INPUTS = $(BACKEND_MK) $(BACKEND_SDC_SOURCE) $(addprefix $(BACKEND_FLOW)/backend/,scan_stitch.tcl cts.tcl post_cts.tcl report.tcl)
-ROUTE_INPUTS = $(BACKEND_FLOW)/backend/post_global_route.tcl $(BACKEND_FLOW)/fastroute.tcl
+CTS_INPUTS = $(BACKEND_MK) $(BACKEND_SDC_SOURCE) $(addprefix $(BACKEND_FLOW)/backend/,scan_stitch.tcl cts.tcl post_cts.tcl report.tcl set_rc.tcl)
+ROUTE_INPUTS = $(BACKEND_FLOW)/backend/post_global_route.tcl $(BACKEND_FLOW)/backend/set_rc.tcl $(BACKEND_FLOW)/fastroute.tcl
 DETAIL_INPUTS = $(BACKEND_FLOW)/backend/post_detail_route.tcl
 GDS_INPUTS = $(BACKEND_FLOW)/backend/finish_gds.py
 BACKEND_SDC_SOURCE = $(BACKEND_FLOW)/sdc/ths_chip_func.sdc

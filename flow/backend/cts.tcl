@@ -1,5 +1,7 @@
 # Scan chains, clock trunks and tap nets ahead of the tree builder
 
+source $::env(BACKEND_SCRIPTS)/set_rc.tcl
+
 # Chains go in first, while the scan inputs are still open
 if {[info exists ::env(SCAN_STITCH_TCL)] && $::env(SCAN_STITCH_TCL) ne ""} {
   source $::env(SCAN_STITCH_TCL)

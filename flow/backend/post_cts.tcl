@@ -4,8 +4,29 @@ source $::env(BACKEND_SCRIPTS)/report.tcl
 
 # Port budgets follow the tree, so the constraints are read again now that
 # it stands. The flow has dropped SDC_FILE at this stage.
+#
+# The repair steps also hold the crossings as shift mode times them. There the
+# tester drives all three clock pads from one source, so every path between
+# the clocks gets a zero-cycle hold check, which the functional SDC waives.
+# Its hold waiver on the crossings is left out of the copy read here; the
+# edges of the three functional clocks coincide at zero, so the check is the
+# same as in shift. The flow writes these constraints into 4_cts.sdc, which
+# the later stages read.
 set ::clock_tree_built 1
-read_sdc $::env(BACKEND_SDC)
+set stream [open $::env(BACKEND_SDC)]
+set constraints [read $stream]
+close $stream
+set waiver {    set_false_path -hold -from [get_clocks $from_clock] -to [get_clocks $to_clock]}
+set at [string first $waiver $constraints]
+if {$at < 0 || [string first $waiver $constraints [expr {$at + 1}]] >= 0} {
+  utl::error FLW 926 "Repair constraints: the crossing hold waiver is not found exactly once in $::env(BACKEND_SDC)."
+}
+set constraints [string replace $constraints $at [expr {$at + [string length $waiver]}] ""]
+set repair_sdc $::env(RESULTS_DIR)/4_cts_repair.sdc
+set stream [open $repair_sdc w]
+puts -nonewline $stream $constraints
+close $stream
+read_sdc $repair_sdc
 set_propagated_clock [all_clocks]
 
 # Trunks of clk_core and clk_sys at double width and spacing, from the pad
@@ -101,7 +122,13 @@ flush $channel
 # net with up to eight gates, and the enable drivers sized for one gate gave
 # slews of several nanoseconds. Then setup and hold at both corners, and
 # legalization.
+# Nets that only test mode drives are constant under the functional case
+# analysis, and repair_design passes over them (a test_mode inverter drove
+# eight SRAM gates across 1.6 mm at 5.3 ns in run r06), so test_mode is left
+# free while the nets are repaired.
+unset_case_analysis [get_ports test_mode]
 repair_design_helper
+set_case_analysis 0 [get_ports test_mode]
 estimate_parasitics -placement
 repair_timing_helper
 detailed_placement

@@ -3,6 +3,15 @@
 source $::env(BACKEND_SCRIPTS)/report.tcl
 set channel [open $::env(REPORTS_DIR)/5_1_grt_backend.rpt w]
 
+# Nets that only test mode drives, on the global routes (see post_cts.tcl)
+estimate_parasitics -global_routing
+unset_case_analysis [get_ports test_mode]
+global_route -start_incremental
+repair_design_helper
+detailed_placement
+global_route -end_incremental
+set_case_analysis 0 [get_ports test_mode]
+
 # Diodes where the global routes break the antenna ratio, with a margin
 repair_antennas -iterations 5 -ratio_margin $::env(ANTENNA_RATIO_MARGIN)
 check_placement -verbose
