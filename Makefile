@@ -4,7 +4,7 @@ SHELL := /bin/bash
 CONFIG := signoff/ths_chip.toml
 JOBS ?= 8
 
-.PHONY: all ci print-ci-steps cases model model-test selftest bench latency function early floorplan-check own-checks signoff clean
+.PHONY: all ci print-ci-steps cases model model-test selftest bench latency function early floorplan-check own-checks signoff em-ir-report views clean
 
 all: ci
 
@@ -70,6 +70,14 @@ signoff: place
 	$(MAKE) -f Makefile -f flow/backend.mk gds
 	signoff run $(CONFIG) -j $(JOBS) --record --out build/signoff/ths_chip
 	$(MAKE) own-checks
+	$(MAKE) em-ir-report
+
+# Supply reports per rail from the whole sign-off run, for the hand-off
+RUN ?= final
+em-ir-report:
+	python3 scripts/power_report.py --run build/signoff/ths_chip --label $(RUN) --out runs/em_ir
+
+include flow/views.mk
 
 clean:
 	rm -rf build/*

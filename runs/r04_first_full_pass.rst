@@ -226,8 +226,9 @@ variant=base_eco``) read:
 * met: func hold at every corner (+0.046 ns fast), crossings, constrained,
   exceptions, sdc, power (37.7 mW at the ``fill_start`` workload, 28.4 mW
   of it clock), ir (0.31 %, 3.8 mV, against 1.6 %); and the EM own check on
-  its current files: every segment and via of VDD and VSS under 3.2 % of the
-  LEF limit.
+  its current files: every segment and via of VDD and VSS under 35 % of the
+  LEF limit, the worst a VDD Metal1 rail at 29.9 % (its log, read again
+  for the supply report; an earlier line of this record said 3.2 %).
 
 So ``make signoff`` judges the routed database itself, and the ECO stage
 stays apart until it keeps the trunks (commit e7f7336).

@@ -266,7 +266,14 @@ def nearest_via(index, row):
     return best
 
 
-def check_net(net_name, path, block, layers, order):
+def measure_net(net_name, path, block, layers, order, part_of=None):
+    """Worst grid segment and via of each layer, from the run's current file.
+
+    part_of(layer, x, y), if given, names the part of the grid at a point, and
+    the worst is then kept for each layer and part. Returns the row count and
+    dictionaries of the worst items (by layer and part), the worst items inside
+    cell or macro pins (by layer) and the rows that match no metal or via.
+    """
     routing = {name for name, (kind, _, _) in layers.items() if kind == "ROUTING"}
     cuts = {name for name, (kind, _, _) in layers.items() if kind == "CUT"}
     rows = read_rows(path, routing)
@@ -309,22 +316,27 @@ def check_net(net_name, path, block, layers, order):
             raise CheckError(f"{layer} carries current and the LEF gives it no DC limit or width")
         layer_rows.sort(key=lambda row: row[6], reverse=True)
         for row in layer_rows:
-            if layer in worst and row[6] * 1e3 / floor / limit <= worst[layer][0]:
-                break
+            part = None if part_of is None else part_of(layer, (row[1] + row[4]) / 2, (row[2] + row[5]) / 2)
+            key = (layer, part)
+            if key in worst and row[6] * 1e3 / floor / limit <= worst[key][0]:
+                if part_of is None:
+                    break
+                continue
             width, grid = segment_width(metal[layer], row)
             if width is None:
                 unresolved[layer] = unresolved.get(layer, 0) + 1
                 continue
             density = row[6] * 1e3 / width
             ratio = density / limit
-            where = f"{density:.4g} mA/um in {width:.3g} um at ({row[1]:.2f}, {row[2]:.2f})"
+            item = {"kind": "segment", "density": density, "width": width, "x": row[1], "y": row[2],
+                    "current": row[6]}
             if not grid:
                 # Cell and macro pins are the library's own metal
                 if layer not in in_pins or ratio > in_pins[layer][0]:
-                    in_pins[layer] = (ratio, where)
+                    in_pins[layer] = (ratio, item)
                 continue
-            if layer not in worst or ratio > worst[layer][0]:
-                worst[layer] = (ratio, where)
+            if key not in worst or ratio > worst[key][0]:
+                worst[key] = (ratio, item)
 
     for cut, index in vias.items():
         limit = layers[cut][1]
@@ -335,26 +347,57 @@ def check_net(net_name, path, block, layers, order):
                 raise CheckError(f"{cut} carries current and the LEF gives it no DC limit")
             per_cut = current * 1e3 / count
             ratio = per_cut / limit
-            if cut not in worst or ratio > worst[cut][0]:
-                centre = ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2)
-                worst[cut] = (ratio, f"{per_cut:.4g} mA a cut over {count} cuts at ({centre[0]:.2f}, {centre[1]:.2f})")
+            centre = ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2)
+            key = (cut, None if part_of is None else part_of(cut, *centre))
+            if key not in worst or ratio > worst[key][0]:
+                worst[key] = (ratio, {"kind": "via", "per_cut": per_cut, "cuts": count, "x": centre[0],
+                                      "y": centre[1], "current": current})
 
+    return len(rows), worst, in_pins, unresolved
+
+
+def describe(item):
+    if item["kind"] == "via":
+        return f"{item['per_cut']:.4g} mA a cut over {item['cuts']} cuts at ({item['x']:.2f}, {item['y']:.2f})"
+    return f"{item['density']:.4g} mA/um in {item['width']:.3g} um at ({item['x']:.2f}, {item['y']:.2f})"
+
+
+def check_net(net_name, path, block, layers, order):
+    cuts = {name for name, (kind, _, _) in layers.items() if kind == "CUT"}
+    count, worst, in_pins, unresolved = measure_net(net_name, path, block, layers, order)
     failed = False
     for name in order:
         if name in unresolved:
             print(f"FAIL {net_name} {name}: {unresolved[name]} rows match no {'via' if name in cuts else 'metal'} of the layout")
             failed = True
-        if name in worst:
-            ratio, text = worst[name]
+        if (name, None) in worst:
+            ratio, item = worst[(name, None)]
             verdict = "PASS" if ratio < BAR else "FAIL"
             failed |= verdict == "FAIL"
-            print(f"{verdict} {net_name} {name}: {text}, {100 * ratio:.2f} % of the LEF limit {layers[name][1]:g} "
+            print(f"{verdict} {net_name} {name}: {describe(item)}, {100 * ratio:.2f} % of the LEF limit {layers[name][1]:g} "
                   f"(bar {100 * BAR:.0f} %, margin {100 * (BAR - ratio):.2f} points)")
-        if name in in_pins and (name not in worst or in_pins[name][0] > worst[name][0]):
-            ratio, text = in_pins[name]
-            print(f"note: {net_name} {name}: inside cell or macro pins, not judged: {text}, {100 * ratio:.2f} % of the LEF limit")
-    print(f"note: {net_name}: {len(rows)} rows from {path}")
+        if name in in_pins and ((name, None) not in worst or in_pins[name][0] > worst[(name, None)][0]):
+            ratio, item = in_pins[name]
+            print(f"note: {net_name} {name}: inside cell or macro pins, not judged: {describe(item)}, {100 * ratio:.2f} % of the LEF limit")
+    print(f"note: {net_name}: {count} rows from {path}")
     return not failed
+
+
+def load_block(run, odb_path, def_file, lef):
+    """The layout the currents were solved on: the run's database, another one, or a DEF."""
+    database = odb.dbDatabase.create()
+    if def_file:
+        if not os.path.isfile(def_file):
+            raise CheckError(f"no layout at {def_file}")
+        odb.read_lef(database, lef)
+        if odb.read_def(database.getTech(), def_file) is None:
+            raise CheckError(f"{def_file} could not be read")
+    else:
+        odb_path = odb_path or os.path.join(run, "layout", "final.odb")
+        if not os.path.isfile(odb_path):
+            raise CheckError(f"no layout at {odb_path}")
+        odb.read_db(database, odb_path)
+    return database.getChip().getBlock()
 
 
 def main():
@@ -370,19 +413,7 @@ def main():
     passed = True
     try:
         layers, order = parse_lef(args.lef)
-        database = odb.dbDatabase.create()
-        if args.def_file:
-            if not os.path.isfile(args.def_file):
-                raise CheckError(f"no layout at {args.def_file}")
-            odb.read_lef(database, args.lef)
-            if odb.read_def(database.getTech(), args.def_file) is None:
-                raise CheckError(f"{args.def_file} could not be read")
-        else:
-            odb_path = args.odb or os.path.join(args.run, "layout", "final.odb")
-            if not os.path.isfile(odb_path):
-                raise CheckError(f"no layout at {odb_path}")
-            odb.read_db(database, odb_path)
-        block = database.getChip().getBlock()
+        block = load_block(args.run, args.odb, args.def_file, args.lef)
         for net_name in args.nets:
             path = os.path.join(args.run, "ir", f"{net_name}.current.csv")
             if not os.path.isfile(path):

@@ -95,5 +95,18 @@ expect scan_bad_in_gate fail '^FAIL u_chain2_flop0: scan input is driven by u_sc
 expect reset_x_good pass '^PASS reset_x$' env OUT=$out/reset_x_good scripts/reset_xcheck.sh $cases/reset_x/good/ths_chip.sv
 expect reset_x_bad fail '^FAIL daq_valid: unknown at' env OUT=$out/reset_x_bad scripts/reset_xcheck.sh $cases/reset_x/bad/ths_chip.sv
 
+# Supply reports
+expect power_report_good pass '^VDD: drop 1\.20 mV \(0\.100 %, limit 1\.6 %\).* EM worst 45\.5 % of the derated limit on Metal1' \
+  python3 scripts/power_report.py --run $cases/power_report/good --label case --out $out/power_report_good \
+  --def $cases/em/grid.def --nets VDD
+expect power_report_missing fail '^FAIL missing input .*/report\.json' \
+  python3 scripts/power_report.py --run $cases/em/good --label case --out $out/power_report_missing \
+  --def $cases/em/grid.def --nets VDD
+cp -r $cases/power_report/good $out/power_report_bad
+sed -i '3s/1\.199600/1.1996V/' $out/power_report_bad/ir/VDD.voltage.csv
+expect power_report_bad_voltage fail '^FAIL .*VDD\.voltage\.csv:3: unreadable number' \
+  python3 scripts/power_report.py --run $out/power_report_bad --label case --out $out/power_report_bad_out \
+  --def $cases/em/grid.def --nets VDD
+
 echo "selftest: $passed passed, $failed failed"
 [ $failed -eq 0 ]

@@ -33,7 +33,7 @@ cause.
 | hold, every corner | met | func -0.071 ns (18 endpoints, fast); shift -0.799 ns (slow) | sign-off of r06 (runs/) (open) |
 | core utilization | 53 % | 53.2 % placed, 58.4 % routed | r06, own check |
 | cells | about 30,000 (size bar 90,000) | 46,645 synthesized (ABC buffers aside); 72,485 instances routed | r02c, r06 |
-| supply EM | every segment and via below 35 % of the LEF DC limit | at most 3.2 % (ECO layout, same grid) | own check on r06 ECO (open on r06 itself) |
+| supply EM | every segment and via below 35 % of the LEF DC limit | at most 29.9 % (VDD Metal1 rail; ECO layout, same grid) | own check on r06 ECO (open on r06 itself) |
 | static IR drop | 1.6 % at the workload's power | 0.31 % at 37.7 mW (ECO layout, same grid) | sign-off of r06 ECO (open on r06 itself) |
 | clock trunks | double width and spacing, pad to first branch | pass, clk_core 3 nets, clk_sys 4 | own check, r06 |
 | clk_sys insertion | at most 3.5 ns from its pad | 3.478 ns slow, 2.212 typical, 1.493 fast | own check on sign-off's parasitics, r06 |
