@@ -82,11 +82,14 @@ proc inner_shape {shapes} {
 }
 
 # Grid shapes of a net on one layer, in side coordinates
-proc grid_shapes {net layer side} {
+proc grid_shapes {net layer side {wires_only 0}} {
   set shapes {}
   foreach swire [[[ord::get_db_block] findNet $net] getSWires] {
     foreach box [$swire getWires] {
       if {[$box isVia]} {
+        if {$wires_only} {
+          continue
+        }
         set via [$box getTechVia]
         if {$via eq "NULL"} {
           set via [$box getBlockVia]
@@ -126,16 +129,91 @@ proc clear_of {segment obstacles clearance} {
   return 1
 }
 
-# TopVia2 array filling the overlap of two shapes, in side coordinates
+proc clear_or_merged {segment shapes clearance} {
+  lassign $segment a0 a1 d0 d1
+  foreach shape $shapes {
+    lassign $shape b0 b1 e0 e1
+    set merged [expr {$a0 <= $b1 && $b0 <= $a1 && $d0 <= $e1 && $e0 <= $d1}]
+    if {!$merged && ![clear_of $segment [list $shape] $clearance]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# TopVia2 cut arrays of a net, in side coordinates
+proc grid_cuts {net side} {
+  set boxes {}
+  foreach swire [[[ord::get_db_block] findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia]} {
+        continue
+      }
+      set via [$box getTechVia]
+      if {$via eq "NULL"} {
+        set via [$box getBlockVia]
+      }
+      if {[[$via getBottomLayer] getName] eq "TopMetal1" && [[$via getTopLayer] getName] eq "TopMetal2"} {
+        lappend boxes [to_side $side [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  return $boxes
+}
+
+# The largest part of a region that keeps a margin from every box
+proc trim {region boxes margin} {
+  foreach box $boxes {
+    lassign $region a0 a1 d0 d1
+    lassign $box b0 b1 e0 e1
+    set b0 [expr {$b0 - $margin}]
+    set b1 [expr {$b1 + $margin}]
+    set e0 [expr {$e0 - $margin}]
+    set e1 [expr {$e1 + $margin}]
+    if {$a0 >= $b1 || $b0 >= $a1 || $d0 >= $e1 || $e0 >= $d1} {
+      continue
+    }
+    set best {}
+    set best_area 0
+    foreach part [list [list $a0 [expr {min($a1, $b0)}] $d0 $d1] [list [expr {max($a0, $b1)}] $a1 $d0 $d1] \
+      [list $a0 $a1 $d0 [expr {min($d1, $e0)}]] [list $a0 $a1 [expr {max($d0, $e1)}] $d1]] {
+      lassign $part p0 p1 q0 q1
+      set area [expr {max(0, $p1 - $p0) * max(0, $q1 - $q0)}]
+      if {$area > $best_area} {
+        set best $part
+        set best_area $area
+      }
+    }
+    if {$best eq ""} {
+      return {}
+    }
+    set region $best
+  }
+  return $region
+}
+
+# TopVia2 array filling the overlap of two shapes, in side coordinates. A strap
+# merged into a grid shape of its own rail can overlap one of the grid's TopVia2
+# arrays, so the array keeps to the part of the overlap that stays clear of
+# those: cuts of two arrays on one spot fuse into odd shapes (TV2.a, TV2.b).
 proc add_via {swire side overlap} {
   set block [ord::get_db_block]
   set tech [ord::get_db_tech]
-  lassign [from_side $side {*}$overlap] x0 y0 x1 y1
   set cut 900
   set spacing 1060
   set enclosure 550
+  # Every array keeps 0.5 um of metal around its cuts (TV2.c, TV2.d), so a
+  # margin of 10 nm to its outline leaves 1.06 um between cuts.
+  set overlap [trim $overlap [grid_cuts [[$swire getNet] getName] $side] [expr {$spacing - $enclosure - 500}]]
+  if {$overlap eq ""} {
+    return 0
+  }
+  lassign [from_side $side {*}$overlap] x0 y0 x1 y1
   set columns [expr {($x1 - $x0 - 2 * $enclosure + $spacing) / ($cut + $spacing)}]
   set rows [expr {($y1 - $y0 - 2 * $enclosure + $spacing) / ($cut + $spacing)}]
+  if {$columns < 1 || $rows < 1} {
+    return 0
+  }
   set name "pad_entry_via_${columns}x${rows}"
   set via [$block findVia $name]
   if {$via eq "NULL"} {
@@ -222,24 +300,49 @@ foreach inst [$block getInsts] {
     }
   }
 
-  # Along the side, as near the pad's centre as the other rail's shapes allow
+  # Along the side, as near the pad's centre as the grid allows. We look
+  # first for a place clear of the own rail's straps and ring lines as well,
+  # apart from the ring line that the strap lands on, and only then let the
+  # strap merge into one of them. A strap a fraction of a micron beside a
+  # grid shape of its own rail leaves a notch (TM1.b, TM2.b), so it either
+  # overlaps such a shape or keeps the clearance.
   lassign $pin pin_a0 pin_a1
   set centre [expr {($pin_a0 + $pin_a1) / 2}]
   set half [expr {$strap_width / 2}]
-  set obstacles [dict create TopMetal1 [grid_shapes $other_net TopMetal1 $side] \
-    TopMetal2 [grid_shapes $other_net TopMetal2 $side]]
+  set obstacles [dict create]
+  set own_shapes [dict create]
+  foreach layer {TopMetal1 TopMetal2} {
+    dict set obstacles $layer [grid_shapes $other_net $layer $side]
+    set shapes {}
+    foreach shape [grid_shapes $net $layer $side 1] {
+      if {$shape ne $own_line} {
+        lappend shapes $shape
+      }
+    }
+    dict set own_shapes $layer $shapes
+  }
   set chosen ""
-  for {set shift 0} {$shift <= ($pin_a1 - $pin_a0 - $strap_width) / 2} {incr shift $step} {
-    foreach a [list [expr {$centre - $shift}] [expr {$centre + $shift}]] {
-      set fits 1
-      foreach segment $segments {
-        lassign $segment layer d0 d1
-        if {![clear_of [list [expr {$a - $half}] [expr {$a + $half}] $d0 $d1] [dict get $obstacles $layer] $clearance]} {
-          set fits 0
+  foreach merge {0 1} {
+    for {set shift 0} {$shift <= ($pin_a1 - $pin_a0 - $strap_width) / 2} {incr shift $step} {
+      foreach a [list [expr {$centre - $shift}] [expr {$centre + $shift}]] {
+        set fits 1
+        foreach segment $segments {
+          lassign $segment layer d0 d1
+          set box [list [expr {$a - $half}] [expr {$a + $half}] $d0 $d1]
+          if {![clear_of $box [dict get $obstacles $layer] $clearance]} {
+            set fits 0
+          } elseif {!$merge && ![clear_of $box [dict get $own_shapes $layer] $clearance]} {
+            set fits 0
+          } elseif {$merge && ![clear_or_merged $box [dict get $own_shapes $layer] $clearance]} {
+            set fits 0
+          }
+        }
+        if {$fits} {
+          set chosen $a
+          break
         }
       }
-      if {$fits} {
-        set chosen $a
+      if {$chosen ne ""} {
         break
       }
     }
