@@ -4,7 +4,8 @@ wiring stay exactly as the database has them. Fill is drawn on the kit's
 filler datatype (22) as a regular grid of squares, each wholly inside the
 free area of its layer, and the grid's pitch on each metal layer is chosen
 for a global density inside the kit's bounds. The work runs in tiles whose
-edges fall between grid squares, so no square is cut or drawn twice.
+edges fall between grid squares, so no square is cut or drawn twice. Every
+pitch, tile and square edge is a multiple of the kit's 5 nm grid.
 """
 
 import os
@@ -25,36 +26,48 @@ TILE_UM = 300.0
 # that every 800 um window of the density rules reaches its 25 %
 SPARSE_TILE = 0.30
 THREADS = int(globals().get("threads", 4))
+GRID_UM = 0.005
 
 # GDS layers of the kit
 ACTIV, GATPOLY, CONT, METAL1, METAL2, METAL3, METAL4, METAL5 = 1, 5, 6, 8, 10, 30, 50, 67
 TOPMETAL1, TOPMETAL2, EDGESEAL, PASSIV, TRANS, NOMETFILLER = 126, 134, 39, 9, 26, 160
 
 # Metal fill: name, layer, square side and space to other metal (um), the
-# densest and sparsest pitch, and the global density aimed at. The kit
-# allows 35 to 60 % on Metal1 to Metal5 and 25 to 70 % on the top metals.
+# densest and sparsest pitch, the global density aimed at, and whether the
+# room left between routes takes cut pieces as well. The kit allows 35 to
+# 60 % on Metal1 to Metal5 and 25 to 70 % on the top metals.
 # In run r04 Metal2 reached only 33.6 % at the densest pitch of 3.2 um
 # (M2.j asks 35 %), so the lower metals may now go to 2.6 um.
 METALS = [
-    ("Metal1", METAL1, 1.0, 0.42, 1.8, 6.0, 0.45),
-    ("Metal2", METAL2, 2.0, 0.42, 2.6, 8.0, 0.45),
-    ("Metal3", METAL3, 2.0, 0.42, 2.6, 8.0, 0.45),
-    ("Metal4", METAL4, 2.0, 0.42, 2.6, 8.0, 0.45),
-    ("Metal5", METAL5, 2.0, 0.42, 2.6, 8.0, 0.45),
-    ("TopMetal1", TOPMETAL1, 5.0, 3.0, 8.0, 16.0, 0.40),
-    ("TopMetal2", TOPMETAL2, 5.0, 3.0, 8.0, 16.0, 0.40),
+    ("Metal1", METAL1, 1.0, 0.42, 1.8, 6.0, 0.45, False),
+    ("Metal2", METAL2, 2.0, 0.42, 2.6, 8.0, 0.45, True),
+    ("Metal3", METAL3, 2.0, 0.42, 2.6, 8.0, 0.45, True),
+    ("Metal4", METAL4, 2.0, 0.42, 2.6, 8.0, 0.45, False),
+    ("Metal5", METAL5, 2.0, 0.42, 2.6, 8.0, 0.45, False),
+    ("TopMetal1", TOPMETAL1, 5.0, 3.0, 8.0, 16.0, 0.40, False),
+    ("TopMetal2", TOPMETAL2, 5.0, 3.0, 8.0, 16.0, 0.40, False),
 ]
 
+# Over routed logic Metal2 and Metal3 are mostly free, but seldom 2.84 um
+# wide, so a 2 um square rarely fits: in run r06 the 800 um windows there
+# held 15 to 25 % (M2Fil.h and M3Fil.h ask 25 %). In sparse tiles the room
+# the squares leave is cut into cells of 5 um, 0.42 um apart, and each cell
+# keeps the part of the room a 1 um square can sweep. Pieces with a waist
+# under 1 um or closer than 0.42 um to another piece are dropped.
+PIECE_PITCH_UM = 5.0
+PIECE_WIDTH_UM = 1.0
+
 # Front-end fill, outside every cell: an Activ square of 3.4 um on a 5 um
-# grid, with GatPoly bars in the gaps above and beside it. GatPoly fill
-# keeps 0.8 um to other GatPoly fill (GFil.c), corner to corner too: the
-# bar above ends 0.8 um below the next row, and the bar beside ends 0.8 um
-# below the bar above. (Bars of 2.7 x 1.4 um in both gaps stood 0.14 um
-# apart at the corners of diagonal neighbours, 97,514 markers in run r04.)
-# Its spacing rule to Activ concerns drawn Activ only.
+# grid, and a GatPoly cross of two 1.4 x 4.2 um arms in the gaps at its
+# upper right corner, 0.1 um clear of the Activ squares around it. Arms in
+# line end 0.8 um apart, the GatPoly fill space (GFil.c). (Bars of
+# 2.7 x 1.4 um in both gaps stood 0.14 um apart at the corners of diagonal
+# neighbours, 97,514 markers in run r04, and the bars of run r06 left
+# GatPoly at 14.7 % of the 15 % that GFil.g asks.) Its spacing rule to
+# Activ concerns drawn Activ only.
 FEOL_PITCH_UM = 5.0
 ACTIV_BOX = (0.0, 0.0, 3.4, 3.4)
-GATPOLY_BOXES = [(0.0, 3.5, 4.2, 4.2), (3.5, 0.0, 4.9, 2.7)]
+GATPOLY_BOXES = [(2.1, 3.5, 6.3, 4.9), (3.5, 2.1, 4.9, 6.3)]
 CELL_KEEPOUT_UM = 1.2
 
 
@@ -118,12 +131,23 @@ def joined(terms):
     return " + ".join(term for term in terms if term is not None)
 
 
-def grid(bounds, box_um, pitch_um, dbu):
-    pitch = int(round(pitch_um / dbu))
-    x0, y0, x1, y1 = (int(round(value / dbu)) for value in box_um)
+def on_grid(value_um, dbu):
+    """A length in database units, rounded to the manufacturing grid."""
+    step = int(round(GRID_UM / dbu))
+    return step * int(round(value_um / dbu / step))
+
+
+def lattice(start, stop, pitch, tile):
+    """Square origins along one axis: each tile starts its own row at its edge."""
+    per_tile = max(1, tile // pitch)
+    return [origin + k * pitch for origin in range(start, stop, tile) for k in range(per_tile)]
+
+
+def grid(bounds, box_um, pitch, tile, dbu):
+    x0, y0, x1, y1 = (on_grid(value, dbu) for value in box_um)
     boxes = pya.Region()
-    for y in range(bounds.bottom, bounds.top, pitch):
-        for x in range(bounds.left, bounds.right, pitch):
+    for y in lattice(bounds.bottom, bounds.top, pitch, tile):
+        for x in lattice(bounds.left, bounds.right, pitch, tile):
             boxes.insert(pya.Box(x + x0, y + y0, x + x1, y + y1))
     return boxes
 
@@ -188,10 +212,12 @@ def main():
         index = layout.find_layer(layer, datatype)
         if index is not None:
             free -= pya.Region(top.begin_shapes_rec(index)).sized(int(1.1 / dbu))
-    activ = grid(bounds, ACTIV_BOX, FEOL_PITCH_UM, dbu).inside(free)
+    feol_pitch = on_grid(FEOL_PITCH_UM, dbu)
+    activ = grid(bounds, ACTIV_BOX, feol_pitch, feol_pitch, dbu).inside(free)
     gatpoly = pya.Region()
     for box in GATPOLY_BOXES:
-        gatpoly += grid(bounds, box, FEOL_PITCH_UM, dbu).inside(free)
+        gatpoly += grid(bounds, box, feol_pitch, feol_pitch, dbu).inside(free)
+    gatpoly.merge()
     top.shapes(layout.layer(ACTIV, FILLER)).insert(activ)
     top.shapes(layout.layer(GATPOLY, FILLER)).insert(gatpoly)
     for name, layer in (("Activ", ACTIV), ("GatPoly", GATPOLY)):
@@ -203,7 +229,7 @@ def main():
         say(f"{name:9s} density {100 * total.value * dbu * dbu / chip_area:5.1f} %")
 
     # Metals: the free area first, then the pitch that brings the layer to its aim
-    for name, layer, side, space, densest, sparsest, aim in METALS:
+    for name, layer, side, space, densest, sparsest, aim, pieces in METALS:
         layers = {"metal": (layer, (0, 2, FILLER)), "nofill": (layer, (NOFILL,)),
                   "nometal": (NOMETFILLER, (0,)), "trans": (TRANS, (0,)), "passiv": (PASSIV, (0,))}
         guard = 5.0 if layer in (TOPMETAL1, TOPMETAL2) else 0.0
@@ -228,27 +254,39 @@ def main():
         if wanted <= 0 or room_um2 <= 0:
             say(f"{name:9s} drawn {100 * covered_um2 / chip_area:5.1f} %, no fill needed")
             continue
-        pitch = min(sparsest, max(densest, side / (wanted / room_um2) ** 0.5))
-        steps = max(1, int(TILE_UM / pitch))
-        tile_um = steps * pitch
-        dense_pitch = tile_um / int(tile_um / densest)
+        # Both grids restart at every tile edge, so the tile is a whole
+        # number of regular pitches and the dense grid leaves a wider gap there
+        pitch = on_grid(min(sparsest, max(densest, side / (wanted / room_um2) ** 0.5)), dbu)
+        tile = pitch * max(1, int(TILE_UM / dbu) // pitch)
+        dense_pitch = on_grid(densest, dbu)
+        piece_pitch = on_grid(PIECE_PITCH_UM, dbu)
+        regular = grid(bounds, (0.0, 0.0, side, side), pitch, tile, dbu)
+        dense = grid(bounds, (0.0, 0.0, side, side), dense_pitch, tile, dbu)
+        cells = grid(bounds, (0.0, 0.0, PIECE_PITCH_UM - space, PIECE_PITCH_UM - space), piece_pitch, tile, dbu) \
+            if pieces else pya.Region()
         fill = pya.Region()
-        squares = grid(bounds, (0.0, 0.0, side, side), pitch, dbu)
-        dense = grid(bounds, (0.0, 0.0, side, side), dense_pitch, dbu)
-        tiles, names = processor(layout, top, layers, {"inside": inside, "grid": squares, "dense": dense},
-                                 tile_um, origin=(die.left, die.bottom), border_um=max(space, guard) + 1.0)
+        tiles, names = processor(layout, top, layers, {"inside": inside, "grid": regular, "dense": dense,
+                                                       "cells": cells, "none": pya.Region()},
+                                 tile * dbu, origin=(die.left, die.bottom), border_um=max(space, guard) + 1.0)
         tiles.output("fill", fill)
         tiles.var("space", int(round(space / dbu)))
         tiles.var("guard", int(round(guard / dbu)))
         tiles.var("sparse", SPARSE_TILE)
+        tiles.var("half", on_grid(PIECE_WIDTH_UM / 2, dbu))
+        tiles.var("width", on_grid(PIECE_WIDTH_UM, dbu))
         tiles.queue(f"var room = (inside & _tile) - ({blocked}); "
-                    f"var drawn = ({union(names, 'metal')} & _tile).area; "
-                    f"_output(fill, drawn < sparse * _tile.area ? dense.inside(room) : grid.inside(room))")
+                    f"var thin = ({union(names, 'metal')} & _tile).area < sparse * _tile.area; "
+                    f"var squares = thin ? dense.inside(room) : grid.inside(room); "
+                    f"var slots = thin ? cells : none; "
+                    f"var cut = ((room - squares.sized(space)) & slots).sized(-half).sized(half).rectilinear; "
+                    f"var wide = cut.not_interacting(cut.non_rectangles.width_check(width).polygons(1)); "
+                    f"var apart = wide.not_interacting(wide.space_check(space).polygons(1)); "
+                    f"_output(fill, squares + apart)")
         tiles.execute(f"{name} fill")
         top.shapes(layout.layer(layer, FILLER)).insert(fill)
         density = (covered_um2 + fill.area() * dbu * dbu) / chip_area
-        say(f"{name:9s} drawn {100 * covered_um2 / chip_area:5.1f} %, {fill.count():8d} squares of {side} um "
-            f"at {pitch:.2f} um, density {100 * density:5.1f} %")
+        say(f"{name:9s} drawn {100 * covered_um2 / chip_area:5.1f} %, {fill.count():8d} shapes, squares of {side} um "
+            f"at {pitch * dbu:.3f} um, density {100 * density:5.1f} %")
 
     layout.write(output)
     say(f"wrote {output}")
