@@ -8,18 +8,24 @@ ifdef DESIGN_CONFIG
 
 # Scan chains, clock trunks and the tree. IHP's fanout limit of 8 binds the
 # leaves. CTS_ARGS replaces the stock arguments, so they are repeated here;
-# the trunk script adds the tap nets to it.
+# the trunk script adds the tap nets to it. The clock gate copies count as
+# macro sinks for the tree builder, which by default clusters them four at a
+# time over up to 1.6 mm: they are clustered like registers instead. With
+# buffers every 300 um and sg13g2_buf_16 allowed, clk_sys insertion fell by
+# 0.25 ns at slow after the tree (runs r07, r08).
 export SCAN_STITCH_TCL = $(BACKEND_SCRIPTS)/scan_stitch.tcl
 export PRE_CTS_TCL = $(BACKEND_SCRIPTS)/cts.tcl
 export CTS_CLUSTER_SIZE = 8
 export CTS_CLUSTER_DIAMETER = 120
-export CTS_BUF_DISTANCE = 200
-export CTS_BUF_LIST = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8
+export CTS_BUF_DISTANCE = 300
+export CTS_BUF_LIST = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
   -sink_clustering_size $(CTS_CLUSTER_SIZE) \
   -sink_clustering_max_diameter $(CTS_CLUSTER_DIAMETER) \
+  -macro_clustering_size $(CTS_CLUSTER_SIZE) \
+  -macro_clustering_max_diameter $(CTS_CLUSTER_DIAMETER) \
   -distance_between_buffers $(CTS_BUF_DISTANCE) \
-  -buf_list {$(CTS_BUF_LIST)} -root_buf sg13g2_buf_8 -apply_ndr none
+  -buf_list {$(CTS_BUF_LIST)} -root_buf sg13g2_buf_16 -apply_ndr none
 
 # Timing repair after the tree, against the constraints read again
 export SKIP_CTS_REPAIR_TIMING = 1

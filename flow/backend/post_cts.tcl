@@ -113,6 +113,78 @@ proc ::trunk::reconnect_orphans {channel} {
 }
 ::trunk::reconnect_orphans $channel
 estimate_parasitics -placement
+
+# A register behind a clock gate copy sees the gate's delay on top of the
+# tree, since the tree builder balances the copies' clock pins against the
+# registers that no gate drives. Buffers ahead of the root of clk_core's
+# register tree make up the difference of the two medians at the slow
+# corner, one sg13g2_buf_8 at a time while that brings the medians closer.
+proc ::trunk::gated {pin} {
+  set net [get_nets -of_objects $pin]
+  for {set depth 0} {$depth < 40} {incr depth} {
+    set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+    if {$driver eq ""} { return 0 }
+    set cell [get_cells -of_objects $driver]
+    set master [get_property $cell ref_name]
+    if {[string match *lgcp* $master]} { return 1 }
+    set inputs [get_pins -quiet -of_objects $cell -filter "direction==input"]
+    if {[llength $inputs] != 1} { return 0 }
+    set net [get_nets -of_objects $inputs]
+  }
+  return 0
+}
+
+proc ::trunk::median {values} {
+  set sorted [lsort -real $values]
+  return [lindex $sorted [expr {[llength $sorted] / 2}]]
+}
+
+proc ::trunk::median_gap {clock} {
+  set gated {}
+  set free {}
+  foreach pin [all_registers -clock $clock -clock_pins -edge_triggered] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {![string is double -strict $arrival]} continue
+    if {[::trunk::gated $pin]} { lappend gated $arrival } else { lappend free $arrival }
+  }
+  if {[llength $gated] == 0 || [llength $free] == 0} { return 0.0 }
+  return [expr {[::trunk::median $gated] - [::trunk::median $free]}]
+}
+
+proc ::trunk::balance_gated {channel clock tap} {
+  set block [ord::get_db_block]
+  set root [$block findInst clkbuf_0_${tap}_regs]
+  if {$root == "NULL"} {
+    utl::error FLW 928 "Clock tree: no register tree root clkbuf_0_${tap}_regs under $tap."
+  }
+  set gap [::trunk::median_gap $clock]
+  puts $channel [format "tree built: %s gated registers %.3f ns behind the others (medians, slow)" $clock $gap]
+  for {set index 0} {$index < 4} {incr index} {
+    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [get_pins [$root getName]/A] \
+      -buffer_name ${clock}_balance_${index}_buf -net_name ${clock}_balance_$index
+    set added [[$root findITerm A] getNet]
+    set buffer [[::trunk::driver $added] getInst]
+    $added setSigType CLOCK
+    estimate_parasitics -placement
+    set next [::trunk::median_gap $clock]
+    if {abs($next) >= abs($gap)} {
+      set source [[$buffer findITerm A] getNet]
+      [$root findITerm A] disconnect
+      [$root findITerm A] connect $source
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $added
+      estimate_parasitics -placement
+      break
+    }
+    set gap $next
+    set root $buffer
+    puts $channel [format "tree built: %s buffer %s ahead of the register tree, gap %.3f ns" $clock [$buffer getName] $gap]
+  }
+}
+foreach tap [dict keys $::trunk::tap_sinks] {
+  if {[string match clk_core_* $tap]} { ::trunk::balance_gated $channel clk_core $tap }
+}
+
 report::slack $channel "tree built"
 puts $channel [report::capture report_checks -path_delay max -fields {slew cap fanout} -digits 3]
 puts $channel [report::capture report_checks -path_delay min -group_path_count 3 -fields {slew cap fanout} -digits 3]
