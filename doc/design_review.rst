@@ -295,5 +295,31 @@ of 30 and 18 of 20). The model's own tests passed 26 of 26
 of the first placement ended with no overflow on any layer, and the floorplan
 check passed on that placement.
 
+The ``config`` run now starts with the ring register map checks, which can
+also be run alone as ``ring_map`` (``bash scripts/run_bench.sh ring_map``).
+They read every register's reset value and length at ``ring_out``, write and
+read back every CONFIG bit, refuse each flipped CRC bit and short scans, load
+the last bits of long scans, and check when each field takes effect. The
+``window``, ``matcher`` and ``limits`` runs gained the directed cases
+``window_first_hit``, ``matcher_timer_start`` and ``limits_held_words``. With
+them the full bench passed 13 of 13 runs, and the mutant check on the current
+draw passed 28 of 30 and 19 of 20 in control logic. Of the two survivors,
+mutant 19 (``test_mode`` stuck at 0 in the SRAM wrapper) differs only in test
+mode, where the state is undefined until a reset, and mutant 94 (bit 1 of the
+matcher's wait counter inverted at its load mux) moves a calorimeter timeout
+by up to two ``clk_core`` cycles only when ``cal_timeout`` mod 4 is 1 or 2,
+which no bench stimulus can place reliably behind the calorimeter FIFO's
+crossing.
+
+One difference between the RTL and the specification was found while writing
+these cases. The specification (Window and candidates) lets an entry expire
+once a hit or time marker carries a time above the entry's time plus
+``assoc_window``. A marker that pops in the cycle right after a hit never
+expires that hit's entry, because the entry is written in that cycle and its
+expired flag is cleared on write. The candidate then closes at the next
+marker instead: late, but no hit is lost or reordered. The bench sends a
+second closing marker where this matters. It is listed among the known
+limitations; the frozen RTL is unchanged.
+
 Sign-off timing on the routed chip has not been run, so DR-10 stays open. No
 bench run fills the record FIFO, so the drop rule of DR-04 has no test yet.

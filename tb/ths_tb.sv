@@ -146,6 +146,7 @@ module ths_tb;
   `include "tb/ths_tb_cal.svh"
   `include "tb/ths_tb_daq.svh"
   `include "tb/ths_tb_tests.svh"
+  `include "tb/ths_tb_map.svh"
 
   // Port drivers, once per clk_sys cycle shortly after the rising edge
   initial begin
@@ -170,7 +171,7 @@ module ths_tb;
       test_name = "fill_start";
     note($sformatf("run %s, clk_core period %.3f ns", test_name, core_period));
     if (!(test_name inside {"fill_start", "saturate", "boundaries", "offsets", "window", "matcher", "config",
-                            "reset_core", "reset_sys", "reset_all", "dead_link", "limits"})) begin
+                            "reset_core", "reset_sys", "reset_all", "dead_link", "limits", "ring_map"})) begin
       fail($sformatf("unknown run %s", test_name));
       finish_run();
     end
@@ -204,7 +205,18 @@ module ths_tb;
   initial begin
     wait (run_named);
     if (test_name == "config") begin
+      start_watchdog(5000.0);
+      test_ring_map();
       test_config();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (run_named);
+    if (test_name == "ring_map") begin
+      start_watchdog(3000.0);
+      test_ring_map();
       finish_run();
     end
   end

@@ -309,6 +309,35 @@ function automatic string status_sys_field(input int position);
   return "record_drops";
 endfunction
 
+function automatic string config_field(input int position);
+  if (position < 8) return "stream_enable";
+  if (position < 104) return $sformatf("offset of stream %0d", (position - 8) / 12);
+  if (position < 120) return "dead_timeout";
+  if (position < 132) return "assoc_window";
+  if (position < 136) return "straw_distance";
+  if (position < 141) return "min_size";
+  if (position < 153) return "cal_pre";
+  if (position < 165) return "cal_post";
+  if (position < 181) return "cal_timeout";
+  return "CRC";
+endfunction
+
+function automatic string control_field(input int position);
+  if (position == 0) return "soft_reset_core";
+  if (position == 1) return "soft_reset_sys";
+  if (position == 2) return "sort_run";
+  if (position == 3) return "snapshot";
+  if (position < 8) return "zero[7:4]";
+  return "CRC";
+endfunction
+
+function automatic string register_field(input string register, input int position);
+  if (register == "CONFIG") return config_field(position);
+  if (register == "CONTROL") return control_field(position);
+  if (register == "STATUS_CORE") return status_core_field(position);
+  return status_sys_field(position);
+endfunction
+
 function automatic logic [7:0] dead_drops_of(input logic [447:0] status, input int stream);
   return status[8 + 48 * stream + 24 +: 8];
 endfunction

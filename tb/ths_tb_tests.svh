@@ -100,15 +100,15 @@ task automatic load_case(input string name);
   note($sformatf("case %s: %0d cycles, %0d records expected, ready seed %h, flags %h", name, run_mem[0], expected_count, run_mem[1][15:0], run_mem[2]));
 endtask
 
-task automatic compare_status(input string register, input logic [447:0] seen, input logic [447:0] expected,
+task automatic compare_status(input string register, input string step, input logic [447:0] seen, input logic [447:0] expected,
                               input logic [447:0] mask, input int length);
   int start;
   start = 0;
   for (int i = 1; i <= length; i++) begin
     string name;
     string next;
-    name = register == "STATUS_CORE" ? status_core_field(start) : status_sys_field(start);
-    next = i == length ? "" : (register == "STATUS_CORE" ? status_core_field(i) : status_sys_field(i));
+    name = register_field(register, start);
+    next = i == length ? "" : register_field(register, i);
     if (next != name) begin
       logic [63:0] seen_field;
       logic [63:0] expected_field;
@@ -122,8 +122,8 @@ task automatic compare_status(input string register, input logic [447:0] seen, i
         mask_field[b - start] = mask[b];
       end
       if (((seen_field ^ expected_field) & mask_field) != 0)
-        fail($sformatf("%s %s [%0d:%0d]: expected %0d, seen %0d (compared bits %h)", register, name, i - 1, start,
-                       expected_field & mask_field, seen_field & mask_field, mask_field));
+        fail($sformatf("%s %s [%0d:%0d]%s: expected %0d, seen %0d (compared bits %h)", register, name, i - 1, start,
+                       step == "" ? "" : {" ", step}, expected_field & mask_field, seen_field & mask_field, mask_field));
       start = i;
     end
   end
@@ -135,8 +135,8 @@ task automatic case_status();
   logic [447:0] sys;
   read_status_core(STATUS_CORE_BITS, core);
   read_status_sys(STATUS_SYS_BITS, sys);
-  compare_status("STATUS_CORE", 448'(core), status_mem[0], status_mem[1], STATUS_CORE_BITS);
-  compare_status("STATUS_SYS", sys, status_mem[2], status_mem[3], STATUS_SYS_BITS);
+  compare_status("STATUS_CORE", "", 448'(core), status_mem[0], status_mem[1], STATUS_CORE_BITS);
+  compare_status("STATUS_SYS", "", sys, status_mem[2], status_mem[3], STATUS_SYS_BITS);
 endtask
 
 // Buffers filled while sorting is off, then two quick snapshots while they drain
@@ -1122,11 +1122,48 @@ task automatic window_spill();
                    later[95:88], WINDOW_ENTRIES));
 endtask
 
+// The first hit of a fill on straw 0x3EF opens a candidate of its own. With straw_distance 15 the
+// straw range of the fill marker one stage ahead (straw 0x3FE) reaches 0x3EF, so the bypass
+// against that stage must take hits only, or the hit joins the slot of the old fill's last hit.
+task automatic window_first_hit();
+  bench_config_t value;
+  int number;
+  directed_step = "first hit of a fill";
+  value = default_config();
+  value.straw_distance = 4'd15;
+  value.min_size = 5'd1;
+  write_config(value);
+  cal_far_marker = 1'b1;
+  next_fill();
+  active_config = value;
+  directed_time = 900;
+  send_hit(1, 1000, 100);
+  directed_expected.push_back(candidate_word(1'b0, 1, 1000, 0, 0, 0));
+  wait_scripts();
+  directed_time = 2000;
+  wait_directed(10000.0);
+
+  // Stream 0 at time 0 wins the tie against the other links' first markers
+  number = fill_index;
+  fork
+    next_fill();
+    begin
+      wait (fill_index == number + 1);
+      send_hit(0, 0, 10'h3EF);
+    end
+  join
+  directed_expected.push_back(candidate_word(1'b0, 1, 0, 0, 0, 0));
+  wait_scripts();
+  directed_time = 300;
+  wait_directed(10000.0);
+endtask
+
 task automatic test_window();
   run_case("window");
   start_directed(default_config(), 1'b0);
   window_positions();
   window_spill();
+  window_first_hit();
 endtask
 
 // The wait timer starts when the buffer has no cluster left for the candidate, so the time
@@ -1196,6 +1233,39 @@ task automatic matcher_full_buffer();
   wait_directed(20000.0);
 endtask
 
+// The wait timer starts in the first cycle with no cluster left for the candidate, not when the
+// candidate is loaded. Sorting is held while 250 early clusters fill the buffer, so freeing them
+// (three cycles each, about 6 us) starts when sorting resumes. A timer running from the load would
+// pass cal_timeout 600 (5 us) before the buffer is empty, and the matching cluster arrives about
+// 2.5 us after it is.
+task automatic matcher_timer_start(input bench_config_t value);
+  int last;
+  real resumed;
+  directed_step = "matcher timer start";
+  value.cal_timeout = 16'd600;
+  write_config(value);
+  next_fill();
+  wait_ns(3000.0);
+  write_control(1'b0, 1'b0, 1'b0, 1'b0);
+  for (int i = 0; i < 250; i++)
+    cal_push(cluster_word(1000 + i, 4000 + i, 4));
+  wait_cal_sent();
+  last = 200000;
+  directed_time = last - 100;
+  send_track(last - 20, 900, 3);
+  wait_scripts();
+  directed_time = last + 1000;
+  wait_ns(2000.0);
+  directed_time = last + 1001;
+  wait_ns(2000.0);
+  directed_expected.push_back(candidate_word(1'b1, 3, last, 20, 9999, 99));
+  write_control(1'b0, 1'b0, 1'b1, 1'b0);
+  resumed = ring_update_time;
+  wait_until(resumed + 8700.0);
+  cal_push(cluster_word(last + 30, 9999, 99));
+  wait_directed(20000.0);
+endtask
+
 task automatic test_matcher();
   bench_config_t value;
   run_case("matcher");
@@ -1205,6 +1275,7 @@ task automatic test_matcher();
   matcher_wait_timer(value);
   matcher_new_fill_time();
   matcher_full_buffer();
+  matcher_timer_start(value);
 endtask
 
 // Counters at saturation, buffers at their limit
@@ -1593,9 +1664,104 @@ task automatic limits_waiting_markers();
   end
 endtask
 
+// A word whose first nibble came before a fill_sync pulse belongs to the old fill, also when it
+// waits in the ingress holding slot while owed markers are written. Stream 7 fills its buffer with
+// sorting stopped and owes two markers, then sorting resumes a few cycles after the next pulse, so
+// the old fill's last word meets the two marker writes in the slot. The new fill's words have lower
+// times, so a word put into the new fill shows as late drops. Each pass shifts the word phase
+// against the resumed reads by two cycles.
+localparam int HELD_STREAM = 7;
+localparam int RESUME_TO_PULSE = 50;
+
+task automatic limits_held_word(input int phase, inout int next_time, inout int band);
+  int start;
+  int lead;
+  int queued;
+  directed_step = $sformatf("word held behind owed markers, phase %0d", phase);
+
+  // Buffer full with sorting stopped, then three pulses: one marker in the kept entry, two owed
+  write_control(1'b0, 1'b0, 1'b0, 1'b0);
+  for (int i = 0; i < 320; i++) begin
+    send_hit(HELD_STREAM, next_time, 3 * (i % 300));
+    next_time += 8;
+  end
+  while (link_script[HELD_STREAM].size() > 40)
+    @(posedge clk_sys);
+  repeat (3)
+    next_fill();
+
+  // Start the ring write at a fixed clk_ring phase (every fifth clk_sys cycle) and a chosen
+  // nibble of the current word, and raise fill_sync a fixed number of cycles later
+  forever begin
+    @(posedge clk_sys);
+    #1;
+    if (sys_cycle % 5 == 0 && link_left[HELD_STREAM] == (phase + RESUME_TO_PULSE) % 8)
+      break;
+  end
+  start = int'(sys_cycle);
+  lead = link_left[HELD_STREAM] - RESUME_TO_PULSE;
+
+  // Queued words start at start + lead + 8j cycles from the rise: the old fill up to one cycle
+  // after it, either fill two cycles after it (a control word), the new fill from three on
+  queued = link_script[HELD_STREAM].size();
+  link_script[HELD_STREAM].delete();
+  band -= 10000;
+  for (int j = 0; j < queued + 40; j++) begin
+    int offset;
+    offset = lead + 8 * j;
+    if (offset <= 1) begin
+      link_script[HELD_STREAM].push_back({22'(next_time), 10'd7});
+      next_time += 8;
+    end
+    else if (offset == 2)
+      link_script[HELD_STREAM].push_back({22'(next_time), 10'h3F0});
+    else begin
+      link_script[HELD_STREAM].push_back({22'(band), 10'd9});
+      band += 8;
+    end
+  end
+  next_time = band;
+  fork
+    write_control(1'b0, 1'b0, 1'b1, 1'b0);
+    begin
+      while (int'(sys_cycle) < start + RESUME_TO_PULSE)
+        @(posedge clk_sys);
+      fill_sync_request = 4;
+    end
+  join
+  wait_ns(8000.0);
+endtask
+
+task automatic limits_held_words();
+  logic [447:0] earlier;
+  logic [447:0] later;
+  int next_time;
+  int band;
+  directed_markers = 1'b0;
+  while (links_busy(0))
+    @(posedge clk_sys);
+
+  // A fill marker behind every word left in the buffers, so the reads resume on stream 7 alone
+  next_fill();
+  wait_ns(2000.0);
+  read_status_sys(8 + 48 * 8, earlier);
+  next_time = 400000;
+  band = 400000;
+  for (int phase = 0; phase < 8; phase += 2)
+    limits_held_word(phase, next_time, band);
+  while (link_script[HELD_STREAM].size() > 0)
+    @(posedge clk_sys);
+  wait_sys(16);
+  next_fill();
+  read_status_sys(8 + 48 * 8, later);
+  if (stream_counter_of(later, HELD_STREAM, 1) != stream_counter_of(earlier, HELD_STREAM, 1))
+    fail($sformatf("limits: stream %0d late_drops went from %0d to %0d across fills started while a word waited behind owed markers",
+                   HELD_STREAM, stream_counter_of(earlier, HELD_STREAM, 1), stream_counter_of(later, HELD_STREAM, 1)));
+endtask
+
 task automatic test_limits();
   bench_config_t value;
-  start_watchdog(2500.0);
+  start_watchdog(3000.0);
   value = default_config();
   value.dead_timeout = 16'd0;
   start_directed(value, 1'b1);
@@ -1613,5 +1779,6 @@ task automatic test_limits();
   limits_boundary_timeout();
   limits_end_of_fill_count();
   limits_cal_control();
+  limits_held_words();
   limits_waiting_markers();
 endtask
