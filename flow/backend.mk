@@ -31,8 +31,8 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(BACKEND_SCRIPTS)/post_cts.tcl
 export BACKEND_SDC = $(BACKEND_FLOW)/sdc/ths_chip_func.sdc
-export SLEW_MARGIN = 20
-export CAP_MARGIN = 20
+export SLEW_MARGIN = 40
+export CAP_MARGIN = 40
 export SETUP_SLACK_MARGIN = 0.0
 export HOLD_SLACK_MARGIN = 0.08
 
@@ -76,7 +76,7 @@ DETAIL_INPUTS = $(BACKEND_FLOW)/backend/post_detail_route.tcl
 GDS_INPUTS = $(BACKEND_FLOW)/backend/finish_gds.py
 BACKEND_SDC_SOURCE = $(BACKEND_FLOW)/sdc/ths_chip_func.sdc
 
-.PHONY: cts grt route finish gds eco backend-clean
+.PHONY: cts grt route finish gds eco routed-timing backend-clean
 
 # The flow reads flow/config.mk, then these settings, unless config.mk
 # includes them already
@@ -151,6 +151,26 @@ $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_merged.gds $(GDS_INPUTS)
 	$(call finish_gds,$<,$@,$(BACKEND_WORK)/logs/ihp-sg13g2/ths_chip/$(ECO_VARIANT))
 
 eco: $(ECO_RESULTS)/6_final.gds
+
+# Timing of a routed database on its own extraction, at sign-off's corners,
+# modes and derates, one session each. The database is taken as it stands,
+# so nothing is built here. The script extracts once per database into the
+# report folder and leaves a SPEF for each corner there.
+ROUTED_ODB ?= $(BACKEND_RESULTS)/6_final.odb
+ROUTED_TIMING ?= $(BACKEND_REPORTS)/routed_timing
+ROUTED_TIMING_RUNS = slow/func fast/func slow/shift fast/shift typ/func
+
+routed-timing:
+	@test -f $(ROUTED_ODB) || { echo "No routed database $(ROUTED_ODB)"; exit 1; }
+	@mkdir -p $(ROUTED_TIMING)
+	@for run in $(ROUTED_TIMING_RUNS); do \
+	  corner=$${run%/*}; mode=$${run#*/}; log=$(ROUTED_TIMING)/$${mode}_$${corner}.log; \
+	  echo "Routed timing $$mode $$corner: $$log"; \
+	  CORNER=$$corner MODE=$$mode ODB=$(ROUTED_ODB) OUT=$(ROUTED_TIMING) \
+	    openroad -no_init -no_splash -threads $(BACKEND_CORES) -exit $(BACKEND_FLOW)/backend/routed_timing.tcl \
+	    > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
+	  sed "s/^/  /" $(ROUTED_TIMING)/$$mode/$${corner}_*/summary.txt || exit 1; \
+	done
 
 backend-clean:
 	rm -rf $(BACKEND_WORK)

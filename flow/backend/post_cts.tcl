@@ -4,30 +4,23 @@ source $::env(BACKEND_SCRIPTS)/report.tcl
 
 # Port budgets follow the tree, so the constraints are read again now that
 # it stands. The flow has dropped SDC_FILE at this stage.
-#
+set ::clock_tree_built 1
+read_sdc $::env(BACKEND_SDC)
+set_propagated_clock [all_clocks]
+
 # The repair steps also hold the crossings as shift mode times them. There the
 # tester drives all three clock pads from one source, so every path between
 # the clocks gets a zero-cycle hold check, which the functional SDC waives.
-# Its hold waiver on the crossings is left out of the copy read here; the
-# edges of the three functional clocks coincide at zero, so the check is the
-# same as in shift. The flow writes these constraints into 4_cts.sdc, which
-# the later stages read.
-set ::clock_tree_built 1
-set stream [open $::env(BACKEND_SDC)]
-set constraints [read $stream]
-close $stream
-set waiver {    set_false_path -hold -from [get_clocks $from_clock] -to [get_clocks $to_clock]}
-set at [string first $waiver $constraints]
-if {$at < 0 || [string first $waiver $constraints [expr {$at + 1}]] >= 0} {
-  utl::error FLW 926 "Repair constraints: the crossing hold waiver is not found exactly once in $::env(BACKEND_SDC)."
+# The waiver is lifted here; the edges of the three functional clocks
+# coincide at zero, so the check is the same as in shift. The flow writes
+# these constraints into 4_cts.sdc, which the later stages read.
+foreach from_clock {clk_core clk_sys clk_ring} {
+  foreach to_clock {clk_core clk_sys clk_ring} {
+    if {$from_clock ne $to_clock} {
+      unset_path_exceptions -hold -from [get_clocks $from_clock] -to [get_clocks $to_clock]
+    }
+  }
 }
-set constraints [string replace $constraints $at [expr {$at + [string length $waiver]}] ""]
-set repair_sdc $::env(RESULTS_DIR)/4_cts_repair.sdc
-set stream [open $repair_sdc w]
-puts -nonewline $stream $constraints
-close $stream
-read_sdc $repair_sdc
-set_propagated_clock [all_clocks]
 
 # Trunks of clk_core and clk_sys at double width and spacing, from the pad
 # through single buffers up to the net that branches
@@ -194,6 +187,40 @@ flush $channel
 # net with up to eight gates, and the enable drivers sized for one gate gave
 # slews of several nanoseconds. Then setup and hold at both corners, and
 # legalization.
+# SRAM outputs drive a buffer at the edge of the macro's halo, so that the
+# macro pin sees a short stub: routed, the record FIFO outputs carried up to
+# 224 fF against the pins' 64 fF limit (run r07).
+proc ::trunk::buffer_macro_outputs {channel} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster sg13g2_buf_4]
+  set count 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ne "BLOCK"} continue
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set net [$iterm getNet]
+      if {$net == "NULL"} continue
+      set loads [::trunk::sinks $net]
+      if {[llength $loads] == 0} continue
+      set box [$iterm getBBox]
+      lassign [::trunk::free_point [list [expr {([$box xMin] + [$box xMax]) / 2}] \
+        [expr {([$box yMin] + [$box yMax]) / 2}]]] x y
+      set buffer [odb::dbInst_create $block $master sram_out_${count}_buf]
+      $buffer setLocation [expr {$x - [$master getWidth] / 2}] $y
+      $buffer setPlacementStatus PLACED
+      set output [odb::dbNet_create $block sram_out_$count]
+      ::trunk::move_sinks $loads $output
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $output
+      incr count
+    }
+  }
+  puts $channel "tree built: $count SRAM outputs buffered at the halo edge"
+}
+::trunk::buffer_macro_outputs $channel
+global_connect
+estimate_parasitics -placement
+
 # Nets that only test mode drives are constant under the functional case
 # analysis, and repair_design passes over them (a test_mode inverter drove
 # eight SRAM gates across 1.6 mm at 5.3 ns in run r06), so test_mode is left
