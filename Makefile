@@ -60,6 +60,7 @@ own-checks:
 	python3 scripts/check_em.py --run build/signoff/ths_chip
 	python3 scripts/check_trunks.py $(FINAL)/6_final.odb
 	python3 scripts/check_signal_layers.py $(FINAL)/6_final.odb
+	python3 doc/pinout.py --check --database $(FINAL)/6_final.odb
 	for corner in slow typ fast; do CORNER=$$corner openroad -exit scripts/check_clk_sys_insertion.tcl || exit 1; done
 	$(PYTHON_EXE) scripts/check_tm2_spacing.py $(FINAL)/6_final.gds
 	python3 scripts/check_utilization.py $(PLACED_ODB) $(FINAL)/6_final.odb
