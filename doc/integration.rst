@@ -39,6 +39,12 @@ is taken at the chip's pins against ``clk_sys`` at its own pad. The board
 should therefore bring ``clk_sys`` to the chip and to the far ends of its links
 with a known skew. All three clocks must run before ``rst_n`` is released.
 
+Inside the chip ``clk_sys`` reaches its registers through a trunk of
+double-width wire and a tree, at most 3.5 ns after the edge at its pad
+(the specification's bound, which the pin budgets assume). The measured
+insertion of the signed-off layout is given under Measured figures below.
+In test mode the three clock pads take one 20 MHz tester clock, in phase.
+
 Power-up and reset
 ------------------
 
@@ -192,6 +198,28 @@ directly. Each chain holds flops of one clock only, and the scan stitching of
 the flow reports how many flops each clock has. The SRAM macros are not
 covered by scan, since their enables are held off in test mode, and their
 built-in self test is not used.
+
+The chains are stitched by location after placement. Each scan input first
+passes an AND gate with ``test_mode`` and four delay cells, so no functional
+path enters a chain and the tester's hold at the pin is covered.
+
+=====  ======================  ===============  ========  ==========
+chain  scan input              scan output      clock     flops
+=====  ======================  ===============  ========  ==========
+0      ``stream0_frame``       ``daq_data[0]``  clk_sys   1,669
+1      ``stream1_frame``       ``daq_data[1]``  clk_core  1,427
+2      ``stream2_frame``       ``daq_data[2]``  clk_ring  686
+3      ``stream3_frame``       ``daq_data[3]``  clk_core  1,427
+4      ``stream4_frame``       ``daq_data[4]``  clk_core  1,427
+5      ``stream5_frame``       ``daq_data[5]``  clk_core  1,427
+6      ``stream6_frame``       ``daq_data[6]``  clk_sys   1,669
+7      ``stream7_frame``       ``daq_data[7]``  clk_core  1,428
+=====  ======================  ===============  ========  ==========
+
+A pattern is shifted in with ``fill_sync`` high for as many cycles as the
+longest chain (1,669), then captured with one cycle of ``fill_sync`` low. A
+shorter chain takes its pattern in the last cycles of the shift. ``scripts/scan_flush.sh`` shifts a
+256-bit pattern through every chain of the final netlist in order.
 
 Pinout
 ------
