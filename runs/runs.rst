@@ -100,3 +100,23 @@ table give the cause and the fix for every run that decided something.
      - router: 4 opens, 5 shorts, 9 min-area on the trunks
      - 1,355,259
      - ``r04_first_full_pass.rst``
+   * - r07
+     - 1a1d91c (fill 6e91d9d)
+     - calibrated wire values, crossing hold repair (ineffective, see record), routed, GDS, whole sign-off run
+     - -0.452 (sign-off, func)
+     - -2.19
+     - -0.109 (func, slow); -0.740 (shift, slow)
+     - 0
+     - router 0
+     - 1,367,237
+     - ``r07_closure.rst``
+   * - r08
+     - b271f1a
+     - tree with gate copies clustered like registers and balanced medians, routed, GDS
+     - -0.781 (routed-timing, func)
+     - -5.79
+     - -0.049 (func, fast); -0.220 (shift, slow)
+     - 0
+     - router 0
+     - 1,381,624
+     - ``r07_closure.rst``
