@@ -141,7 +141,8 @@ Findings
        outside pins listed in the sign-off configuration. The budget was
        recomputed with OCV, which leaves about 4.5 ns on ``cal_hold``.
      - sign-off timing (electrical checks and slack) on the routed chip
-     - open: needs the routed chip
+     - passed (sign-off of r09: ``cal_hold`` output setup +6.133 ns, hold
+       +5.430 ns at slow into 5 pF; the pad pins listed under the reason)
    * - DR-11
      - A fill marker in c5 flushes the window while the first new-fill hit
        (time 40) in c4 compares against old entries and joins a closed
@@ -321,5 +322,6 @@ marker instead: late, but no hit is lost or reordered. The bench sends a
 second closing marker where this matters. It is listed among the known
 limitations; the frozen RTL is unchanged.
 
-Sign-off timing on the routed chip has not been run, so DR-10 stays open. No
-bench run fills the record FIFO, so the drop rule of DR-04 has no test yet.
+Sign-off timing on the routed chip ran in runs r06, r07 and r09; DR-10
+passed on r09. No bench run fills the record FIFO, so the drop rule of DR-04
+has no test yet.

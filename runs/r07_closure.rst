@@ -121,6 +121,41 @@ back end repairs with ``test_mode`` free, and that net is gone. r09
 buffers every SRAM output at the edge of its halo (368 buffers) and repairs
 with 40 % slew and capacitance margins.
 
+Run r09
+-------
+
+r09 is the whole ``make signoff`` from the committed sources (back end at
+commit 25169be, sign-off at 892db1c): r08's tree, the crossing hold repaired
+for real, SRAM outputs buffered and 40 % margins. Global route had no
+overflow and detailed routing no violation (309 antenna diodes at global
+route, none left after routing). Utilization is 59.6 % routed against the
+bound of 60 %; the margins and the hold repair of the crossings took most of
+the 0.8 points that r08 had left.
+
+The crossings now meet hold in shift mode at the slow corner (+0.075 ns,
+224 endpoints in r07). What is left:
+
+* setup at slow, 20 endpoints, -0.595 ns, TNS -3.44 ns. Two groups. The
+  stream buffers' ``rd_data`` registers drive the merge's ``order`` compare
+  across about 1 mm: on the worst path the ``sg13g2_sdfrbpq_1`` drives
+  203 fF (1.23 ns) into a hold buffer (``hold18601``, ``sg13g2_buf_1``,
+  164 fF, 1.13 ns) that the hold repair put on the register's output net for
+  its scan path. The window's ``head_onehot[11]`` reaches the saturating
+  ``discarded`` counters through 30 levels, where the enable enters the
+  counter's carry chain.
+* hold at fast, 6 endpoints, -0.089 ns (typical 1, -0.019 ns; shift fast 5),
+  mostly on scan data pins (``SCD``) fed straight from the previous
+  register's output, between registers behind different clock gates.
+* the record FIFO's SRAM outputs: the repair removed some of the halo-edge
+  buffers on this read path and buffered the nets 260 um away again, so up
+  to about 200 fF remain on ``A_DOUT``.
+
+Next, in the flow: connect each scan data pin through a delay cell of its
+own at the pin, so that hold repair never lands on a functional output net;
+keep the SRAM output buffers out of the timing repair's removal; and take the
+ECO stage up again on these figures, with the trunks held (its incremental
+route opened them on r06).
+
 Figures
 -------
 
@@ -131,7 +166,8 @@ run    commit    func setup      func hold       shift hold        electrical   
 r06    ca29231   -1.783, 185     -0.071 fast     -0.799 slow       50, 51            58.4 %
 r07    1a1d91c   -0.452, 20      -0.109 slow     -0.740 slow       37, 35            58.8 %
 r08    b271f1a   -0.781, 23      -0.049 fast     -0.220 slow       see record        59.2 %
+r09    892db1c   -0.595, 20      -0.089 fast     -0.089 fast       0, 35 + 1 fast    59.6 %
 =====  ========  ==============  ==============  ================  ================  =========
 
-r07's and r08's figures come from sign-off's timing (r07, whole run) and
-the ``routed-timing`` target (r08).
+r07's and r09's figures come from sign-off's whole runs, r08's from the
+``routed-timing`` target.

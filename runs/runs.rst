@@ -120,3 +120,13 @@ table give the cause and the fix for every run that decided something.
      - router 0
      - 1,381,624
      - ``r07_closure.rst``
+   * - r09
+     - 25169be (sign-off at 892db1c)
+     - ``make signoff``: r08's tree, crossing hold repaired, SRAM outputs buffered, 40 % margins; routed, GDS, whole sign-off run with --record
+     - -0.595 (sign-off, func)
+     - -3.44
+     - -0.089 (func and shift, fast); shift slow met
+     - 0
+     - router 0; deck: see record
+     - 1,399,414
+     - ``r07_closure.rst``
