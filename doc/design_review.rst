@@ -304,7 +304,10 @@ the last bits of long scans, and check when each field takes effect. The
 ``window``, ``matcher`` and ``limits`` runs gained the directed cases
 ``window_first_hit``, ``matcher_timer_start`` and ``limits_held_words``. With
 them the full bench passed 13 of 13 runs, and the mutant check on the current
-draw passed 28 of 30 and 19 of 20 in control logic. Of the two survivors,
+draw passed 28 of 30 and 19 of 20 in control logic (27 of 30 in the sign-off
+run of r09, whose survivors add mutant 23, ``slot_valid`` of stream 1 never
+reset: equivalent, since its own logic clears it at the first ``clk_sys``
+edge of any reset, and every reset spans at least two). Of the two survivors,
 mutant 19 (``test_mode`` stuck at 0 in the SRAM wrapper) differs only in test
 mode, where the state is undefined until a reset, and mutant 94 (bit 1 of the
 matcher's wait counter inverted at its load mux) moves a calorimeter timeout

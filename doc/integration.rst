@@ -221,6 +221,62 @@ longest chain (1,669), then captured with one cycle of ``fill_sync`` low. A
 shorter chain takes its pattern in the last cycles of the shift. ``scripts/scan_flush.sh`` shifts a
 256-bit pattern through every chain of the final netlist in order.
 
+Measured figures
+----------------
+
+The figures of the final layout come from run r09 (``make signoff``, the
+sign-off run recorded in ``runs/signoff.csv``). The chip is not signed off,
+and the misses below are open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Specification
+     - r09
+   * - ``clk_core`` setup, slow corner
+     - met at 8.333 ns
+     - -0.595 ns at 20 endpoints (merge and window paths)
+   * - hold, fast corner, both modes
+     - met
+     - -0.089 ns at 6 endpoints (mostly scan data pins)
+   * - ``clk_sys`` insertion, pad to register
+     - at most 3.5 ns
+     - 2.884 ns at slow, 1.925 ns typical, 1.366 ns fast
+   * - power at the ``fill_start`` workload, typical
+     - -
+     - 41.0 mW (the power check's instance table, typical corner)
+   * - static IR drop
+     - 1.6 %
+     - 0.38 % on VDD (4.57 mV), 0.27 % on VSS
+   * - supply EM, worst segment
+     - 35 % of the LEF DC limit
+     - 30.5 % on a VDD Metal1 rail
+   * - core utilization
+     - 45 to 60 %
+     - 59.6 %
+
+The supply reports per rail, with the workload, the drop map and the worst
+segments per layer, are in ``runs/em_ir/``. The SRAM power in them rests on
+the kit's typical Liberty energies and is an estimate.
+
+Known limitations
+-----------------
+
+* Setup at the slow corner misses by up to 0.595 ns on 20 endpoints, so the
+  core clock is not guaranteed at 120 MHz over the full slow corner. At the
+  typical corner setup holds with 2.92 ns to spare.
+* Hold misses by up to 0.089 ns at the fast corner on six endpoints, most of
+  them scan data pins, and on one endpoint at the typical corner.
+* The record FIFO's SRAM outputs drive up to 221 fF of routed wire at the slow corner, above the macro pins' 64 fF limit, so their read timing rests on the SRAM model's tables beyond its rated load. One SRAM clock pin sees 0.386 ns of slew at the fast corner (limit 0.38 ns), and one register clock pin 180 ps at typical (bound 150 ps).
+* A time marker that arrives in the cycle right after a hit does not expire
+  that hit's window entry, so its candidate closes at the next marker
+  instead. No hit is lost or reordered, but a candidate can close one marker
+  late.
+* The SRAMs' built-in self test is not used, and scan does not cover the
+  SRAM contents.
+
 Pinout
 ------
 
