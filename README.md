@@ -14,8 +14,9 @@ The chip is **not signed off**. The RTL is frozen (see below), and release
 1.0 is not made. The whole flow runs from the RTL to a GDS with seal ring and
 fill: scan stitching, clock trunks and tree, global and detailed routing with
 no overflow and no router violation, and the whole sign-off run in both
-modes. Run r09, one `make signoff`, is the final layout. Its sign-off
-run leaves these open: setup misses by 0.595 ns at the slow corner on 20
+modes. Run r09, one `make signoff` in the project's working tree, is the
+final layout. Its sign-off verdict is SIGNOFF OPEN (26 checks passed, DRC
+and LVS among them; open: slack, clocks, electrical): setup misses by 0.595 ns at the slow corner on 20
 endpoints, hold by 0.089 ns at the fast corner on six scan data pins, the
 record FIFO's SRAM outputs carry more than their rated load, and one register
 clock pin has 180 ps of slew at typical. These stand in `signoff/pending`
@@ -45,8 +46,8 @@ records in `runs/` give the cause and fix behind each figure.
 | core utilization | 53 % (bound 45 to 60 %) | 53.2 % placed, 59.6 % routed | own check, r09 |
 | die area | at most 7,701,000 um2 | 7,701,000 um2 (3,020 x 2,550 um) | sign-off of r09 |
 | cells | about 30,000 (size bar 90,000) | 46,645 synthesized (ABC buffers aside); 73,646 instances routed | r02c, r09 |
-| supply EM | every segment and via below 35 % of the LEF DC limit | at most 30.5 % (VDD Metal1 rail) | own check on r09 |
-| static IR drop | 1.6 % at the workload's power | 0.38 % on VDD (4.57 mV), 0.27 % on VSS, at the `fill_start` workload | sign-off of r09 |
+| supply EM | every segment and via below 35 % of the LEF DC limit | at most 30.5 % of the LEF limit (61.0 % of the derated limit, VDD Metal1 rail); reports per rail in `runs/em_ir/` | own check on r09 |
+| static IR drop | 1.6 % at the workload's power (41.0 mW) | 0.38 % on VDD (4.57 mV), 0.27 % on VSS, at the `fill_start` workload | sign-off of r09 |
 | clock trunks | double width and spacing, pad to first branch | pass, clk_core 3 nets, clk_sys 4 | own check, r09 |
 | clk_sys insertion | at most 3.5 ns from its pad | 2.884 ns slow, 1.925 typical, 1.366 fast | own check on sign-off's parasitics, r09 |
 | signal layers | Metal1 to Metal5, pad connections on TopMetal1 and TopMetal2 | pass, 73,672 signal nets, 77 pad connections | own check, r09 |
@@ -55,7 +56,7 @@ records in `runs/` give the cause and fix behind each figure.
 | four-state reset | no unknown control output after reset | pass | own check |
 | global route | no overflow | 0 | r09 |
 | detailed route | no violation | 0 router violations, 0 antenna nets | r09 |
-| DRC, LVS | clean, no waiver | LVS clean (25 of 25); DRC: every deck but the last (`extra0`) clean, 989 markers inside the kit's pad cells not counted; `extra0` was still running when this page was written (r07 passed it with no marker on the same fill) | sign-off of r09 |
+| DRC, LVS | clean, no waiver | LVS clean (25 of 25); DRC clean (3 of 3, 989 markers inside the kit's pad cells, where a bond pad meets its I/O cell, not counted) | sign-off of r09 |
 
 Every open item stands in `signoff/pending` with its best figure and cause.
 
