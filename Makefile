@@ -74,9 +74,9 @@ signoff: place
 	$(MAKE) em-ir-report
 
 # Supply reports per rail from the whole sign-off run, for the hand-off
-RUN ?= final
+RUN_LABEL ?= final
 em-ir-report:
-	python3 scripts/power_report.py --run build/signoff/ths_chip --label $(RUN) --out runs/em_ir
+	python3 scripts/power_report.py --run build/signoff/ths_chip --label $(RUN_LABEL) --out runs/em_ir
 
 include flow/views.mk
 

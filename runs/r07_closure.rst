@@ -170,4 +170,10 @@ r09    892db1c   -0.595, 20      -0.089 fast     -0.089 fast       0, 35 + 1 fas
 =====  ========  ==============  ==============  ================  ================  =========
 
 r07's and r09's figures come from sign-off's whole runs, r08's from the
-``routed-timing`` target.
+``routed-timing`` target. r09's sign-off verdict is SIGNOFF OPEN: 26 checks
+passed, among them DRC (kit deck clean; r06 had 3,224,202 markers), LVS,
+grid, IR (0.38 % on VDD at 41.0 mW) and the die area goal; slack, clocks
+and electrical stay open. The own checks on r09 pass: EM (30.5 % of the LEF
+limit), trunks, clk_sys insertion (2.884 ns at slow), signal layers,
+TopMetal2 spacing, utilization (59.6 %), scan flush and the four-state reset
+check.

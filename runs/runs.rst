@@ -127,6 +127,6 @@ table give the cause and the fix for every run that decided something.
      - -3.44
      - -0.089 (func and shift, fast); shift slow met
      - 0
-     - router 0; deck: see record
+     - router 0; kit deck 0 (989 inside the pad cells not counted)
      - 1,399,414
      - ``r07_closure.rst``
