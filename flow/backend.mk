@@ -131,26 +131,49 @@ route: $(BACKEND_RESULTS)/5_route.odb
 finish gds: $(BACKEND_RESULTS)/6_final.gds
 
 # Scripted ECO on the routed database, as a variant of its own whose
-# 6_1_fill.odb the flow's final report and GDS steps take up. The
-# parasitics are sign-off's, one file a corner, in ECO_SPEF_DIR.
+# 6_1_fill.odb the flow's final report and GDS steps take up. Its targets
+# come from the routed database's own timing, extracted and timed as
+# sign-off does it (routed_timing.tcl, each mode and corner in a session of
+# its own); the ECO reads that extraction back for its corners. Clock and
+# trunk nets keep their wires.
 ECO_RESULTS = $(BACKEND_WORK)/results/ihp-sg13g2/ths_chip/$(ECO_VARIANT)
-ECO_SPEF_DIR ?= build/signoff/routed/parasitics
+ECO_LOGS = $(BACKEND_WORK)/logs/ihp-sg13g2/ths_chip/$(ECO_VARIANT)
+ECO_TARGETS = $(BACKEND_REPORTS)/eco_targets
 ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath $(BACKEND_CONFIG)) WORK_HOME=$(abspath $(BACKEND_WORK)) \
   FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(BACKEND_CORES)
-
 ECO_OBJECTS = $(BACKEND_WORK)/objects/ihp-sg13g2/ths_chip
-$(ECO_RESULTS)/6_1_fill.odb: $(BACKEND_RESULTS)/6_final.odb $(BACKEND_FLOW)/backend/eco.tcl
+ROUTED_TIMING_RUNS = slow/func fast/func slow/shift fast/shift typ/func
+
+# $(1) routed database, $(2) report folder
+define routed_timing
+	@mkdir -p $(2)
+	@for run in $(ROUTED_TIMING_RUNS); do \
+	  corner=$${run%/*}; mode=$${run#*/}; log=$(2)/$${mode}_$${corner}.log; \
+	  echo "Routed timing $$mode $$corner: $$log"; \
+	  CORNER=$$corner MODE=$$mode ODB=$(1) OUT=$(2) \
+	    openroad -no_init -no_splash -threads $(BACKEND_CORES) -exit $(BACKEND_FLOW)/backend/routed_timing.tcl \
+	    > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
+	  sed "s/^/  /" $(2)/$$mode/$${corner}_*/summary.txt || exit 1; \
+	done
+endef
+
+$(ECO_TARGETS)/done: $(BACKEND_RESULTS)/6_final.odb $(BACKEND_FLOW)/backend/routed_timing.tcl
+	@rm -f $@
+	$(call routed_timing,$(abspath $<),$(ECO_TARGETS))
+	@touch $@
+
+$(ECO_RESULTS)/6_1_fill.odb: $(BACKEND_RESULTS)/6_final.odb $(ECO_TARGETS)/done $(BACKEND_FLOW)/backend/eco.tcl
 	@mkdir -p $(dir $@) $(ECO_OBJECTS)/$(ECO_VARIANT)
 	cp -r $(ECO_OBJECTS)/$(BACKEND_VARIANT)/. $(ECO_OBJECTS)/$(ECO_VARIANT)/
-	ECO_SOURCE=$(abspath $(BACKEND_RESULTS)/6_final.odb) ECO_SPEF_DIR=$(abspath $(ECO_SPEF_DIR)) \
+	ECO_SOURCE=$(abspath $(BACKEND_RESULTS)/6_final.odb) ECO_TARGETS=$(abspath $(ECO_TARGETS)) \
 	  $(ECO_ORFS) run RUN_SCRIPT=$(abspath $(BACKEND_FLOW)/backend/eco.tcl) RUN_LOG_NAME_STEM=6_0_eco
 
-$(ECO_RESULTS)/6_1_merged.gds: $(ECO_RESULTS)/6_1_fill.odb
+$(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_1_merged.gds: $(ECO_RESULTS)/6_1_fill.odb
 	$(ECO_ORFS) do-6_report do-gds
 
 $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_merged.gds $(GDS_INPUTS)
-	$(call finish_gds,$<,$@,$(BACKEND_WORK)/logs/ihp-sg13g2/ths_chip/$(ECO_VARIANT))
+	$(call finish_gds,$<,$@,$(ECO_LOGS))
 
 eco: $(ECO_RESULTS)/6_final.gds
 
@@ -160,19 +183,9 @@ eco: $(ECO_RESULTS)/6_final.gds
 # report folder and leaves a SPEF for each corner there.
 ROUTED_ODB ?= $(BACKEND_RESULTS)/6_final.odb
 ROUTED_TIMING ?= $(BACKEND_REPORTS)/routed_timing
-ROUTED_TIMING_RUNS = slow/func fast/func slow/shift fast/shift typ/func
-
 routed-timing:
 	@test -f $(ROUTED_ODB) || { echo "No routed database $(ROUTED_ODB)"; exit 1; }
-	@mkdir -p $(ROUTED_TIMING)
-	@for run in $(ROUTED_TIMING_RUNS); do \
-	  corner=$${run%/*}; mode=$${run#*/}; log=$(ROUTED_TIMING)/$${mode}_$${corner}.log; \
-	  echo "Routed timing $$mode $$corner: $$log"; \
-	  CORNER=$$corner MODE=$$mode ODB=$(ROUTED_ODB) OUT=$(ROUTED_TIMING) \
-	    openroad -no_init -no_splash -threads $(BACKEND_CORES) -exit $(BACKEND_FLOW)/backend/routed_timing.tcl \
-	    > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
-	  sed "s/^/  /" $(ROUTED_TIMING)/$$mode/$${corner}_*/summary.txt || exit 1; \
-	done
+	$(call routed_timing,$(ROUTED_ODB),$(ROUTED_TIMING))
 
 backend-clean:
 	rm -rf $(BACKEND_WORK)
