@@ -1,68 +1,532 @@
 # Scripted ECO on the routed database, written as 6_1_fill.odb of its own variant
+#
+# The targets are the routed database's own misses, extracted and timed as
+# sign-off does it, one mode and corner a session (routed_timing.tcl, in
+# ECO_TARGETS). This session reads that extraction back for the slow and fast
+# corners, so unchanged nets keep their extracted parasitics; nets the ECO
+# edits are estimated with the calibrated wire values of set_rc.tcl. The edits,
+# in order:
+#   1. chains of single-fanout repair buffers on failing setup paths go
+#   2. a functional load behind a hold buffer of the scan path moves to the
+#      buffer's input where its fast-corner hold slack allows it
+#   3. setup repair on the failing paths, without removing buffers
+#   4. SRAM outputs over their capacitance limit drive a buffer at the halo edge
+#   5. clock pins over their slew limit: the driver of the leaf is upsized, or
+#      the leaf is split by a clock buffer
+#   6. hold: a delay cell at each endpoint under its hold target, in front of
+#      that pin alone, so that no functional output net carries it
+# Unchanged cells stay where they are; new and resized cells are legalized,
+# and only nets whose pins changed are routed again. Clock trunk nets keep
+# their wires: the stage stops if an edit reaches one.
+#
+# ECO_DRY_RUN=1 makes the edits and reports their estimated effect, without
+# legalizing, routing or writing a database.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(BACKEND_SCRIPTS)/report.tcl
 
-# Routed database, both corners, sign-off's parasitics
+namespace eval eco {}
+
+proc eco::setting {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} { return $::env($name) }
+  return $default
+}
+
+
+namespace eval eco {
+  # Targets in ns: setup at the slow corner, hold at every corner
+  variable setup_target [setting ECO_SETUP_TARGET 0.05]
+  variable hold_target [setting ECO_HOLD_TARGET 0.05]
+  # Capacitance above this share of a pin's limit is repaired
+  variable cap_share 0.8
+  # Clock pin slew at typical: the specification's 150 ps, with a margin
+  variable clock_slew_ns 0.13
+  variable dry_run [setting ECO_DRY_RUN 0]
+  variable channel ""
+}
+
+proc eco::line {text} {
+  variable channel
+  puts $channel $text
+  flush $channel
+  puts $text
+}
+
+# Endpoint lists of the routed timing: slack and pin a line
+proc eco::read_targets {check limit} {
+  set targets [dict create]
+  set files [glob -nocomplain $::env(ECO_TARGETS)/*/*/${check}_endpoints.txt]
+  if {[llength $files] == 0} {
+    utl::error FLW 960 "ECO: no ${check}_endpoints.txt under $::env(ECO_TARGETS)."
+  }
+  foreach file $files {
+    set stream [open $file]
+    while {[gets $stream text] >= 0} {
+      if {[llength $text] != 2 || ![string is double -strict [lindex $text 0]]} {
+        utl::error FLW 961 "ECO: unreadable line in $file: '$text'."
+      }
+      lassign $text slack pin
+      if {$slack >= $limit} continue
+      if {![dict exists $targets $pin] || $slack < [dict get $targets $pin]} { dict set targets $pin $slack }
+    }
+    close $stream
+  }
+  return $targets
+}
+
+proc eco::scene {name} { return [sta::find_scene $name] }
+
+# Worst slack through or at a pin, in ns, at one scene
+proc eco::pin_slack {pin min_max scene} {
+  set ends [find_timing_paths -through [get_pins $pin] -path_delay $min_max -scenes $scene \
+              -group_path_count 1 -endpoint_path_count 1]
+  if {[llength $ends] == 0} { return Inf }
+  set worst Inf
+  foreach path_end $ends {
+    set slack [get_property $path_end slack]
+    if {$slack < $worst} { set worst $slack }
+  }
+  return $worst
+}
+
+# Pins of the worst path to an endpoint, in order
+proc eco::path_pins {endpoint min_max scene} {
+  set ends [find_timing_paths -to [get_pins $endpoint] -path_delay $min_max -scenes $scene \
+              -group_path_count 1 -endpoint_path_count 1]
+  if {[llength $ends] == 0} { return {} }
+  set pins {}
+  foreach point [get_property [lindex $ends 0] points] {
+    lappend pins [get_full_name [get_property $point pin]]
+  }
+  return $pins
+}
+
+proc eco::instance_of {pin_name} {
+  return [get_full_name [get_cells -of_objects [get_pins $pin_name]]]
+}
+
+proc eco::master_of {pin_name} {
+  return [get_property [get_cells -of_objects [get_pins $pin_name]] ref_name]
+}
+
+proc eco::is_buffer {master} { return [regexp {^sg13g2_buf_\d+$} $master] }
+proc eco::is_delay {master} { return [regexp {^sg13g2_dlygate} $master] }
+
+proc eco::fanout {pin_name} {
+  set net [get_nets -of_objects [get_pins $pin_name]]
+  return [llength [get_pins -of_objects $net -filter "direction==input"]]
+}
+
+proc eco::summary {stage} {
+  variable channel
+  report::slack $channel $stage
+}
+
+# Placement helpers: rows mark where a cell can stand; the floorplan cuts
+# them around every macro and its halo.
+proc eco::load_rows {} {
+  variable rows
+  set rows {}
+  foreach row [[ord::get_db_block] getRows] {
+    set box [$row getBBox]
+    lappend rows [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+
+proc eco::free_point {x y} {
+  variable rows
+  set best Inf
+  set result [list $x $y]
+  foreach row $rows {
+    lassign $row x0 y0 x1 y1
+    if {$x1 - $x0 < 30000} continue
+    set px [expr {min(max($x, $x0 + 10000), $x1 - 10000)}]
+    set py [expr {min(max($y, $y0), $y1 - 1)}]
+    set gap [expr {abs($px - $x) + abs($py - $y)}]
+    if {$gap < $best} {
+      set best $gap
+      set result [list $px $py]
+    }
+  }
+  return $result
+}
+
+proc eco::pin_point {pin_name} {
+  set box [[sta::sta_to_db_pin [get_pins $pin_name]] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc eco::um {value} { return [expr {$value / 1000.0}] }
+
+# ---------------------------------------------------------------------------
+# Database, corners and extracted parasitics
+
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ECO_SOURCE)
 set ::clock_tree_built 1
 read_sdc $::env(BACKEND_SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(BACKEND_SCRIPTS)/set_rc.tcl
 set_propagated_clock [all_clocks]
-# Sign-off names its files after the full corner names (slow_1p08V_125C.spef)
+set_operating_conditions -analysis_type on_chip_variation
+set ::sta_recovery_removal_checks_enabled 1
+set ::sta_gated_clock_checks_enabled 1
+# Every existing net takes its extracted values
 foreach corner $::env(CORNERS) {
-  set spef [lindex [glob -nocomplain $::env(ECO_SPEF_DIR)/${corner}_*.spef] 0]
-  if {$spef eq ""} { utl::error FLW 940 "ECO: no parasitics for corner $corner in $::env(ECO_SPEF_DIR)." }
-  read_spef -corner $corner $spef
+  set spef [glob -nocomplain $::env(ECO_TARGETS)/${corner}_*.spef]
+  if {[llength $spef] != 1} { utl::error FLW 940 "ECO: no single extraction for corner $corner in $::env(ECO_TARGETS)." }
+  read_spef -corner $corner [lindex $spef 0]
 }
-
-set channel [open $::env(REPORTS_DIR)/6_0_eco.rpt w]
-report::slack $channel "before the ECO"
+set_cmd_units -time ns -capacitance fF
 
 set block [ord::get_db_block]
+set eco::channel [open $::env(REPORTS_DIR)/6_0_eco.rpt w]
+eco::load_rows
+eco::summary "before the ECO"
+
+# Trunk nets: their wires stay
+set trunk_nets [dict create]
+foreach net [$block getNets] {
+  set rule [$net getNonDefaultRule]
+  if {$rule != "NULL" && [$rule getName] eq "clock_trunk"} { dict set trunk_nets [$net getName] 1 }
+}
+eco::line "ECO: [dict size $trunk_nets] trunk nets held"
+
+# Every cell's master, place and connections before the edits
+set before [dict create]
+foreach inst [$block getInsts] {
+  set pins {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net != "NULL" && ![$net isSpecial]} { lappend pins [[$iterm getMTerm] getName] [$net getName] }
+  }
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] $pins]
+}
+
+set setup_targets [eco::read_targets setup $eco::setup_target]
+set hold_targets [eco::read_targets hold $eco::hold_target]
+set failing [dict create]
+dict for {pin slack} $setup_targets { if {$slack < 0} { dict set failing $pin $slack } }
+eco::line "ECO: [dict size $setup_targets] setup endpoints under $eco::setup_target ns ([dict size $failing] failing), [dict size $hold_targets] hold endpoints under $eco::hold_target ns"
+
+set slow [eco::scene slow]
+set fast [eco::scene fast]
+
+# Incremental global routing follows every edit from here. Without it the
+# repair crashed in the router's callbacks; with a placement estimate loaded
+# ahead of the extraction, removing a buffer stopped on inconsistent
+# parasitics (EST-0104).
 remove_fillers
 global_route -start_incremental
 
-# Masters and nets of every cell before the change
-set before [dict create]
-foreach inst [$block getInsts] {
-  set nets {}
-  foreach iterm [$inst getITerms] {
-    if {[$iterm getNet] != "NULL" && ![[$iterm getNet] isSpecial]} { lappend nets [[$iterm getNet] getName] }
+# ---------------------------------------------------------------------------
+# 1. Chains of single-fanout repair buffers on failing setup paths. A run of
+# three or more buffers in a row, each driving only the next, adds delay and
+# nothing else; the timing repair before routing left such runs of
+# sg13g2_buf_1 (12 in a row, 1.3 ns, on the window's spill path in r09).
+
+set chain_buffers {}
+dict for {endpoint slack} $failing {
+  set pins [eco::path_pins $endpoint max $slow]
+  set run {}
+  foreach pin $pins {
+    if {![string match */X $pin]} continue
+    set inst [eco::instance_of $pin]
+    if {[eco::is_buffer [eco::master_of $pin]] && [string match rebuffer* $inst] && [eco::fanout $pin] == 1} {
+      lappend run $inst
+    } else {
+      if {[llength $run] >= 3} { lappend chain_buffers {*}$run }
+      set run {}
+    }
   }
-  dict set before [$inst getName] [list [[$inst getMaster] getName] $nets]
+  if {[llength $run] >= 3} { lappend chain_buffers {*}$run }
 }
+set chain_buffers [lsort -unique $chain_buffers]
+if {[llength $chain_buffers] > 0} {
+  eco::line "ECO 1: [llength $chain_buffers] buffers in single-fanout chains removed: $chain_buffers"
+  # remove_buffers merges the two nets' global routes, which the routed
+  # database lacks (GRT-0703): the loads move to the input net instead
+  foreach name $chain_buffers {
+    set inst [$block findInst $name]
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm X] getNet]
+    foreach iterm [$output getITerms] {
+      if {[$iterm getInst] eq $inst} continue
+      $iterm disconnect
+      $iterm connect $input
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+  }
+} else {
+  eco::line "ECO 1: no single-fanout buffer chains on failing paths"
+}
+eco::summary "after 1 (buffer chains)"
 
-# The change itself: slew, capacitance and fanout, then setup and hold, on
-# sign-off's parasitics. A functional patch replaces it with its own
-# netlist edits.
-repair_design_helper
-repair_timing_helper
+# ---------------------------------------------------------------------------
+# 2. Hold buffers on failing setup paths. Hold repair before routing placed a
+# buffer on a register's output and moved functional loads behind it along
+# with the scan data pin that needed it. A functional load on a failing path
+# moves back to the buffer's input where its hold slack at the fast corner,
+# less the buffer's delay there, stays above the hold target.
 
-# New and resized cells, and the nets of every cell that changed or went
-set changed [dict create]
-set touched [dict create]
-set present [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  dict set present $name 1
-  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} continue
-  dict set changed $name 1
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net != "NULL" && ![$net isSpecial]} { dict set touched [$net getName] 1 }
+set moved 0
+dict for {endpoint slack} $failing {
+  set pins [eco::path_pins $endpoint max $slow]
+  for {set i 0} {$i + 1 < [llength $pins]} {incr i} {
+    set pin [lindex $pins $i]
+    if {![string match */X $pin]} continue
+    set inst [eco::instance_of $pin]
+    if {![string match hold* $inst]} continue
+    set load [lindex $pins [expr {$i + 1}]]
+    if {[string match */SCD $load]} continue
+    set input [get_full_name [get_pins $inst/A]]
+    # Delay of the hold buffer at the fast corner, on the earliest path
+    set ends [find_timing_paths -through [get_pins $load] -path_delay min -scenes $fast \
+                -group_path_count 1 -endpoint_path_count 1]
+    if {[llength $ends] == 0} continue
+    set arrivals [dict create]
+    foreach point [get_property [lindex $ends 0] points] {
+      dict set arrivals [get_full_name [get_property $point pin]] [get_property $point arrival]
+    }
+    if {![dict exists $arrivals $input] || ![dict exists $arrivals $load]} continue
+    set delay [expr {[dict get $arrivals $load] - [dict get $arrivals $input]}]
+    set hold [get_property [lindex $ends 0] slack]
+    if {$hold - $delay < $eco::hold_target} {
+      eco::line [format "ECO 2: %s stays behind %s (fast hold %.3f ns, buffer %.3f ns)" $load $inst $hold $delay]
+      continue
+    }
+    set iterm [sta::sta_to_db_pin [get_pins $load]]
+    set source [[sta::sta_to_db_pin [get_pins $input]] getNet]
+    $iterm disconnect
+    $iterm connect $source
+    incr moved
+    eco::line [format "ECO 2: %s moved ahead of %s (fast hold %.3f ns, buffer %.3f ns)" $load $inst $hold $delay]
   }
 }
-dict for {name record} $before {
-  if {[dict exists $present $name]} continue
-  foreach net [lindex $record 1] { dict set touched $net 1 }
+eco::line "ECO 2: $moved loads moved ahead of hold buffers"
+eco::summary "after 2 (hold buffers)"
+
+# ---------------------------------------------------------------------------
+# 3. Setup repair on the paths that still fail, by sizing alone. No buffer
+# is removed (removal took the SRAM output buffers before routing), and
+# rebuffering builds its trees from global routes, which the routed database
+# lacks (RSZ-0074).
+
+repair_timing -setup -setup_margin $eco::setup_target -skip_buffer_removal -skip_pin_swap \
+  -skip_buffering -skip_gate_cloning -skip_last_gasp \
+  -max_passes 20 -verbose
+eco::summary "after 3 (setup repair)"
+
+# ---------------------------------------------------------------------------
+# Buffer in front of a set of load pins, placed at a free point of the rows
+# near (x, y); an antenna diode that guarded a macro pin among the loads
+# moves with it onto the new net
+proc eco::buffer_loads {master loads x y name} {
+  set block [ord::get_db_block]
+  set iterms {}
+  foreach pin $loads { lappend iterms [sta::sta_to_db_pin [get_pins $pin]] }
+  set old [[lindex $iterms 0] getNet]
+  # Made in the database directly, as the tree's buffers are, so that names
+  # and place are the script's own
+  set cell [[ord::get_db] findMaster $master]
+  if {$cell == "NULL" || [$block findInst $name] != "NULL"} { utl::error FLW 962 "ECO: cannot make $name ($master)." }
+  set inst [odb::dbInst_create $block $cell $name]
+  set new_net [odb::dbNet_create $block ${name}_net]
+  lassign [free_point $x $y] px py
+  $inst setLocation [expr {$px - [$cell getWidth] / 2}] $py
+  $inst setPlacementStatus PLACED
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $new_net
+  }
+  [$inst findITerm A] connect $old
+  [$inst findITerm X] connect $new_net
+  foreach iterm $iterms {
+    if {[[[$iterm getInst] getMaster] getType] ne "BLOCK"} continue
+    set pin_box [$iterm getBBox]
+    foreach other [$old getITerms] {
+      set diode [$other getInst]
+      if {![string match sg13g2_antennanp* [[$diode getMaster] getName]]} continue
+      set box [$diode getBBox]
+      if {abs([$box xMin] - [$pin_box xMin]) + abs([$box yMin] - [$pin_box yMin]) > 60000} continue
+      $other disconnect
+      $other connect $new_net
+      line "ECO: diode [$diode getName] moves with [[$iterm getInst] getName]/[[$iterm getMTerm] getName] onto [$new_net getName]"
+    }
+  }
+  return $inst
 }
 
-# Unchanged cells are held while the new and resized ones are legalized
+# ---------------------------------------------------------------------------
+# 4. SRAM outputs over their capacitance limit at the slow corner: a buffer at
+# the halo edge in front of all loads leaves the pin a short stub.
+
+# The SRAM views' output limit, the smallest max_capacitance in their slow
+# Liberty files (pF there)
+set sram_cap_limit Inf
+foreach file $::env(ADDITIONAL_SLOW_LIBS) {
+  if {![string match *RM_IHPSG13_* [file tail $file]]} continue
+  set stream [open $file]
+  foreach {- value} [regexp -all -inline {max_capacitance\s*:\s*([0-9.eE+-]+)} [read $stream]] {
+    set sram_cap_limit [expr {min($sram_cap_limit, 1000.0 * $value)}]
+  }
+  close $stream
+}
+if {$sram_cap_limit == Inf} { utl::error FLW 966 "ECO: no max_capacitance in the SRAM views." }
+set added 0
+foreach inst [get_cells -filter "ref_name=~RM_*"] {
+  foreach pin [get_pins -of_objects $inst -filter "direction==output"] {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} continue
+    set loads {}
+    foreach load [get_pins -quiet -of_objects $net -filter "direction==input"] { lappend loads [get_full_name $load] }
+    if {[llength $loads] == 0} continue
+    set cap [expr {[$net capacitance $slow max] * 1e15}]
+    set limit $sram_cap_limit
+    if {$cap < $eco::cap_share * $limit} continue
+    lassign [eco::pin_point [get_full_name $pin]] x y
+    set buffer [eco::buffer_loads sg13g2_buf_4 $loads $x $y eco_sram_out_$added]
+    eco::line [format "ECO 4: %s %.1f fF (limit %.1f fF): %s at (%.1f, %.1f) um" [get_full_name $pin] $cap $limit \
+      [$buffer getName] [eco::um [lindex [$buffer getLocation] 0]] [eco::um [lindex [$buffer getLocation] 1]]]
+    incr added
+  }
+}
+eco::line "ECO 4: $added SRAM outputs buffered"
+
+# ---------------------------------------------------------------------------
+# 5. Clock pins with slow slews on the tree's branch nets. The tree builder
+# hung SRAM clock pins and a few registers on nets that also feed the next
+# level of buffers, far from the driver. A clock buffer beside the pin drives
+# it alone; its delay, added to that pin's insertion, is timed and repaired
+# with the rest.
+
+set clock_buffers 0
+foreach pin [all_registers -clock_pins] {
+  set name [get_full_name $pin]
+  set slew [get_property $pin slew_max]
+  if {![string is double -strict $slew]} continue
+  set net [get_nets -of_objects $pin]
+  set branch 0
+  foreach load [get_pins -of_objects $net -filter "direction==input"] {
+    if {[string match clkbuf_* [get_full_name [get_cells -of_objects $load]]]} { set branch 1 }
+  }
+  set macro [string match RM_* [eco::master_of $name]]
+  # Register clock pins: the specification's 150 ps at typical reads about
+  # 1.3 times higher at slow; SRAM clock pins against their own limit at fast
+  # (0.38 ns), which reads about 0.75 of the slow figure
+  if {$macro} { set bar 0.28 } else { set bar [expr {1.3 * $eco::clock_slew_ns}] }
+  if {!$branch || $slew < $bar} continue
+  lassign [eco::pin_point $name] x y
+  set master [expr {$macro ? "sg13g2_buf_8" : "sg13g2_buf_4"}]
+  set buffer [eco::buffer_loads $master [list $name] $x $y eco_clock_$clock_buffers]
+  [[$buffer findITerm X] getNet] setSigType CLOCK
+  eco::line [format "ECO 5: %s slew %.3f ns at slow on branch net %s: %s" $name $slew [get_full_name $net] [$buffer getName]]
+  incr clock_buffers
+}
+eco::line "ECO 5: $clock_buffers clock pins given a buffer of their own"
+eco::summary "after 4 and 5 (SRAM outputs, clock pins)"
+
+# ---------------------------------------------------------------------------
+# 6. Hold: a delay cell in front of each endpoint under the hold target, in
+# any mode or corner, sized until its fast-corner delay covers the shortfall;
+# only where setup at that pin (slow, functional) keeps 0.5 ns.
+
+set delay_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+set inserted 0
+dict for {pin slack} $hold_targets {
+  if {[get_pins -quiet $pin] eq ""} { utl::error FLW 963 "ECO: hold endpoint $pin not found." }
+  set setup [eco::pin_slack $pin max $slow]
+  set need [expr {$eco::hold_target - $slack}]
+  if {$setup < 0.5 + 3 * $need} {
+    eco::line [format "ECO 6: %s hold %.3f ns left: setup there %.3f ns" $pin $slack $setup]
+    continue
+  }
+  lassign [eco::pin_point $pin] x y
+  set buffer [eco::buffer_loads [lindex $delay_cells 0] [list $pin] $x $y eco_hold_$inserted]
+  set name [$buffer getName]
+  foreach master $delay_cells {
+    if {$master ne [[$buffer getMaster] getName]} { replace_cell [get_cells $name] [lindex [get_lib_cells $master] 0] }
+    set ends [find_timing_paths -through [get_pins $pin] -path_delay min -scenes $fast -group_path_count 1 -endpoint_path_count 1]
+    # An endpoint that only shift mode times (a crossing, held as a false
+    # path in the functional constraints) has no path here: it takes the
+    # largest delay cell, which its 50 ns shift cycle affords
+    if {[llength $ends] == 0} {
+      set master [lindex $delay_cells end]
+      replace_cell [get_cells $name] [lindex [get_lib_cells $master] 0]
+      set delay "untimed"
+      break
+    }
+    set delay 0
+    foreach point [get_property [lindex $ends 0] points] {
+      set point_pin [get_full_name [get_property $point pin]]
+      if {$point_pin eq "$name/A"} { set start [get_property $point arrival] }
+      if {$point_pin eq $pin} { set delay [expr {[get_property $point arrival] - $start}] }
+    }
+    if {$delay >= $need} break
+  }
+  if {[string is double -strict $delay]} { set delay [format "%.3f ns" $delay] }
+  eco::line [format "ECO 6: %s hold %.3f ns: %s %s, %s at fast; setup there %.3f ns before" \
+    $pin $slack $name $master $delay $setup]
+  incr inserted
+}
+eco::line "ECO 6: $inserted delay cells"
+eco::summary "after 6 (hold)"
+foreach {min_max label} {max setup min hold} {
+  puts $eco::channel [report::capture report_checks -path_delay $min_max -group_path_count 5 -format end]
+}
+
+# ---------------------------------------------------------------------------
+# Nets to route again: every net of a cell that was added, removed, resized,
+# moved or reconnected, before and after
+
+proc eco::touched_nets {before} {
+  set block [ord::get_db_block]
+  set touched [dict create]
+  set present [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    dict set present $name 1
+    set pins {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net != "NULL" && ![$net isSpecial]} { lappend pins [[$iterm getMTerm] getName] [$net getName] }
+    }
+    set now [list [[$inst getMaster] getName] [$inst getLocation] $pins]
+    if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
+    foreach {term net} $pins { dict set touched $net 1 }
+    if {[dict exists $before $name]} {
+      foreach {term net} [lindex [dict get $before $name] 2] { dict set touched $net 1 }
+    }
+  }
+  dict for {name record} $before {
+    if {[dict exists $present $name]} continue
+    foreach {term net} [lindex $record 2] { dict set touched $net 1 }
+  }
+  return [dict keys $touched]
+}
+
+set touched [eco::touched_nets $before]
+set reached {}
+foreach name $touched {
+  if {[dict exists $trunk_nets $name]} { lappend reached $name }
+}
+if {[llength $reached] > 0} { utl::error FLW 964 "ECO: edits reach the clock trunk nets $reached." }
+eco::line "ECO: [llength $touched] nets to route again"
+
+if {$eco::dry_run} {
+  eco::line "ECO: dry run, nothing legalized, routed or written"
+  close $eco::channel
+  exit
+}
+
+# ---------------------------------------------------------------------------
+# Legalization of the new and changed cells only, with every other cell held
+
 set held {}
 foreach inst [$block getInsts] {
-  if {![dict exists $changed [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] ne "PLACED"} continue
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
     $inst setPlacementStatus LOCKED
     lappend held $inst
   }
@@ -71,34 +535,35 @@ detailed_placement
 foreach inst $held { $inst setPlacementStatus PLACED }
 check_placement -verbose
 
-# Every net that gained, lost or moved a pin is routed again
-dict for {name flag} $touched {
+# Cells that legalization moved join the list
+set touched [eco::touched_nets $before]
+foreach name $touched {
+  if {[dict exists $trunk_nets $name]} { utl::error FLW 965 "ECO: legalization reached the clock trunk net $name." }
+}
+foreach name $touched {
   set net [$block findNet $name]
   if {$net == "NULL"} continue
   set wire [$net getWire]
   if {$wire != "NULL"} { odb::dbWire_destroy $wire }
 }
-report::line $channel "ECO: [dict size $touched] nets routed again"
+eco::line "ECO: [llength $touched] nets routed again"
 global_route -end_incremental
 
 # Detailed routing, antennas, filler cells and supply connections
-set_propagated_clock [all_clocks]
 detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -verbose 1
 if {[repair_antennas -ratio_margin $::env(ANTENNA_RATIO_MARGIN)]} {
   detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -verbose 1
 }
 filler_placement $::env(BACKEND_FILL_CELLS)
-# global_connect passes over dont_touch cells (the scan input delays, whose
-# 64 supply pins stayed open in run r06), so their mark is lifted first
+# global_connect passes over dont_touch cells (the scan input delays), so
+# their mark is lifted first
 foreach inst [$block getInsts] {
   if {[$inst isDoNotTouch]} { $inst setDoNotTouch 0 }
 }
 global_connect
 check_placement -verbose
-
-estimate_parasitics -placement
-report::slack $channel "after the ECO, placement parasitics"
-close $channel
+report::line $eco::channel "ECO: [llength [$block getInsts]] instances written"
+close $eco::channel
 
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc

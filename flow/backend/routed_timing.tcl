@@ -120,3 +120,14 @@ foreach {min_max check} {max setup min hold} {
   report_checks -path_delay $min_max -to [dict values $endpoints] -group_path_count 20 -endpoint_path_count 1 \
     -sort_by_slack -format full_clock_expanded -fields {slew cap fanout} -digits 4 > $folder/$check.rpt
 }
+
+# Every endpoint within 0.1 ns of a miss, with its slack: the targets of the
+# ECO stage
+foreach {min_max check} {max setup min hold} {
+  set stream [open $folder/${check}_endpoints.txt w]
+  foreach path_end [find_timing_paths -path_delay $min_max -slack_max 0.1 -group_path_count 100000 \
+                      -endpoint_path_count 1 -sort_by_slack] {
+    puts $stream "[format %.4f [get_property $path_end slack]] [get_full_name [get_property $path_end endpoint]]"
+  }
+  close $stream
+}
