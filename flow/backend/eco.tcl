@@ -42,6 +42,8 @@ namespace eval eco {
   # Clock pin slew at typical: the specification's 150 ps, with a margin
   variable clock_slew_ns 0.13
   variable dry_run [setting ECO_DRY_RUN 0]
+  # Names of the cells a round adds start with this
+  variable prefix [setting ECO_PREFIX eco]
   variable channel ""
 }
 
@@ -385,7 +387,7 @@ foreach inst [get_cells -filter "ref_name=~RM_*"] {
     set limit $sram_cap_limit
     if {$cap < $eco::cap_share * $limit} continue
     lassign [eco::pin_point [get_full_name $pin]] x y
-    set buffer [eco::buffer_loads sg13g2_buf_4 $loads $x $y eco_sram_out_$added]
+    set buffer [eco::buffer_loads sg13g2_buf_4 $loads $x $y ${eco::prefix}_sram_out_$added]
     eco::line [format "ECO 4: %s %.1f fF (limit %.1f fF): %s at (%.1f, %.1f) um" [get_full_name $pin] $cap $limit \
       [$buffer getName] [eco::um [lindex [$buffer getLocation] 0]] [eco::um [lindex [$buffer getLocation] 1]]]
     incr added
@@ -418,7 +420,7 @@ foreach pin [all_registers -clock_pins] {
   if {!$branch || $slew < $bar} continue
   lassign [eco::pin_point $name] x y
   set master [expr {$macro ? "sg13g2_buf_8" : "sg13g2_buf_4"}]
-  set buffer [eco::buffer_loads $master [list $name] $x $y eco_clock_$clock_buffers]
+  set buffer [eco::buffer_loads $master [list $name] $x $y ${eco::prefix}_clock_$clock_buffers]
   [[$buffer findITerm X] getNet] setSigType CLOCK
   eco::line [format "ECO 5: %s slew %.3f ns at slow on branch net %s: %s" $name $slew [get_full_name $net] [$buffer getName]]
   incr clock_buffers
@@ -442,7 +444,7 @@ dict for {pin slack} $hold_targets {
     continue
   }
   lassign [eco::pin_point $pin] x y
-  set buffer [eco::buffer_loads [lindex $delay_cells 0] [list $pin] $x $y eco_hold_$inserted]
+  set buffer [eco::buffer_loads [lindex $delay_cells 0] [list $pin] $x $y ${eco::prefix}_hold_$inserted]
   set name [$buffer getName]
   foreach master $delay_cells {
     if {$master ne [[$buffer getMaster] getName]} { replace_cell [get_cells $name] [lindex [get_lib_cells $master] 0] }
