@@ -52,11 +52,10 @@ print-ci-steps:
 	@echo $(CI_STEPS)
 
 # Whole chip to GDS, the sign-off run with its figures recorded, and the own
-# checks of the layout (hours; outside CI). The layout judged is that of the
-# ECO stage's second round (flow/backend/eco.tcl, flow/eco.mk), each round
-# taken on the database before it with its targets from that database's own
-# extraction and timing.
-FINAL = build/flow_backend/results/ihp-sg13g2/ths_chip/base_eco2
+# checks of the layout (hours; outside CI). The layout judged is the ECO
+# stage's (flow/backend/eco.tcl), taken on the routed database with its
+# targets from that database's own extraction and timing.
+FINAL = build/flow_backend/results/ihp-sg13g2/ths_chip/base_eco
 own-checks:
 	python3 scripts/check_em.py --run build/signoff/ths_chip
 	python3 scripts/check_trunks.py $(FINAL)/6_final.odb
@@ -69,7 +68,7 @@ own-checks:
 	bash scripts/reset_xcheck.sh
 
 signoff: place
-	$(MAKE) -f Makefile -f flow/backend.mk -f flow/eco.mk eco2
+	$(MAKE) -f Makefile -f flow/backend.mk eco
 	signoff run $(CONFIG) -j $(JOBS) --record --out build/signoff/ths_chip
 	$(MAKE) own-checks
 	$(MAKE) em-ir-report

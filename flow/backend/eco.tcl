@@ -34,9 +34,13 @@ proc eco::setting {name default} {
 
 
 namespace eval eco {
-  # Targets in ns: setup at the slow corner, hold at every corner
+  # Targets in ns: setup at the slow corner, hold at every corner. The hold
+  # target covers what the stage's own clock edits move: on r09's database a
+  # first trial at 0.05 ns left shift-mode crossings into the ring registers
+  # 0.087 ns worse after routing (26 endpoints at -0.036 ns). The routed
+  # timing lists endpoints up to 0.1 ns.
   variable setup_target [setting ECO_SETUP_TARGET 0.05]
-  variable hold_target [setting ECO_HOLD_TARGET 0.05]
+  variable hold_target [setting ECO_HOLD_TARGET 0.1]
   # Capacitance above this share of a pin's limit is repaired
   variable cap_share 0.8
   # Clock pin slew at typical: the specification's 150 ps, with a margin
