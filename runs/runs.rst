@@ -130,3 +130,23 @@ table give the cause and the fix for every run that decided something.
      - router 0; kit deck 0 (989 inside the pad cells not counted)
      - 1,399,414
      - ``r07_closure.rst``
+   * - r10 trial a
+     - 9b3e8bf
+     - ECO stage on r09's routed database (hold target 0.05 ns), routed; ``routed-timing``
+     - -0.062 (routed-timing, func)
+     - -0.154
+     - +0.041 (func, fast); -0.036 (shift, fast, 26 endpoints)
+     - 0
+     - router 0
+     - 1,401,453
+     - ``r10_eco.rst``
+   * - r10 trial b
+     - 147a75a
+     - second ECO round on trial a's database; stopped in detailed routing (DRT-0206 on three trunk nets)
+     -
+     -
+     -
+     -
+     - router: connectivity broken on clk_sys_trunk_0, clk_core_trunk_0, net15234
+     -
+     - ``r10_eco.rst``

@@ -1,0 +1,120 @@
+r10: ECO stage on the routed database
+=====================================
+
+Run r10 takes r09's routed database unchanged and repairs its last misses by
+a scripted ECO (``flow/backend/eco.tcl``, target ``eco`` of
+``flow/backend.mk``), which ``make signoff`` now runs ahead of the sign-off
+run. The routed database of r10 is the one r09 used: a clean clone of the
+project rebuilt placement, tree and routing at eight threads and gave
+byte-identical ``3_place.odb``, ``4_cts.odb`` and ``6_final.odb`` (same MD5
+as r09's). Every routed figure below is the flow's ``routed-timing`` target
+(sign-off's extraction and timing, reproduced exactly on r06, r07 and, on
+r09's database, with the same worst slack, TNS and endpoint count at all
+five mode and corner pairs) or sign-off's own.
+
+Targets
+-------
+
+The stage takes its targets from the routed database's own extraction and
+timing, one session per mode and corner (``routed_timing.tcl`` now also
+writes every endpoint within 0.1 ns of a miss), and reads that extraction
+back for the slow and fast corners, so unchanged nets keep their extracted
+parasitics. On r09's database these matched sign-off: func setup -0.595 ns
+at slow (20 endpoints), hold -0.089 ns at fast (func 6, shift 5 endpoints)
+and -0.019 ns at typical.
+
+Diagnosis on r09's worst paths
+------------------------------
+
+Read on sign-off's setup report of r09 (slow, func):
+
+- ``stream[6].u_buffer.rd_data[20]`` to ``u_merge.order[5]``, -0.595 ns: the
+  register's output drives ``hold18601`` (``sg13g2_buf_1``, 1.13 ns at
+  164 fF), which drives only the functional inverter ``_52796_``. Hold repair
+  before routing had put the buffer there for a hold path through that
+  inverter; at fast the load keeps 0.608 ns of hold without it (buffer 0.294
+  ns).
+- ``u_window.head_onehot[11]`` to ``spill_valid[0]`` and the discarded
+  counters, -0.402 ns: twelve ``rebuffer*`` cells (``sg13g2_buf_1``) in a
+  row, each driving only the next, add 1.3 ns and nothing else. The help of
+  the sign-off tool names the same effect of the flow's setup repair.
+- ``readout`` SRAM outputs up to 221 fF against 64 fF: the pin edge of the
+  readout SRAM lies about 260 um from the nearest standard-cell row, so a
+  buffer at the nearest row still leaves a stub of that length. This is the
+  floorplan's, and an ECO cannot shorten it.
+- SRAM ``B_CLK`` of streams 0 to 2 (0.54, 0.42, 0.31 ns of slew at slow) and
+  ``stream[5].u_ingress.nibble[1]/CLK`` (0.233 ns at slow, 180 ps at
+  typical) hang on branch nets of the tree, which also feed the next level
+  of clock buffers over up to 1.2 mm.
+- Hold at fast: scan data pins fed straight from the previous register, SRAM
+  address and data inputs, and crossings into the ring registers that only
+  shift mode times.
+
+The stage
+---------
+
+In this order, each with its figures in ``6_0_eco.rpt``:
+
+1. single-fanout runs of three or more ``rebuffer*`` buffers on failing
+   setup paths are taken out (loads moved to the input net);
+2. a functional load behind a ``hold*`` buffer on a failing setup path moves
+   ahead of it where its fast-corner hold slack, less the buffer's delay,
+   stays above the hold target;
+3. setup repair by sizing alone (no buffer removal, no rebuffering);
+4. SRAM outputs above 80 % of their 64 fF limit drive a ``sg13g2_buf_4`` at
+   the nearest row; an antenna diode that guarded a moved SRAM pin moves
+   with it;
+5. a register or SRAM clock pin on a branch net with a slow slew gets a clock
+   buffer of its own beside it;
+6. a delay cell (``sg13g2_dlygate4sd1/2/3_1``, sized until its fast delay
+   covers the shortfall) in front of each hold endpoint under the target,
+   only where setup at that pin keeps 0.5 ns; an endpoint that only shift
+   mode times takes the largest.
+
+Unchanged cells are locked while the new and resized ones are legalized;
+only nets whose pins changed lose their wires and are routed again
+(incremental global route, then detailed route, antennas, fillers, supply
+connections). The stage stops if an edit or the legalization reaches a
+clock trunk net.
+
+Trials
+------
+
+Each trial ran on r09's database at eight threads.
+
+**Trial a** (commit 9b3e8bf, hold target 0.05 ns). Chains: 12 buffers out;
+4 loads moved ahead of hold buffers; 18 cells sized up; 42 SRAM outputs
+buffered; 5 clock buffers; 76 delay cells; 2,779 nets routed again, router
+0 violations, 6 antenna diodes; trunks, signal layers and utilization
+(59.7 %) pass. The stage's own estimate after the edits read -0.005 ns at
+slow. Routed and extracted (``routed-timing``):
+
+=================  ============================  ==============================
+mode, corner       r09                           trial a
+=================  ============================  ==============================
+func slow setup    -0.595 ns, 20 endpoints       -0.062 ns, 4 (TNS -0.154)
+func fast hold     -0.089 ns, 6                  +0.041 ns
+func typ hold      -0.019 ns, 1                  +0.094 ns
+shift fast hold    -0.089 ns, 5                  -0.036 ns, 26
+shift slow hold    +0.075 ns                     +0.007 ns
+=================  ============================  ==============================
+
+The four setup misses left are the window's discarded counters, where
+sizing on the routed nets gave 0.057 ns less than the stage estimated.
+The new shift misses are clk_sys to clk_ring paths into
+``u_ring.data_shift`` (``u_snapshot_sys.held[419]`` to
+``data_shift[427]``: +0.052 ns in r09, -0.036 ns after the trial), which the
+functional constraints hold false and the stage's session cannot time.
+Some SRAM output buffers landed up to 400 um from their pins (the nearest
+rows are crowded), so a second trial of step 4 found 40 readout outputs
+still at 52 to 165 fF.
+
+**Trial b**: the same script again on trial a's database, with targets from
+its own extraction. Its detailed route ended with ``DRT-0206``
+(``checkConnectivity break`` on ``clk_sys_trunk_0``, ``clk_core_trunk_0``
+and ``net15234``, "pin not visited"), though no edit touched them. The cause
+was not found in the time; two rounds were dropped.
+
+**r10** (commit da31b40): one round, hold target 0.1 ns, which covers the
+0.087 ns that the crossing hold moved in trial a. Figures: see the sign-off
+record below.
