@@ -225,30 +225,27 @@ remove_fillers
 global_route -start_incremental
 
 # ---------------------------------------------------------------------------
-# 1. Chains of single-fanout repair buffers on failing setup paths. A run of
-# three or more buffers in a row, each driving only the next, adds delay and
-# nothing else; the timing repair before routing left such runs of
-# sg13g2_buf_1 (12 in a row, 1.3 ns, on the window's spill path in r09).
+# 1. Repair buffers that drive only another buffer, on failing setup paths,
+# add delay and nothing else: the timing repair before routing left runs of
+# them (12 sg13g2_buf_1 in a row, 1.3 ns, on the window's spill path in r09,
+# and pairs of buf_8 and buf_16 ahead of the window's counters, which a rule
+# for runs of three left in run r10).
 
 set chain_buffers {}
 dict for {endpoint slack} $failing {
   set pins [eco::path_pins $endpoint max $slow]
-  set run {}
-  foreach pin $pins {
+  for {set i 0} {$i + 1 < [llength $pins]} {incr i} {
+    set pin [lindex $pins $i]
     if {![string match */X $pin]} continue
     set inst [eco::instance_of $pin]
-    if {[eco::is_buffer [eco::master_of $pin]] && [string match rebuffer* $inst] && [eco::fanout $pin] == 1} {
-      lappend run $inst
-    } else {
-      if {[llength $run] >= 3} { lappend chain_buffers {*}$run }
-      set run {}
-    }
+    if {![eco::is_buffer [eco::master_of $pin]] || ![string match rebuffer* $inst] || [eco::fanout $pin] != 1} continue
+    set load [lindex $pins [expr {$i + 1}]]
+    if {[eco::is_buffer [eco::master_of $load]]} { lappend chain_buffers $inst }
   }
-  if {[llength $run] >= 3} { lappend chain_buffers {*}$run }
 }
 set chain_buffers [lsort -unique $chain_buffers]
 if {[llength $chain_buffers] > 0} {
-  eco::line "ECO 1: [llength $chain_buffers] buffers in single-fanout chains removed: $chain_buffers"
+  eco::line "ECO 1: [llength $chain_buffers] buffers that drove only another buffer removed: $chain_buffers"
   # remove_buffers merges the two nets' global routes, which the routed
   # database lacks (GRT-0703): the loads move to the input net instead
   foreach name $chain_buffers {
@@ -264,7 +261,7 @@ if {[llength $chain_buffers] > 0} {
     odb::dbNet_destroy $output
   }
 } else {
-  eco::line "ECO 1: no single-fanout buffer chains on failing paths"
+  eco::line "ECO 1: no buffer on a failing path drives only another buffer"
 }
 eco::summary "after 1 (buffer chains)"
 
@@ -555,11 +552,44 @@ foreach name $touched {
 eco::line "ECO: [llength $touched] nets routed again"
 global_route -end_incremental
 
-# Detailed routing, antennas, filler cells and supply connections
-detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -verbose 1
-if {[repair_antennas -ratio_margin $::env(ANTENNA_RATIO_MARGIN)]} {
-  detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -verbose 1
+# Detailed routing, antennas, filler cells and supply connections. The
+# clock trunk nets are FIXED while the router runs: in run r10 it ripped up
+# and rerouted parts of pad_clk_sys and clk_sys_trunk_0 near new cells, and
+# left them open (sign-off's LVS: 4 opens). Their wires are compared after
+# routing, and the stage stops if one changed.
+proc eco::wire_signature {net} {
+  set wire [$net getWire]
+  if {$wire == "NULL"} { return none }
+  # The wire's whole encoding: operation and value of every entry
+  set code {}
+  for {set i 0} {$i < [$wire count]} {incr i} { lappend code [$wire getOpcode $i] [$wire getData $i] }
+  return $code
 }
+set held_wires [dict create]
+dict for {name flag} $trunk_nets {
+  set net [$block findNet $name]
+  dict set held_wires $name [eco::wire_signature $net]
+  $net setWireType FIXED
+}
+detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -verbose 1
+# Antennas: repair and route again until the repair finds nothing (r10 left
+# one net at a ratio of 255 after a single round)
+for {set round 1} {$round <= 4} {incr round} {
+  if {![repair_antennas -ratio_margin $::env(ANTENNA_RATIO_MARGIN)]} {
+    eco::line "ECO: antennas clean after [expr {$round - 1}] repair rounds"
+    break
+  }
+  detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -verbose 1
+  if {$round == 4} { utl::error FLW 967 "ECO: antenna violations left after four repair rounds." }
+}
+dict for {name signature} $held_wires {
+  set net [$block findNet $name]
+  if {[eco::wire_signature $net] ne $signature} {
+    utl::error FLW 968 "ECO: the router changed the wires of trunk net $name."
+  }
+  $net setWireType ROUTED
+}
+eco::line "ECO: [dict size $held_wires] trunk nets kept their wires"
 filler_placement $::env(BACKEND_FILL_CELLS)
 # global_connect passes over dont_touch cells (the scan input delays), so
 # their mark is lifted first
