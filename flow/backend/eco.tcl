@@ -567,11 +567,23 @@ proc eco::wire_signature {net} {
 }
 set held_wires [dict create]
 dict for {name flag} $trunk_nets {
-  set net [$block findNet $name]
-  dict set held_wires $name [eco::wire_signature $net]
-  $net setWireType FIXED
+  dict set held_wires $name [eco::wire_signature [$block findNet $name]]
 }
-detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -verbose 1
+# The antenna repair cannot build FIXED wires (ANT-0016 on clk_sys_trunk_1),
+# so the trunks are FIXED for each detailed route only
+proc eco::route {held_wires} {
+  set block [ord::get_db_block]
+  dict for {name signature} $held_wires { [$block findNet $name] setWireType FIXED }
+  detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -verbose 1
+  dict for {name signature} $held_wires {
+    set net [$block findNet $name]
+    $net setWireType ROUTED
+    if {[eco::wire_signature $net] ne $signature} {
+      utl::error FLW 968 "ECO: the router changed the wires of trunk net $name."
+    }
+  }
+}
+eco::route $held_wires
 # Antennas: repair and route again until the repair finds nothing (r10 left
 # one net at a ratio of 255 after a single round)
 for {set round 1} {$round <= 4} {incr round} {
@@ -579,15 +591,8 @@ for {set round 1} {$round <= 4} {incr round} {
     eco::line "ECO: antennas clean after [expr {$round - 1}] repair rounds"
     break
   }
-  detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -verbose 1
+  eco::route $held_wires
   if {$round == 4} { utl::error FLW 967 "ECO: antenna violations left after four repair rounds." }
-}
-dict for {name signature} $held_wires {
-  set net [$block findNet $name]
-  if {[eco::wire_signature $net] ne $signature} {
-    utl::error FLW 968 "ECO: the router changed the wires of trunk net $name."
-  }
-  $net setWireType ROUTED
 }
 eco::line "ECO: [dict size $held_wires] trunk nets kept their wires"
 filler_placement $::env(BACKEND_FILL_CELLS)
