@@ -553,10 +553,13 @@ eco::line "ECO: [llength $touched] nets routed again"
 global_route -end_incremental
 
 # Detailed routing, antennas, filler cells and supply connections. The
-# clock trunk nets are FIXED while the router runs: in run r10 it ripped up
-# and rerouted parts of pad_clk_sys and clk_sys_trunk_0 near new cells, and
-# left them open (sign-off's LVS: 4 opens). Their wires are compared after
-# routing, and the stage stops if one changed.
+# router rewrites the clock trunk nets although no edit touches them: on
+# trial a and r10 it dropped the taper of their pin segments and rerouted
+# parts of pad_clk_sys and clk_sys_trunk_0, which left 4 LVS opens at the
+# trunk buffers' pins in r10. So the trunks are FIXED for each detailed
+# route, their wires are kept aside as global wires before routing, and
+# restored unchanged afterwards; the stage stops if a trunk net gained or
+# lost a pin, or if the restored wire differs from the kept one.
 proc eco::wire_signature {net} {
   set wire [$net getWire]
   if {$wire == "NULL"} { return none }
@@ -566,22 +569,27 @@ proc eco::wire_signature {net} {
   return $code
 }
 set held_wires [dict create]
+set kept_wires [dict create]
 dict for {name flag} $trunk_nets {
-  dict set held_wires $name [eco::wire_signature [$block findNet $name]]
+  set net [$block findNet $name]
+  dict set held_wires $name [list [eco::wire_signature $net] [llength [$net getITerms]]]
+  set kept [odb::dbWire_create $net 1]
+  $kept append [$net getWire]
+  dict set kept_wires $name $kept
 }
 # The antenna repair cannot build FIXED wires (ANT-0016 on clk_sys_trunk_1),
 # so the trunks are FIXED for each detailed route only
 proc eco::route {held_wires} {
   set block [ord::get_db_block]
-  dict for {name signature} $held_wires { [$block findNet $name] setWireType FIXED }
+  dict for {name record} $held_wires { [$block findNet $name] setWireType FIXED }
   detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -verbose 1
-  dict for {name signature} $held_wires {
+  set rewritten 0
+  dict for {name record} $held_wires {
     set net [$block findNet $name]
     $net setWireType ROUTED
-    if {[eco::wire_signature $net] ne $signature} {
-      utl::error FLW 968 "ECO: the router changed the wires of trunk net $name."
-    }
+    if {[eco::wire_signature $net] ne [lindex $record 0]} { incr rewritten }
   }
+  eco::line "ECO: the router rewrote $rewritten of [dict size $held_wires] trunk nets"
 }
 eco::route $held_wires
 # Antennas: repair and route again until the repair finds nothing (r10 left
@@ -594,7 +602,21 @@ for {set round 1} {$round <= 4} {incr round} {
   eco::route $held_wires
   if {$round == 4} { utl::error FLW 967 "ECO: antenna violations left after four repair rounds." }
 }
-eco::line "ECO: [dict size $held_wires] trunk nets kept their wires"
+dict for {name record} $held_wires {
+  set net [$block findNet $name]
+  if {[llength [$net getITerms]] != [lindex $record 1]} {
+    utl::error FLW 969 "ECO: trunk net $name gained or lost a pin."
+  }
+  set wire [$net getWire]
+  if {$wire != "NULL"} { odb::dbWire_destroy $wire }
+  set kept [dict get $kept_wires $name]
+  [odb::dbWire_create $net 0] append $kept
+  odb::dbWire_destroy $kept
+  if {[eco::wire_signature $net] ne [lindex $record 0]} {
+    utl::error FLW 968 "ECO: trunk net $name could not be restored."
+  }
+}
+eco::line "ECO: [dict size $held_wires] trunk nets restored to their wires before the stage"
 filler_placement $::env(BACKEND_FILL_CELLS)
 # global_connect passes over dont_touch cells (the scan input delays), so
 # their mark is lifted first
