@@ -115,6 +115,54 @@ its own extraction. Its detailed route ended with ``DRT-0206``
 and ``net15234``, "pin not visited"), though no edit touched them. The cause
 was not found in the time; two rounds were dropped.
 
-**r10** (commit da31b40): one round, hold target 0.1 ns, which covers the
-0.087 ns that the crossing hold moved in trial a. Figures: see the sign-off
-record below.
+**r10** (commit da31b40, ``make signoff`` in a clean clone): one round,
+hold target 0.1 ns, which covers the 0.087 ns that the crossing hold moved
+in trial a. 366 delay cells, 4,990 nets routed again, router 0 violations,
+5 antenna diodes; trunks, signal layers and utilization (59.8 %) pass.
+Routed and extracted (``routed-timing``): func setup -0.062 ns at 4
+endpoints (TNS -0.155 ns), hold met in both modes at every corner (worst
++0.019 ns, shift, fast; func fast +0.088 ns, typical +0.161 ns); register
+clock slew at typical at most 140 ps; the readout SRAM's outputs still up to
+204 fF at slow. The sign-off run was stopped after 50 minutes, once two
+classes had failed that r09 passed:
+
+::
+
+    FAIL  antenna      0 of 1 items passed, 1369 s
+            fail nets: 1 nets break an antenna rule: net15744 on Metal3 at fanout15744/A
+            (ratio 255.34, at most 200.00)
+    FAIL  lvs          24 of 25 items passed, 2434 s
+            fail opens: 4 opens: net15234 is in 2 pieces, the smallest with
+            clk_sys_trunk_1_buf/A (1495.92, 1355.13), clk_sys_trunk_0 is in 2 pieces, ...
+            pad_clk_sys is in 2 pieces, ...
+
+(design, size, structure, placement, equiv, crossings and bench passed
+before it stopped; lock was N/A in the clone, which has no copy of the locked
+limits beside it, and passed on the project at 57f81b0.) The DEF of r10
+against r09's shows the cause of the opens: the router rewrote parts of
+``pad_clk_sys`` and ``clk_sys_trunk_0`` (segments without their taper, a
+Metal3 point with no length) though no edit touched them, as it had broken
+the trunks of the r06 ECO (4 opens) and stopped on them in trial b. The
+antenna net was left by the second detailed route, after the stage's single
+round of antenna repair.
+
+Two starts of r11 in the clone stopped inside the ECO stage: with the trunk
+nets FIXED through the antenna repair, the repair could not build their
+wires (``ANT-0016`` on ``clk_sys_trunk_1``, commit 57f81b0); with them FIXED
+for each route only, the stage's comparison of their wire encodings failed
+after the first route (``FLW-0968``, commit 61db1b4). Writing out trial a's
+database showed why: the router rewrites the trunk nets on every ECO, trial a
+and r10 alike (the same new encodings), dropping the taper of their pin
+segments (``pad_clk_core``: same points, ``TAPER`` gone) and rerouting parts
+of ``pad_clk_sys`` and ``clk_sys_trunk_0``.
+
+**r11** (commit bb9198e, ``make signoff JOBS=12`` in the same clone): the
+trunk wires are kept aside as global wires before routing and restored
+unchanged after it; the trunks are FIXED during each route, so that no other
+net takes their place; the stage stops if a trunk net gains or loses a pin
+or its restored wire differs. Antenna repair and routing repeat until the
+repair finds nothing, and every repair buffer that drives only another
+buffer on a failing path goes (r10's window paths kept pairs of
+``sg13g2_buf_8`` and ``buf_16`` under the old rule for runs of three). The
+stage's own estimate after sizing read +0.056 ns at slow. Figures: see the
+sign-off record below.

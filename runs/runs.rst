@@ -150,3 +150,13 @@ table give the cause and the fix for every run that decided something.
      - router: connectivity broken on clk_sys_trunk_0, clk_core_trunk_0, net15234
      -
      - ``r10_eco.rst``
+   * - r10
+     - da31b40
+     - ``make signoff`` in a clean clone: r09's routed database rebuilt byte for byte, ECO stage (hold target 0.1 ns), GDS; sign-off stopped after 50 minutes on antenna and LVS
+     - -0.062 (routed-timing, func)
+     - -0.155
+     - met in both modes at every corner (+0.019, shift, fast)
+     - 0
+     - router 0; sign-off LVS 4 opens on the trunks, antenna 1 net
+     - 1,405,641
+     - ``r10_eco.rst``
