@@ -594,14 +594,18 @@ proc eco::route {held_wires} {
 eco::route $held_wires
 # Antennas: repair and route again until the repair finds nothing (r10 left
 # one net at a ratio of 255 after a single round)
-for {set round 1} {$round <= 4} {incr round} {
-  if {![repair_antennas -ratio_margin $::env(ANTENNA_RATIO_MARGIN)]} {
-    eco::line "ECO: antennas clean after [expr {$round - 1}] repair rounds"
-    break
-  }
-  eco::route $held_wires
+# check_antennas returns the number of violating nets, as the flow's own
+# detailed-route step uses it; repair_antennas' result does not say
+# whether anything was found (it read true with no violation in r11's
+# first start).
+set round 0
+while {[check_antennas]} {
   if {$round == 4} { utl::error FLW 967 "ECO: antenna violations left after four repair rounds." }
+  incr round
+  repair_antennas -ratio_margin $::env(ANTENNA_RATIO_MARGIN)
+  eco::route $held_wires
 }
+eco::line "ECO: antennas clean after $round repair rounds"
 dict for {name record} $held_wires {
   set net [$block findNet $name]
   if {[llength [$net getITerms]] != [lindex $record 1]} {
