@@ -224,9 +224,10 @@ shorter chain takes its pattern in the last cycles of the shift. ``scripts/scan_
 Measured figures
 ----------------
 
-The figures of the final layout come from run r09 (``make signoff``, the
-sign-off run recorded in ``runs/signoff.csv``). The chip is not signed off,
-and the misses below are open.
+The figures of the final layout come from run r11 (``make signoff`` in a
+clean clone: r09's routed database with the ECO stage, the sign-off run
+recorded in ``runs/signoff.csv``). The chip is not signed off, and the
+misses below are open.
 
 .. list-table::
    :header-rows: 1
@@ -234,28 +235,28 @@ and the misses below are open.
 
    * - Figure
      - Specification
-     - r09
+     - r11
    * - ``clk_core`` setup, slow corner
      - met at 8.333 ns
-     - -0.595 ns at 20 endpoints (merge and window paths)
-   * - hold, fast corner, both modes
+     - -0.007 ns at 1 endpoint (the window's ``discarded[3]`` counter)
+   * - hold, every corner, both modes
      - met
-     - -0.089 ns at 6 endpoints (mostly scan data pins)
+     - met; worst +0.034 ns (shift, fast)
    * - ``clk_sys`` insertion, pad to register
      - at most 3.5 ns
-     - 2.884 ns at slow, 1.925 ns typical, 1.366 ns fast
+     - 2.872 ns at slow, 1.916 ns typical, 1.359 ns fast
    * - power at the ``fill_start`` workload, typical
      - -
-     - 41.0 mW (the power check's instance table, typical corner)
+     - 41.07 mW (the power check's instance table, typical corner)
    * - static IR drop
      - 1.6 %
-     - 0.38 % on VDD (4.57 mV), 0.27 % on VSS
+     - 0.37 % on VDD (4.50 mV), 0.27 % on VSS
    * - supply EM, worst segment
      - 35 % of the LEF DC limit
-     - 30.5 % on a VDD Metal1 rail
+     - 29.4 % on a VDD Metal1 rail
    * - core utilization
      - 45 to 60 %
-     - 59.6 %
+     - 59.8 %
 
 The supply reports per rail, with the workload, the drop map and the worst
 segments per layer, are in ``runs/em_ir/``. The SRAM power in them rests on
@@ -264,12 +265,14 @@ the kit's typical Liberty energies and is an estimate.
 Known limitations
 -----------------
 
-* Setup at the slow corner misses by up to 0.595 ns on 20 endpoints, so the
-  core clock is not guaranteed at 120 MHz over the full slow corner. At the
-  typical corner setup holds with 2.92 ns to spare.
-* Hold misses by up to 0.089 ns at the fast corner on six endpoints, most of
-  them scan data pins, and on one endpoint at the typical corner.
-* The record FIFO's SRAM outputs drive up to 221 fF of routed wire at the slow corner, above the macro pins' 64 fF limit, so their read timing rests on the SRAM model's tables beyond its rated load. One SRAM clock pin sees 0.386 ns of slew at the fast corner (limit 0.38 ns), and one register clock pin 180 ps at typical (bound 150 ps).
+* Setup at the slow corner misses by 0.007 ns on one endpoint, the window's
+  ``discarded[3]`` counter, so the core clock is not guaranteed at 120 MHz
+  over the full slow corner. At the typical corner setup holds with 3.15 ns
+  to spare.
+* The readout SRAM's outputs drive up to 203.7 fF of routed wire at the slow
+  corner, above the macro pins' 64 fF limit, so their read timing rests on
+  the SRAM model's tables beyond its rated load. The macro's pin edge faces
+  the matcher SRAM across a channel without cell rows.
 * A time marker that arrives in the cycle right after a hit does not expire
   that hit's window entry, so its candidate closes at the next marker
   instead. No hit is lost or reordered, but a candidate can close one marker

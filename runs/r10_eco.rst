@@ -164,5 +164,53 @@ or its restored wire differs. Antenna repair and routing repeat until the
 repair finds nothing, and every repair buffer that drives only another
 buffer on a failing path goes (r10's window paths kept pairs of
 ``sg13g2_buf_8`` and ``buf_16`` under the old rule for runs of three). The
-stage's own estimate after sizing read +0.056 ns at slow. Figures: see the
-sign-off record below.
+stage's own estimate after sizing read +0.056 ns at slow.
+
+r11: sign-off
+-------------
+
+The ECO stage removed 17 repair buffers that drove only another buffer,
+moved 4 loads ahead of hold buffers, sized 18 cells, buffered 42 SRAM
+outputs and 5 clock pins, and put 366 delay cells in front of hold
+endpoints; 4,984 nets were routed again; one round of antenna repair
+(5 diodes), after which ``check_antennas`` found no violating net; the
+router rewrote all 7 trunk nets on each of its two passes, and all 7 were
+restored (their DEF sections are identical to r09's). Utilization 59.8 %.
+``routed-timing`` read setup -0.0068 ns at one endpoint, exactly sign-off's
+figure.
+
+The whole sign-off run (``signoff run ... -j 12 --record``) gave::
+
+    PASS  antenna      1 of 1 items passed
+    PASS  lvs          25 of 25 items passed
+    PASS  clocks       19 of 19 items passed
+    PASS  ir           2 of 2 items passed
+    OPEN  electrical   13 of 19 items passed
+            fail capacitance/func/slow_1p08V_125C: 35 pins over; worst
+            u_core.u_readout.u_ram.u_macro/A_DOUT[36] 203.7 fF (at most 64)
+    OPEN  slack        35 of 36 items passed
+            fail setup/func/slow_1p08V_125C: -0.006804 ns (at least 0),
+            u_core.u_window.head_onehot[11]$_DFFE_PN0P_/Q to
+            u_core.u_window.discarded[3]$_DFFE_PN0P_/D; 1 of 26383 endpoints miss
+    FAIL  routing      3 of 4 items passed
+            fail rules/Metal_Spacing/Metal2: 2 in .../routing/violations.txt:
+            clk_sys_trunk_1 and net16257 at 1528.128 1363.082 um, ...
+    FAIL  drc          3 of 5 items passed
+            fail rule/M2.b: 2 of '5.17. M2.b: Min. Metal2 space or notch: 0.21 um.'
+            at (1528.13, 1363.08)
+            fail rule/M3Fil.c: 6 of '5.18. M3Fil.c : Min. Metal3:filler space to
+            Metal3 is 0.42 um' at (2754.81, 234.77) and 5 more
+    SIGNOFF FAIL ths_chip (not signed off): 24 passed; failed: routing, drc;
+    open: slack, electrical; not applicable: lock, frozen, rebuilt, levels,
+    faults, record
+
+Against r09: setup -0.595 ns at 20 endpoints to -0.007 ns at 1; hold -0.089
+ns (11 endpoints over both modes) to met everywhere (+0.034 ns); clocks and
+slew closed; antenna and LVS kept clean; IR drop 0.37 % on VDD (4.50 mV) and
+0.27 % on VSS at 41.07 mW. New misses, both from the stage: the Metal2
+spacing where a restored trunk segment meets ``net16257``, which the router
+had routed beside the rewritten segment (the fix: one more detailed route
+with the restored trunks FIXED, then restore again), and six Metal3 fill
+markers near (2754.8, 234.8) um, not traced yet. ``lock`` was N/A in the
+clone (no copy of the locked limits beside it) and passed on the project
+(``signoff run --only lock`` at 57f81b0).

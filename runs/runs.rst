@@ -160,3 +160,13 @@ table give the cause and the fix for every run that decided something.
      - router 0; sign-off LVS 4 opens on the trunks, antenna 1 net
      - 1,405,641
      - ``r10_eco.rst``
+   * - r11
+     - 4a4c061 (sign-off restarted at ea944c1)
+     - ``make signoff JOBS=12`` in the same clean clone: ECO stage with trunk wires kept and restored, antenna rounds until clean, buffer-to-buffer repair buffers out; GDS; whole sign-off run with --record
+     - -0.007 (sign-off, func; 1 endpoint)
+     - -0.007
+     - +0.034 (sign-off, shift, fast); met in both modes at every corner
+     - 0
+     - router 0 at its last pass; sign-off routing 1 Metal2 spacing at a restored trunk wire; kit deck M2.b 2, M3Fil.c 6 (989 inside the pad cells not counted); LVS clean
+     - 1,405,330
+     - ``r10_eco.rst``, ``r11_excerpts.rst``
