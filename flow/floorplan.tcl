@@ -132,11 +132,16 @@ set record_x [expr {$core_width - $width}]
 place_at $inst $orient $record_x [snap_up $halo 3.78]
 set record_top [expr {$halo + $height}]
 
-# Cluster buffer on the east edge, two halos above the record FIFO and below
-# the north block's east mouths, beside the matcher
+# Cluster buffer on the east edge, one channel above the record FIFO and
+# below the north block's east mouths, beside the matcher. The record FIFO's
+# pins face the cluster buffer's back, so the channel between them holds rows
+# for the FIFO's capture cells, as in the stream buffers' channels. With only
+# two halos between them (run r11) no row was left there: the nearest row
+# stood about 270 um from the FIFO's read data pins, which then carried up to
+# 204 fF against their 64 fF limit.
 lassign $cluster inst orient width height
 set cluster_x [expr {$core_width - $width}]
-set cluster_y [snap_up [expr {$record_top + 2 * $halo}] 3.78]
+set cluster_y [snap_up [expr {$record_top + $channel}] 3.78]
 place_at $inst $orient $cluster_x $cluster_y
 
 # Every macro inside the core, and no two closer than one halo
