@@ -53,7 +53,10 @@ METALS = [
 # held 15 to 25 % (M2Fil.h and M3Fil.h ask 25 %). In sparse tiles the room
 # the squares leave is cut into cells of 5 um, 0.42 um apart, and each cell
 # keeps the part of the room a 1 um square can sweep. Pieces with a waist
-# under 1 um or closer than 0.42 um to another piece are dropped.
+# under 1 um or closer than 0.42 um to another piece are dropped, and so is
+# a piece that leaves the room: opening a room with a diagonal edge (the
+# chamfered supply bands at the pad ring's corners) left rectilinear pieces
+# whose corners came 0.40 um from Metal3 in run r11 (M3Fil.c).
 PIECE_PITCH_UM = 5.0
 PIECE_WIDTH_UM = 1.0
 
@@ -281,7 +284,7 @@ def main():
                     f"var cut = ((room - squares.sized(space)) & slots).sized(-half).sized(half).rectilinear; "
                     f"var wide = cut.not_interacting(cut.non_rectangles.width_check(width).polygons(1)); "
                     f"var apart = wide.not_interacting(wide.space_check(space).polygons(1)); "
-                    f"_output(fill, squares + apart)")
+                    f"_output(fill, squares + apart.inside(room))")
         tiles.execute(f"{name} fill")
         top.shapes(layout.layer(layer, FILLER)).insert(fill)
         density = (covered_um2 + fill.area() * dbu * dbu) / chip_area
