@@ -556,10 +556,17 @@ global_route -end_incremental
 # router rewrites the clock trunk nets although no edit touches them: on
 # trial a and r10 it dropped the taper of their pin segments and rerouted
 # parts of pad_clk_sys and clk_sys_trunk_0, which left 4 LVS opens at the
-# trunk buffers' pins in r10. So the trunks are FIXED for each detailed
-# route, their wires are kept aside as global wires before routing, and
-# restored unchanged afterwards; the stage stops if a trunk net gained or
-# lost a pin, or if the restored wire differs from the kept one.
+# trunk buffers' pins in r10, and neither the wire type FIXED nor dont_touch
+# stops it. In r11 the trunks were FIXED while routing and restored after,
+# and a net that the router had laid beside a rewritten trunk segment then
+# stood too close to the restored one (Metal2 spacing, M2.b). So the router
+# does not see the trunk nets at all: their wires are kept aside as global
+# wires, every shape of them (segments and both metals and the cut of each
+# via) becomes a routing obstruction, their pins are disconnected, and after
+# the last detailed route the obstructions go, the pins are connected again
+# and the wires restored unchanged. The stage stops if a restored wire
+# differs from the kept one or a trunk net's pin count changed. (Special
+# wires in place of obstructions stopped the router with DRT-0053.)
 proc eco::wire_signature {net} {
   set wire [$net getWire]
   if {$wire == "NULL"} { return none }
@@ -568,30 +575,59 @@ proc eco::wire_signature {net} {
   for {set i 0} {$i < [$wire count]} {incr i} { lappend code [$wire getOpcode $i] [$wire getData $i] }
   return $code
 }
+# Every shape of a wire as {layer xmin ymin xmax ymax}, vias by their boxes
+proc eco::wire_boxes {wire} {
+  set boxes {}
+  set itr [odb::dbWirePathItr]
+  $itr begin $wire
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  while {[$itr getNextPath $path]} {
+    while {[$itr getNextShape $path_shape]} {
+      set shape [odb::dbWirePathShape_shape_get $path_shape]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via == "NULL"} { set via [$shape getVia] }
+        lassign [$shape getViaXY] x y
+        foreach box [$via getBoxes] {
+          lappend boxes [list [$box getTechLayer] [expr {[$box xMin] + $x}] [expr {[$box yMin] + $y}] \
+                           [expr {[$box xMax] + $x}] [expr {[$box yMax] + $y}]]
+        }
+      } else {
+        set box [$shape getBox]
+        lappend boxes [list [$shape getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  return $boxes
+}
 set held_wires [dict create]
 set kept_wires [dict create]
+set held_pins {}
+set obstructions {}
 dict for {name flag} $trunk_nets {
   set net [$block findNet $name]
-  dict set held_wires $name [list [eco::wire_signature $net] [llength [$net getITerms]]]
+  dict set held_wires $name [list [eco::wire_signature $net] [llength [$net getITerms]] [$net isDoNotTouch]]
+  set wire [$net getWire]
   set kept [odb::dbWire_create $net 1]
-  $kept append [$net getWire]
+  $kept append $wire
   dict set kept_wires $name $kept
-}
-# The antenna repair cannot build FIXED wires (ANT-0016 on clk_sys_trunk_1),
-# so the trunks are FIXED for each detailed route only
-proc eco::route {held_wires} {
-  set block [ord::get_db_block]
-  dict for {name record} $held_wires { [$block findNet $name] setWireType FIXED }
-  detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -verbose 1
-  set rewritten 0
-  dict for {name record} $held_wires {
-    set net [$block findNet $name]
-    $net setWireType ROUTED
-    if {[eco::wire_signature $net] ne [lindex $record 0]} { incr rewritten }
+  foreach box [eco::wire_boxes $wire] {
+    lassign $box layer x0 y0 x1 y1
+    lappend obstructions [odb::dbObstruction_create $block $layer $x0 $y0 $x1 $y1]
   }
-  eco::line "ECO: the router rewrote $rewritten of [dict size $held_wires] trunk nets"
+  $net setDoNotTouch 0
+  foreach iterm [$net getITerms] {
+    lappend held_pins [list $iterm $name]
+    $iterm disconnect
+  }
+  odb::dbWire_destroy $wire
 }
-eco::route $held_wires
+eco::line "ECO: [dict size $held_wires] trunk nets held aside as [llength $obstructions] routing obstructions, [llength $held_pins] pins disconnected"
+proc eco::route {} {
+  detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -verbose 1
+}
+eco::route
 # Antennas: repair and route again until the repair finds nothing (r10 left
 # one net at a ratio of 255 after a single round)
 # check_antennas returns the number of violating nets, as the flow's own
@@ -603,19 +639,26 @@ while {[check_antennas]} {
   if {$round == 4} { utl::error FLW 967 "ECO: antenna violations left after four repair rounds." }
   incr round
   repair_antennas -ratio_margin $::env(ANTENNA_RATIO_MARGIN)
-  eco::route $held_wires
+  eco::route
 }
 eco::line "ECO: antennas clean after $round repair rounds"
+foreach obstruction $obstructions { odb::dbObstruction_destroy $obstruction }
+foreach held $held_pins {
+  lassign $held iterm name
+  $iterm connect [$block findNet $name]
+}
 dict for {name record} $held_wires {
   set net [$block findNet $name]
   if {[llength [$net getITerms]] != [lindex $record 1]} {
     utl::error FLW 969 "ECO: trunk net $name gained or lost a pin."
   }
-  set wire [$net getWire]
-  if {$wire != "NULL"} { odb::dbWire_destroy $wire }
+  if {[$net getWire] != "NULL"} {
+    utl::error FLW 970 "ECO: the router wired the held trunk net $name."
+  }
   set kept [dict get $kept_wires $name]
   [odb::dbWire_create $net 0] append $kept
   odb::dbWire_destroy $kept
+  $net setDoNotTouch [lindex $record 2]
   if {[eco::wire_signature $net] ne [lindex $record 0]} {
     utl::error FLW 968 "ECO: trunk net $name could not be restored."
   }
