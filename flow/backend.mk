@@ -97,13 +97,16 @@ $(BACKEND_RESULTS)/5_1_grt.odb: $(BACKEND_RESULTS)/4_cts.odb $(ROUTE_INPUTS)
 	$(BACKEND_ORFS) do-5_1_grt
 
 # Detailed routing only on a global route without overflow, and once setup
-# after the tree is close. The calibrated estimates read pessimistic: after
-# the tree r07 read -0.519 ns and r08 -0.842 ns, routed and extracted -0.452
-# and -0.781 ns.
+# at global route, the stage before, is close. The calibrated estimates read
+# pessimistic: after the tree r07 read -0.519 ns and r08 -0.842 ns, routed
+# and extracted -0.452 and -0.781 ns. The gate reads the global route's own
+# figure (its repair comes after the tree's): r12 read -1.329 ns after the
+# tree and -0.714 ns at global route, r09 -0.798 and -0.748 ns.
 ROUTE_GATE_NS ?= -1.0
 $(BACKEND_RESULTS)/5_route.odb: $(BACKEND_RESULTS)/5_1_grt.odb $(DETAIL_INPUTS)
-	@awk -v limit=$(ROUTE_GATE_NS) '$$1 < limit { print "Setup WNS " $$1 " ns after the tree is below " limit " ns: no detailed routing"; exit 1 }' \
-	  $(BACKEND_REPORTS)/4_cts_wns.txt
+	@awk -v limit=$(ROUTE_GATE_NS) '/^global route: slow  setup WNS/ { found = 1; if ($$6 < limit) { print "Setup WNS " $$6 " ns at global route is below " limit " ns: no detailed routing"; exit 1 } } \
+	  END { if (!found) { print "no setup WNS at slow in the global route report"; exit 1 } }' \
+	  $(BACKEND_REPORTS)/5_1_grt_backend.rpt
 	@awk '/Final congestion report/ { report = 1 } report && /^Total/ { overflow = $$NF; report = 0 } \
 	  END { if (overflow != 0) { print "Global route overflow " overflow ": no detailed routing"; exit 1 } }' \
 	  $(BACKEND_LOGS)/5_1_grt.log
