@@ -9,7 +9,8 @@
 #   1. chains of single-fanout repair buffers on failing setup paths go
 #   2. a functional load behind a hold buffer of the scan path moves to the
 #      buffer's input where its fast-corner hold slack allows it
-#   3. setup repair on the failing paths, without removing buffers
+#   3. setup repair on the failing paths, without removing buffers, then a
+#      buffer beside a weak gate that drives a long net on a path still failing
 #   4. SRAM outputs over their capacitance limit drive a buffer at the halo edge
 #   5. clock pins over their slew limit: the driver of the leaf is upsized, or
 #      the leaf is split by a clock buffer
@@ -43,6 +44,9 @@ namespace eval eco {
   variable hold_target [setting ECO_HOLD_TARGET 0.1]
   # Capacitance above this share of a pin's limit is repaired
   variable cap_share 0.8
+  # Nets from a gate of drive 1 or 2 above this (fF) on a failing path get
+  # a buffer beside the gate
+  variable split_cap [setting ECO_SPLIT_CAP 80.0]
   # Clock pin slew at typical: the specification's 150 ps, with a margin
   variable clock_slew_ns 0.13
   variable dry_run [setting ECO_DRY_RUN 0]
@@ -359,6 +363,61 @@ proc eco::buffer_loads {master loads x y name} {
   }
   return $inst
 }
+
+# ---------------------------------------------------------------------------
+# 3b. Slow stages that sizing cannot mend, on paths that still fail: a gate
+# of drive 1 or 2 into a long net (run r11: sg13g2_nor2b_2, which has no
+# larger size, into 145 fF, 0.83 ns, on the window's discard path, the last
+# failing endpoint). A buffer beside the driver takes all the net's loads, so
+# the gate drives a stub and the buffer the long wire. A buffer that leaves
+# the endpoint's estimated slack worse is taken out again. Nets into a macro
+# are left to step 4.
+
+set split 0
+dict for {endpoint slack} $failing {
+  set endpoint_slack [eco::pin_slack $endpoint max $slow]
+  if {$endpoint_slack >= 0} continue
+  foreach pin [eco::path_pins $endpoint max $slow] {
+    if {$endpoint_slack >= 0} break
+    if {![regexp {/(X|Y)$} $pin]} continue
+    set master [eco::master_of $pin]
+    if {![regexp {^sg13g2_.*_[12]$} $master] || [eco::is_buffer $master] || [eco::is_delay $master]} continue
+    set net [get_nets -of_objects [get_pins $pin]]
+    set cap [expr {[$net capacitance $slow max] * 1e15}]
+    if {$cap < $eco::split_cap} continue
+    set loads {}
+    set macro 0
+    foreach load [get_pins -of_objects $net -filter "direction==input"] {
+      lappend loads [get_full_name $load]
+      if {[string match RM_* [eco::master_of [get_full_name $load]]]} { set macro 1 }
+    }
+    if {$macro || [llength $loads] == 0} continue
+    lassign [eco::pin_point $pin] x y
+    set buffer [eco::buffer_loads sg13g2_buf_8 $loads $x $y ${eco::prefix}_split_$split]
+    set name [$buffer getName]
+    set new_slack [eco::pin_slack $endpoint max $slow]
+    if {$new_slack < $endpoint_slack} {
+      set new_net [[$buffer findITerm X] getNet]
+      set old_net [[$buffer findITerm A] getNet]
+      foreach iterm [$new_net getITerms] {
+        if {[$iterm getInst] eq $buffer} continue
+        $iterm disconnect
+        $iterm connect $old_net
+      }
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $new_net
+      eco::line [format "ECO 3b: %s (%s, %.1f fF) left: a buffer read %.3f ns at %s against %.3f" \
+        $pin $master $cap $new_slack $endpoint $endpoint_slack]
+      continue
+    }
+    eco::line [format "ECO 3b: %s (%s, %.1f fF, %d loads): %s, %s %.3f -> %.3f ns (estimate)" \
+      $pin $master $cap [llength $loads] $name $endpoint $endpoint_slack $new_slack]
+    set endpoint_slack $new_slack
+    incr split
+  }
+}
+eco::line "ECO 3b: $split slow stages given a buffer"
+eco::summary "after 3b (slow stages)"
 
 # ---------------------------------------------------------------------------
 # 4. SRAM outputs over their capacitance limit at the slow corner: a buffer at
