@@ -10,7 +10,8 @@
 #   2. a functional load behind a hold buffer of the scan path moves to the
 #      buffer's input where its fast-corner hold slack allows it
 #   3. setup repair on the failing paths, without removing buffers, then a
-#      buffer beside a weak gate that drives a long net on a path still failing
+#      buffer beside a weak gate that drives a long net on a path still
+#      failing, then useful skew at registers that still fail
 #   4. SRAM outputs over their capacitance limit drive a buffer at the halo edge
 #   5. clock pins over their slew limit: the driver of the leaf is upsized, or
 #      the leaf is split by a clock buffer
@@ -418,6 +419,74 @@ dict for {endpoint slack} $failing {
 }
 eco::line "ECO 3b: $split slow stages given a buffer"
 eco::summary "after 3b (slow stages)"
+
+# ---------------------------------------------------------------------------
+# 3c. Useful skew at registers under the setup target: sg13g2_buf_1 cells in
+# front of the register's clock pin alone, up to five, move its capture later
+# where the paths it launches keep the setup target and hold at its data and
+# reset pins stays above the hold target at the fast corner. Each buffer is
+# kept only where the endpoint's estimated slack improves. This session
+# times the functional mode only, so the scan input of a skewed register
+# gets a delay cell as well: its shift path has tens of ns of setup slack,
+# and its shift hold loses what the clock gains.
+
+proc eco::unbuffer {buffer} {
+  set new_net [[$buffer findITerm X] getNet]
+  set old_net [[$buffer findITerm A] getNet]
+  foreach iterm [$new_net getITerms] {
+    if {[$iterm getInst] eq $buffer} continue
+    $iterm disconnect
+    $iterm connect $old_net
+  }
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $new_net
+}
+
+proc eco::hold_at {register} {
+  set worst Inf
+  foreach pin {D RESET_B} {
+    if {[get_pins -quiet $register/$pin] eq ""} continue
+    set worst [expr {min($worst, [eco::pin_slack $register/$pin min [eco::scene fast]])}]
+  }
+  return $worst
+}
+
+set skew_buffers 0
+set skewed 0
+dict for {endpoint slack} $setup_targets {
+  if {![string match */D $endpoint]} continue
+  set register [eco::instance_of $endpoint]
+  if {[get_pins -quiet $register/CLK] eq "" || [get_pins -quiet $register/Q] eq ""} continue
+  set endpoint_slack [eco::pin_slack $endpoint max $slow]
+  set count 0
+  while {$endpoint_slack < $eco::setup_target && $count < 5} {
+    lassign [eco::pin_point $register/CLK] x y
+    set buffer [eco::buffer_loads sg13g2_buf_1 [list $register/CLK] $x $y ${eco::prefix}_skew_$skew_buffers]
+    [[$buffer findITerm X] getNet] setSigType CLOCK
+    set name [$buffer getName]
+    set new_slack [eco::pin_slack $endpoint max $slow]
+    set launch [eco::pin_slack $register/Q max $slow]
+    set hold [eco::hold_at $register]
+    if {$new_slack <= $endpoint_slack || $launch < $eco::setup_target || $hold < $eco::hold_target} {
+      eco::unbuffer $buffer
+      eco::line [format "ECO 3c: %s not skewed further: a clock buffer read %.3f ns there, %.3f ns launched, hold %.3f ns" \
+        $register $new_slack $launch $hold]
+      break
+    }
+    eco::line [format "ECO 3c: %s: %s, %.3f -> %.3f ns (estimate), %.3f ns launched, hold %.3f ns at fast" \
+      $register $name $endpoint_slack $new_slack $launch $hold]
+    set endpoint_slack $new_slack
+    incr skew_buffers
+    incr count
+  }
+  if {$count > 0 && [get_pins -quiet $register/SCD] ne ""} {
+    lassign [eco::pin_point $register/SCD] x y
+    eco::buffer_loads sg13g2_dlygate4sd3_1 [list $register/SCD] $x $y ${eco::prefix}_skew_scan_$skewed
+    incr skewed
+  }
+}
+eco::line "ECO 3c: $skew_buffers clock buffers at $skewed registers"
+eco::summary "after 3c (useful skew)"
 
 # ---------------------------------------------------------------------------
 # 4. SRAM outputs over their capacitance limit at the slow corner: a buffer at
