@@ -475,8 +475,8 @@ over it. The placement follows from that and from the data flow.
   its channels; no signal needs to cross it from north to south.
 * The merge and the window sit below and between the two blocks, where the
   read ends of the channels meet.
-* The cluster buffer stands on the east edge, above the record FIFO, with its
-  pins facing north to the matcher.
+* The cluster buffer stands on the east edge, one channel above the record
+  FIFO, with its pins facing north to the matcher.
 * The record FIFO stands in the south-east corner with its pins facing north
   to the readout logic, one halo above the core edge. The DAQ pads beneath
   it are reached under it and past its west end; the ``clk_core`` pad lies
@@ -493,7 +493,7 @@ Instance                                    Orientation Pins face   Place
 ``u_core.stream[5].u_buffer.u_ram.u_macro`` R0          south       north block, faces stream 4
 ``u_core.stream[6].u_buffer.u_ram.u_macro`` MX          north       north block, back to stream 5
 ``u_core.stream[7].u_buffer.u_ram.u_macro`` R0          south       north block, top, faces stream 6
-``u_core.u_matcher.u_ram.u_macro``          MX          north       east edge, two halos above the record FIFO
+``u_core.u_matcher.u_ram.u_macro``          MX          north       east edge, one channel above the record FIFO
 ``u_core.u_readout.u_ram.u_macro``          MX          north       south-east corner, one halo up
 =========================================== =========== =========== ====================================
 
@@ -510,7 +510,8 @@ edge and 200 um east of the west block's read end. Soft blockages of 50 um
 cover both mouths of each channel, so the placer leaves wiring room where the
 channel meets the logic outside. The record FIFO stands one halo above the
 south core edge so that the routes from the south pads beneath it pass clear
-of cells. Signals route on Metal1 to Metal5, and TopMetal1 and TopMetal2 carry
+of cells, and the cluster buffer stands one channel (120 um) above it, so that
+40 um of rows face the record FIFO's pins, as in the stream buffers' channels. Signals route on Metal1 to Metal5, and TopMetal1 and TopMetal2 carry
 only the grid and the pad connections.
 
 Power grid
