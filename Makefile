@@ -53,9 +53,9 @@ print-ci-steps:
 
 # Whole chip to GDS, the sign-off run with its figures recorded, and the own
 # checks of the layout (hours; outside CI). The layout judged is the ECO
-# stage's (flow/backend/eco.tcl), taken on the routed database with its
-# targets from that database's own extraction and timing.
-FINAL = build/flow_backend/results/ihp-sg13g2/ths_chip/base_eco
+# stage's second pass (flow/backend/eco.tcl), each pass taking its targets
+# from its input database's own extraction and timing.
+FINAL = build/flow_backend/results/ihp-sg13g2/ths_chip/base_eco2
 own-checks:
 	python3 scripts/check_em.py --run build/signoff/ths_chip
 	python3 scripts/check_trunks.py $(FINAL)/6_final.odb

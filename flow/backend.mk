@@ -175,10 +175,37 @@ $(ECO_RESULTS)/6_1_fill.odb: $(BACKEND_RESULTS)/6_final.odb $(ECO_TARGETS)/done 
 $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_1_merged.gds: $(ECO_RESULTS)/6_1_fill.odb
 	$(ECO_ORFS) do-6_report do-gds
 
-$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_merged.gds $(GDS_INPUTS)
-	$(call finish_gds,$<,$@,$(ECO_LOGS))
+# Second pass of the stage on the first pass's routed result, with targets
+# from that result's own extraction and timing. The first pass reads the
+# nets it edits from estimates: on r12 it read every endpoint as met, and
+# three missed by up to 0.174 ns once its edits were routed. Cells of the
+# second pass are named eco2_*.
+ECO2_VARIANT ?= $(ECO_VARIANT)2
+ECO2_RESULTS = $(BACKEND_WORK)/results/ihp-sg13g2/ths_chip/$(ECO2_VARIANT)
+ECO2_LOGS = $(BACKEND_WORK)/logs/ihp-sg13g2/ths_chip/$(ECO2_VARIANT)
+ECO2_TARGETS = $(BACKEND_WORK)/reports/ihp-sg13g2/ths_chip/$(ECO_VARIANT)/eco_targets
+ECO2_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(abspath $(BACKEND_CONFIG)) WORK_HOME=$(abspath $(BACKEND_WORK)) \
+  FLOW_VARIANT=$(ECO2_VARIANT) NUM_CORES=$(BACKEND_CORES)
 
-eco: $(ECO_RESULTS)/6_final.gds
+$(ECO2_TARGETS)/done: $(ECO_RESULTS)/6_final.odb $(BACKEND_FLOW)/backend/routed_timing.tcl
+	@rm -f $@
+	$(call routed_timing,$(abspath $<),$(ECO2_TARGETS))
+	@touch $@
+
+$(ECO2_RESULTS)/6_1_fill.odb: $(ECO_RESULTS)/6_final.odb $(ECO2_TARGETS)/done $(BACKEND_FLOW)/backend/eco.tcl
+	@mkdir -p $(dir $@) $(ECO_OBJECTS)/$(ECO2_VARIANT)
+	cp -r $(ECO_OBJECTS)/$(BACKEND_VARIANT)/. $(ECO_OBJECTS)/$(ECO2_VARIANT)/
+	ECO_SOURCE=$(abspath $(ECO_RESULTS)/6_final.odb) ECO_TARGETS=$(abspath $(ECO2_TARGETS)) ECO_PREFIX=eco2 \
+	  $(ECO2_ORFS) run RUN_SCRIPT=$(abspath $(BACKEND_FLOW)/backend/eco.tcl) RUN_LOG_NAME_STEM=6_0_eco
+
+$(ECO2_RESULTS)/6_final.odb $(ECO2_RESULTS)/6_1_merged.gds: $(ECO2_RESULTS)/6_1_fill.odb
+	$(ECO2_ORFS) do-6_report do-gds
+
+$(ECO2_RESULTS)/6_final.gds: $(ECO2_RESULTS)/6_1_merged.gds $(GDS_INPUTS)
+	$(call finish_gds,$<,$@,$(ECO2_LOGS))
+
+eco: $(ECO2_RESULTS)/6_final.gds
 
 # Timing of a routed database on its own extraction, at sign-off's corners,
 # modes and derates, one session each. The database is taken as it stands,

@@ -2,10 +2,10 @@ include = "signoff/ths_chip.limits.toml"
 design = "design.json"
 patience = 4
 
-# The layout judged is the ECO stage's (variant base_eco); -D variant=base
-# judges the routed database ahead of it
+# The layout judged is the ECO stage's second pass (variant base_eco2);
+# -D variant=base judges the routed database ahead of it
 [vars]
-variant = "base_eco"
+variant = "base_eco2"
 
 [files]
 synth = "build/flow/results/ihp-sg13g2/ths_chip/base/1_2_yosys.v"
