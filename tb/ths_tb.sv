@@ -162,103 +162,108 @@ module ths_tb;
     end
   end
 
-  // Run selection; each run is its own process, which keeps the compiled processes small
-  bit run_named = 1'b0;
+  // Run selection; each run is its own process, which keeps the compiled processes small. A run's
+  // steps stay at the top level of its process, where Verilator can split the process into functions.
+  typedef enum int {RUN_NONE, RUN_CASE, RUN_WINDOW, RUN_MATCHER, RUN_CONFIG, RUN_RING_MAP, RUN_RESET_CORE, RUN_RESET_SYS,
+                    RUN_RESET_ALL, RUN_DEAD_LINK, RUN_LIMITS} run_t;
+  run_t run = RUN_NONE;
+
+  // The processes of the other runs stop here for good. They wait for a change of run rather than
+  // in a wait statement, which Verilator would resume at every evaluation of the model.
+  task automatic wait_for_run(input run_t first, input run_t second = RUN_NONE);
+    wait (run != RUN_NONE);
+    if (run != first && run != second)
+      forever @(run);
+  endtask
 
   initial begin
     trace = $test$plusargs("trace");
     if (!$value$plusargs("test=%s", test_name))
       test_name = "fill_start";
     note($sformatf("run %s, clk_core period %.3f ns", test_name, core_period));
-    if (!(test_name inside {"fill_start", "saturate", "boundaries", "offsets", "window", "matcher", "config",
-                            "reset_core", "reset_sys", "reset_all", "dead_link", "limits", "ring_map"})) begin
-      fail($sformatf("unknown run %s", test_name));
-      finish_run();
-    end
-    run_named = 1'b1;
+    case (test_name)
+      "fill_start", "saturate", "boundaries", "offsets": run = RUN_CASE;
+      "window": run = RUN_WINDOW;
+      "matcher": run = RUN_MATCHER;
+      "config": run = RUN_CONFIG;
+      "ring_map": run = RUN_RING_MAP;
+      "reset_core": run = RUN_RESET_CORE;
+      "reset_sys": run = RUN_RESET_SYS;
+      "reset_all": run = RUN_RESET_ALL;
+      "dead_link": run = RUN_DEAD_LINK;
+      "limits": run = RUN_LIMITS;
+      default: begin
+        fail($sformatf("unknown run %s", test_name));
+        finish_run();
+      end
+    endcase
   end
 
   initial begin
-    wait (run_named);
-    if (test_name inside {"fill_start", "saturate", "boundaries", "offsets"}) begin
-      run_case(test_name);
-      finish_run();
-    end
+    wait_for_run(RUN_CASE);
+    run_case(test_name);
+    finish_run();
   end
 
   initial begin
-    wait (run_named);
-    if (test_name == "window") begin
-      test_window();
-      finish_run();
-    end
+    wait_for_run(RUN_WINDOW);
+    test_window();
+    finish_run();
   end
 
   initial begin
-    wait (run_named);
-    if (test_name == "matcher") begin
-      test_matcher();
+    wait_for_run(RUN_MATCHER);
+    test_matcher();
+    finish_run();
+  end
+
+  // The config run starts with the ring map run and goes on in a process of its own
+  event ring_map_done;
+
+  initial begin
+    wait_for_run(RUN_CONFIG, RUN_RING_MAP);
+    start_watchdog(run == RUN_CONFIG ? 5000.0 : 3000.0);
+    test_ring_map();
+    if (run == RUN_RING_MAP)
       finish_run();
-    end
+    -> ring_map_done;
   end
 
   initial begin
-    wait (run_named);
-    if (test_name == "config") begin
-      start_watchdog(5000.0);
-      test_ring_map();
-      test_config();
-      finish_run();
-    end
+    wait_for_run(RUN_CONFIG);
+    @(ring_map_done);
+    test_config();
+    finish_run();
   end
 
   initial begin
-    wait (run_named);
-    if (test_name == "ring_map") begin
-      start_watchdog(3000.0);
-      test_ring_map();
-      finish_run();
-    end
+    wait_for_run(RUN_RESET_CORE);
+    test_reset_core();
+    finish_run();
   end
 
   initial begin
-    wait (run_named);
-    if (test_name == "reset_core") begin
-      test_reset_core();
-      finish_run();
-    end
+    wait_for_run(RUN_RESET_SYS);
+    test_reset_sys();
+    finish_run();
   end
 
   initial begin
-    wait (run_named);
-    if (test_name == "reset_sys") begin
-      test_reset_sys();
-      finish_run();
-    end
+    wait_for_run(RUN_RESET_ALL);
+    test_reset_all();
+    finish_run();
   end
 
   initial begin
-    wait (run_named);
-    if (test_name == "reset_all") begin
-      test_reset_all();
-      finish_run();
-    end
+    wait_for_run(RUN_DEAD_LINK);
+    test_dead_link();
+    finish_run();
   end
 
   initial begin
-    wait (run_named);
-    if (test_name == "dead_link") begin
-      test_dead_link();
-      finish_run();
-    end
-  end
-
-  initial begin
-    wait (run_named);
-    if (test_name == "limits") begin
-      test_limits();
-      finish_run();
-    end
+    wait_for_run(RUN_LIMITS);
+    test_limits();
+    finish_run();
   end
 
 endmodule

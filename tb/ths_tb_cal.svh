@@ -123,6 +123,7 @@ task automatic cal_directed();
 endtask
 
 function automatic logic [47:0] cluster_word(input int cluster_time, input int energy, input int crystal);
+  /*verilator no_inline_task*/
   return {cluster_time[21:0], energy[15:0], crystal[9:0]};
 endfunction
 

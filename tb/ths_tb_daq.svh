@@ -61,6 +61,7 @@ function automatic logic [15:0] lfsr_next(input logic [15:0] value);
 endfunction
 
 function automatic string record_text(input logic [63:0] record);
+  /*verilator no_inline_task*/
   if (record[63:62] == 2'b01)
     return $sformatf("candidate %h (matched %0d hits %0d last %0d duration %0d energy %0d crystal %0d)",
                      record, record[61], record[60:56], record[55:34], record[33:26], record[25:10], record[9:0]);
@@ -189,6 +190,7 @@ endtask
 
 function automatic logic [63:0] candidate_word(input bit matched, input int hits, input int last_time, input int duration,
                                                input int energy, input int crystal);
+  /*verilator no_inline_task*/
   return {2'b01, matched, hits[4:0], last_time[21:0], duration[7:0], energy[15:0], crystal[9:0]};
 endfunction
 

@@ -17,15 +17,18 @@ logic [188:0] map_config = '0;
 logic [15:0] map_control = '0;
 
 function automatic logic [188:0] config_check(input logic [180:0] payload);
+  /*verilator no_inline_task*/
   return {crc8(scan_t'(payload), CONFIG_PAYLOAD_BITS), payload};
 endfunction
 
 function automatic logic [15:0] control_check(input logic [7:0] payload);
+  /*verilator no_inline_task*/
   return {crc8(scan_t'(payload), 8), payload};
 endfunction
 
 // Alternating bits from bit 0 (kind 0), their inverse (1), all ones (2) and all zeros (3)
 function automatic logic [180:0] config_payload(input int kind);
+  /*verilator no_inline_task*/
   logic [181:0] alternate;
   alternate = {91{2'b01}};
   case (kind)
@@ -135,8 +138,7 @@ endtask
 // Both are taken at Capture-DR itself, so the capture need not wait for the snapshot.
 task automatic map_flags(input string step, input bit rejected, input int pending);
   scan_t flags;
-  ring_ir_scan(IR_STATUS_CORE);
-  ring_dr_scan(3, '0, flags);
+  ring_read(IR_STATUS_CORE, 0, 3, flags);
   if (flags[1] !== rejected)
     fail($sformatf("ring map %s: update_rejected is %b, expected %b", step, flags[1], rejected));
   if (pending >= 0 && flags[2] !== 1'(pending))
@@ -384,6 +386,7 @@ endtask
 bench_config_t map_effect;
 
 function automatic bench_config_t map_effect_config();
+  /*verilator no_inline_task*/
   bench_config_t value;
   logic [11:0] offsets [8] = '{12'h5A5, 12'hA5A, 12'h0F0, 12'hF0F, 12'h333, 12'hCCC, 12'h001, 12'h800};
   value = default_config();

@@ -1,6 +1,7 @@
 // Register ring host: TAP sequences, CRC, register values
 
-typedef logic [1023:0] scan_t;
+// Wide enough for STATUS_SYS with eight more bits behind it (456)
+typedef logic [511:0] scan_t;
 
 // Configuration fields as the bench keeps them
 typedef struct {
@@ -20,7 +21,10 @@ real ring_update_time = 0.0;
 real status_trigger_time = 0.0;
 bench_config_t active_config;
 
+// Functions that touch no bench state carry no_inline_task, so that Verilator compiles each of
+// them once rather than at every call
 function automatic logic [7:0] crc8(input scan_t payload, input int length);
+  /*verilator no_inline_task*/
   logic [7:0] crc;
   logic feedback;
   crc = 8'hFF;
@@ -32,6 +36,7 @@ function automatic logic [7:0] crc8(input scan_t payload, input int length);
 endfunction
 
 function automatic bench_config_t default_config();
+  /*verilator no_inline_task*/
   bench_config_t value;
   value.stream_enable = 8'hFF;
   for (int s = 0; s < 8; s++)
@@ -47,6 +52,7 @@ function automatic bench_config_t default_config();
 endfunction
 
 function automatic logic [188:0] config_word(input bench_config_t value);
+  /*verilator no_inline_task*/
   logic [188:0] word;
   word = '0;
   word[7:0] = value.stream_enable;
@@ -64,6 +70,7 @@ function automatic logic [188:0] config_word(input bench_config_t value);
 endfunction
 
 function automatic bench_config_t config_fields(input logic [188:0] word);
+  /*verilator no_inline_task*/
   bench_config_t value;
   value.stream_enable = word[7:0];
   for (int s = 0; s < 8; s++)
@@ -79,6 +86,7 @@ function automatic bench_config_t config_fields(input logic [188:0] word);
 endfunction
 
 function automatic logic [15:0] control_word(input bit reset_core, input bit reset_sys, input bit sort_run, input bit snapshot);
+  /*verilator no_inline_task*/
   logic [7:0] payload;
   payload = {4'b0000, snapshot, sort_run, reset_sys, reset_core};
   return {crc8(scan_t'(payload), 8), payload};
@@ -91,28 +99,18 @@ bit ring_step_data [RING_STEPS];
 bit ring_step_seen [RING_STEPS];
 int ring_steps = 0;
 int ring_mark = -1;
-bit ring_request = 1'b0;
-bit ring_answer = 1'b0;
+int ring_posted = 0;
+int ring_done = 0;
 
-// Mode and data change after the falling edge, ring_out is read at the rising edge
-initial begin
-  forever begin
-    wait (ring_request);
-    for (int i = 0; i < ring_steps; i++) begin
-      @(negedge clk_ring);
-      #(1.0);
-      ring_mode = ring_step_mode[i];
-      ring_in = ring_step_data[i];
-      @(posedge clk_ring);
-      ring_step_seen[i] = ring_out;
-      if (i == ring_mark)
-        ring_update_time = $realtime;
-    end
-    ring_answer = 1'b1;
-    wait (!ring_request);
-    ring_answer = 1'b0;
-  end
-end
+// The usual scans are built and read back by the ring process itself. Verilator expands a task
+// at every call, so the callers only post the operation, which keeps the run processes small.
+typedef enum int {RING_PROGRAM, RING_IDLE, RING_RESET, RING_IR_SCAN, RING_DR_SHIFT, RING_DR_SCAN, RING_READ} ring_operation_t;
+ring_operation_t ring_operation = RING_PROGRAM;
+int ring_length = 0;
+int ring_wait = 0;
+scan_t ring_data = '0;
+scan_t ring_seen = '0;
+real ring_ir_time = 0.0;
 
 function automatic void ring_add(input logic mode, input logic data);
   ring_step_mode[ring_steps] = mode;
@@ -126,26 +124,6 @@ function automatic void ring_add_update();
   ring_add(1'b1, 1'b0);
 endfunction
 
-task automatic ring_run();
-  ring_request = 1'b1;
-  wait (ring_answer);
-  ring_request = 1'b0;
-  wait (!ring_answer);
-  ring_steps = 0;
-  ring_mark = -1;
-endtask
-
-task automatic ring_tms(input logic mode);
-  ring_add(mode, 1'b0);
-  ring_run();
-endtask
-
-task automatic ring_idle(input int cycles);
-  for (int i = 0; i < cycles; i++)
-    ring_add(1'b0, 1'b0);
-  ring_run();
-endtask
-
 // Five clocks with ring_mode high, then Run-Test/Idle
 function automatic void ring_add_reset();
   for (int i = 0; i < 5; i++)
@@ -154,13 +132,8 @@ function automatic void ring_add_reset();
   ring_ir = IR_BYPASS;
 endfunction
 
-task automatic ring_reset_tap();
-  ring_add_reset();
-  ring_run();
-endtask
-
-task automatic ring_ir_scan(input logic [3:0] ir);
-  logic [3:0] captured;
+// From Run-Test/Idle: Capture-IR, the instruction through Shift-IR, then Update-IR and back
+function automatic void ring_add_ir(input logic [3:0] ir);
   ring_add(1'b1, 1'b0);
   ring_add(1'b1, 1'b0);
   ring_add(1'b0, 1'b0);
@@ -169,18 +142,7 @@ task automatic ring_ir_scan(input logic [3:0] ir);
     ring_add(i == 3, ir[i]);
   ring_add_update();
   ring_add(1'b0, 1'b0);
-  ring_run();
-  for (int i = 0; i < 4; i++)
-    captured[i] = ring_step_seen[4 + i];
-  ring_ir = ir;
-  if (captured !== IR_CAPTURE)
-    fail($sformatf("ring: Capture-IR gave %b, expected %b", captured, IR_CAPTURE));
-endtask
-
-task automatic ring_select(input logic [3:0] ir);
-  if (ring_ir != ir)
-    ring_ir_scan(ir);
-endtask
+endfunction
 
 // From Run-Test/Idle: Capture-DR, length bits through Shift-DR, then Update-DR
 function automatic void ring_add_dr(input int length, input scan_t data);
@@ -200,18 +162,126 @@ function automatic scan_t ring_dr_seen(input int length);
   return seen;
 endfunction
 
+// Mode and data change after the falling edge, ring_out is read at the rising edge
+task automatic ring_drive();
+  for (int i = 0; i < ring_steps; i++) begin
+    @(negedge clk_ring);
+    #(1.0);
+    ring_mode = ring_step_mode[i];
+    ring_in = ring_step_data[i];
+    @(posedge clk_ring);
+    ring_step_seen[i] = ring_out;
+    if (i == ring_mark)
+      ring_update_time = $realtime;
+  end
+  ring_steps = 0;
+  ring_mark = -1;
+endtask
+
+task automatic ring_check_ir(input logic [3:0] ir);
+  logic [3:0] captured;
+  for (int i = 0; i < 4; i++)
+    captured[i] = ring_step_seen[4 + i];
+  ring_ir = ir;
+  if (captured !== IR_CAPTURE)
+    fail($sformatf("ring: Capture-IR gave %b, expected %b", captured, IR_CAPTURE));
+endtask
+
+// Ring process
+initial begin
+  forever begin
+    wait (ring_done != ring_posted);
+    case (ring_operation)
+      RING_IDLE:
+        for (int i = 0; i < ring_length; i++)
+          ring_add(1'b0, 1'b0);
+      RING_RESET:
+        ring_add_reset();
+      RING_IR_SCAN, RING_READ:
+        ring_add_ir(ring_data[3:0]);
+      RING_DR_SHIFT:
+        ring_add_dr(ring_length, ring_data);
+      RING_DR_SCAN: begin
+        ring_add_dr(ring_length, ring_data);
+        ring_add(1'b0, 1'b0);
+      end
+      default: ;
+    endcase
+    ring_drive();
+    if (ring_operation == RING_IR_SCAN || ring_operation == RING_READ)
+      ring_check_ir(ring_data[3:0]);
+
+    // Status read: the wait after the trigger, then a capture with zeros shifted in
+    if (ring_operation == RING_READ) begin
+      ring_ir_time = ring_update_time;
+      for (int i = 0; i < ring_wait; i++)
+        ring_add(1'b0, 1'b0);
+      ring_drive();
+      ring_add_dr(ring_length, '0);
+      ring_add(1'b0, 1'b0);
+      ring_drive();
+    end
+    if (ring_operation == RING_DR_SHIFT || ring_operation == RING_DR_SCAN || ring_operation == RING_READ)
+      ring_seen = ring_dr_seen(ring_length);
+    ring_done = ring_posted;
+  end
+end
+
+// The data of a scan goes in ring_data beforehand
+task automatic ring_start(input ring_operation_t operation, input int length);
+  ring_operation = operation;
+  ring_length = length;
+  ring_posted++;
+  wait (ring_done == ring_posted);
+endtask
+
+// The program built with ring_add
+task automatic ring_run();
+  ring_start(RING_PROGRAM, 0);
+endtask
+
+task automatic ring_tms(input logic mode);
+  ring_add(mode, 1'b0);
+  ring_run();
+endtask
+
+task automatic ring_idle(input int cycles);
+  ring_start(RING_IDLE, cycles);
+endtask
+
+task automatic ring_reset_tap();
+  ring_start(RING_RESET, 0);
+endtask
+
+task automatic ring_ir_scan(input logic [3:0] ir);
+  ring_data = scan_t'(ir);
+  ring_start(RING_IR_SCAN, 4);
+endtask
+
+task automatic ring_select(input logic [3:0] ir);
+  if (ring_ir != ir)
+    ring_ir_scan(ir);
+endtask
+
 // Stops in Update-DR, so the caller knows the moment of the update
 task automatic ring_dr_shift(input int length, input scan_t data, output scan_t seen);
-  ring_add_dr(length, data);
-  ring_run();
-  seen = ring_dr_seen(length);
+  ring_data = data;
+  ring_start(RING_DR_SHIFT, length);
+  seen = ring_seen;
 endtask
 
 task automatic ring_dr_scan(input int length, input scan_t data, output scan_t seen);
-  ring_add_dr(length, data);
-  ring_add(1'b0, 1'b0);
-  ring_run();
-  seen = ring_dr_seen(length);
+  ring_data = data;
+  ring_start(RING_DR_SCAN, length);
+  seen = ring_seen;
+endtask
+
+// Update-IR, the given clk_ring cycles in Run-Test/Idle, then a capture of length bits
+task automatic ring_read(input logic [3:0] ir, input int cycles, input int length, output scan_t seen);
+  ring_data = scan_t'(ir);
+  ring_wait = cycles;
+  ring_start(RING_READ, length);
+  seen = ring_seen;
 endtask
 
 task automatic write_config_word(input logic [188:0] word);
@@ -257,10 +327,8 @@ endtask
 
 // Fresh snapshot through Update-IR, the wait the ring asks for, then Capture-DR
 task automatic read_status(input logic [3:0] ir, input int length, output scan_t value);
-  ring_ir_scan(ir);
-  status_trigger_time = ring_update_time;
-  ring_idle(8);
-  ring_dr_scan(length, '0, value);
+  ring_read(ir, 8, length, value);
+  status_trigger_time = ring_ir_time;
   if (value[0] !== 1'b1)
     fail($sformatf("ring: snapshot_done is 0 in %s", ir == IR_STATUS_CORE ? "STATUS_CORE" : "STATUS_SYS"));
 endtask
@@ -279,6 +347,7 @@ endtask
 
 // Status field names, for messages
 function automatic string status_core_field(input int position);
+  /*verilator no_inline_task*/
   if (position == 0) return "snapshot_done";
   if (position == 1) return "update_rejected";
   if (position == 2) return "config_pending";
@@ -297,6 +366,7 @@ function automatic string status_core_field(input int position);
 endfunction
 
 function automatic string status_sys_field(input int position);
+  /*verilator no_inline_task*/
   string names [6] = '{"ctrl_drops", "late_drops", "overflow_drops", "dead_drops", "saturations", "frame_errors"};
   if (position == 0) return "snapshot_done";
   if (position < 8) return "zero[7:1]";
@@ -310,6 +380,7 @@ function automatic string status_sys_field(input int position);
 endfunction
 
 function automatic string config_field(input int position);
+  /*verilator no_inline_task*/
   if (position < 8) return "stream_enable";
   if (position < 104) return $sformatf("offset of stream %0d", (position - 8) / 12);
   if (position < 120) return "dead_timeout";
@@ -323,6 +394,7 @@ function automatic string config_field(input int position);
 endfunction
 
 function automatic string control_field(input int position);
+  /*verilator no_inline_task*/
   if (position == 0) return "soft_reset_core";
   if (position == 1) return "soft_reset_sys";
   if (position == 2) return "sort_run";
@@ -331,14 +403,16 @@ function automatic string control_field(input int position);
   return "CRC";
 endfunction
 
-function automatic string register_field(input string register, input int position);
-  if (register == "CONFIG") return config_field(position);
-  if (register == "CONTROL") return control_field(position);
-  if (register == "STATUS_CORE") return status_core_field(position);
+function automatic string register_field(input string name, input int position);
+  /*verilator no_inline_task*/
+  if (name == "CONFIG") return config_field(position);
+  if (name == "CONTROL") return control_field(position);
+  if (name == "STATUS_CORE") return status_core_field(position);
   return status_sys_field(position);
 endfunction
 
 function automatic logic [7:0] dead_drops_of(input logic [447:0] status, input int stream);
+  /*verilator no_inline_task*/
   return status[8 + 48 * stream + 24 +: 8];
 endfunction
 

@@ -100,15 +100,20 @@ task automatic load_case(input string name);
   note($sformatf("case %s: %0d cycles, %0d records expected, ready seed %h, flags %h", name, run_mem[0], expected_count, run_mem[1][15:0], run_mem[2]));
 endtask
 
-task automatic compare_status(input string register, input string step, input logic [447:0] seen, input logic [447:0] expected,
-                              input logic [447:0] mask, input int length);
+typedef string message_list_t [$];
+
+// One message for each field that differs under the mask
+function automatic message_list_t field_mismatches(input string register_name, input string step, input logic [447:0] seen,
+                                                   input logic [447:0] expected, input logic [447:0] mask, input int length);
+  /*verilator no_inline_task*/
+  message_list_t messages;
   int start;
   start = 0;
   for (int i = 1; i <= length; i++) begin
     string name;
     string next;
-    name = register_field(register, start);
-    next = i == length ? "" : register_field(register, i);
+    name = register_field(register_name, start);
+    next = i == length ? "" : register_field(register_name, i);
     if (next != name) begin
       logic [63:0] seen_field;
       logic [63:0] expected_field;
@@ -122,11 +127,21 @@ task automatic compare_status(input string register, input string step, input lo
         mask_field[b - start] = mask[b];
       end
       if (((seen_field ^ expected_field) & mask_field) != 0)
-        fail($sformatf("%s %s [%0d:%0d]%s: expected %0d, seen %0d (compared bits %h)", register, name, i - 1, start,
-                       step == "" ? "" : {" ", step}, expected_field & mask_field, seen_field & mask_field, mask_field));
+        messages.push_back($sformatf("%s %s [%0d:%0d]%s: expected %0d, seen %0d (compared bits %h)", register_name, name, i - 1,
+                                     start, step == "" ? "" : {" ", step}, expected_field & mask_field, seen_field & mask_field,
+                                     mask_field));
       start = i;
     end
   end
+  return messages;
+endfunction
+
+task automatic compare_status(input string register, input string step, input logic [447:0] seen, input logic [447:0] expected,
+                              input logic [447:0] mask, input int length);
+  message_list_t messages;
+  messages = field_mismatches(register, step, seen, expected, mask, length);
+  foreach (messages[i])
+    fail(messages[i]);
 endtask
 
 // Status after the run: a fresh snapshot of each register, compared under the case's mask
@@ -1281,6 +1296,7 @@ endtask
 // Counters at saturation, buffers at their limit
 
 function automatic logic [7:0] stream_counter_of(input logic [447:0] status, input int stream, input int counter);
+  /*verilator no_inline_task*/
   return status[8 + 48 * stream + 8 * counter +: 8];
 endfunction
 
