@@ -53,9 +53,9 @@ print-ci-steps:
 
 # Whole chip to GDS, the sign-off run with its figures recorded, and the own
 # checks of the layout (hours; outside CI). The layout judged is the ECO
-# stage's second pass (flow/backend/eco.tcl), each pass taking its targets
+# stage's third pass (flow/backend/eco.tcl), each pass taking its targets
 # from its input database's own extraction and timing.
-FINAL = build/flow_backend/results/ihp-sg13g2/ths_chip/base_eco2
+FINAL = build/flow_backend/results/ihp-sg13g2/ths_chip/base_eco3
 own-checks:
 	python3 scripts/check_em.py --run build/signoff/ths_chip
 	python3 scripts/check_trunks.py $(FINAL)/6_final.odb

@@ -202,10 +202,36 @@ $(ECO2_RESULTS)/6_1_fill.odb: $(ECO_RESULTS)/6_final.odb $(ECO2_TARGETS)/done $(
 $(ECO2_RESULTS)/6_final.odb $(ECO2_RESULTS)/6_1_merged.gds: $(ECO2_RESULTS)/6_1_fill.odb
 	$(ECO2_ORFS) do-6_report do-gds
 
-$(ECO2_RESULTS)/6_final.gds: $(ECO2_RESULTS)/6_1_merged.gds $(GDS_INPUTS)
-	$(call finish_gds,$<,$@,$(ECO2_LOGS))
+# Third pass, alike, on the second's result; here a register that the routed
+# timing reads under the target is skewed even where sizing lifts its
+# estimate (r12's second pass: one endpoint at -0.007 ns, read as met after
+# sizing). Cells of this pass are named eco3_*.
+ECO3_VARIANT ?= $(ECO_VARIANT)3
+ECO3_RESULTS = $(BACKEND_WORK)/results/ihp-sg13g2/ths_chip/$(ECO3_VARIANT)
+ECO3_LOGS = $(BACKEND_WORK)/logs/ihp-sg13g2/ths_chip/$(ECO3_VARIANT)
+ECO3_TARGETS = $(BACKEND_WORK)/reports/ihp-sg13g2/ths_chip/$(ECO2_VARIANT)/eco_targets
+ECO3_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(abspath $(BACKEND_CONFIG)) WORK_HOME=$(abspath $(BACKEND_WORK)) \
+  FLOW_VARIANT=$(ECO3_VARIANT) NUM_CORES=$(BACKEND_CORES)
 
-eco: $(ECO2_RESULTS)/6_final.gds
+$(ECO3_TARGETS)/done: $(ECO2_RESULTS)/6_final.odb $(BACKEND_FLOW)/backend/routed_timing.tcl
+	@rm -f $@
+	$(call routed_timing,$(abspath $<),$(ECO3_TARGETS))
+	@touch $@
+
+$(ECO3_RESULTS)/6_1_fill.odb: $(ECO2_RESULTS)/6_final.odb $(ECO3_TARGETS)/done $(BACKEND_FLOW)/backend/eco.tcl
+	@mkdir -p $(dir $@) $(ECO_OBJECTS)/$(ECO3_VARIANT)
+	cp -r $(ECO_OBJECTS)/$(BACKEND_VARIANT)/. $(ECO_OBJECTS)/$(ECO3_VARIANT)/
+	ECO_SOURCE=$(abspath $(ECO2_RESULTS)/6_final.odb) ECO_TARGETS=$(abspath $(ECO3_TARGETS)) ECO_PREFIX=eco3 ECO_SKEW_ROUTED=1 \
+	  $(ECO3_ORFS) run RUN_SCRIPT=$(abspath $(BACKEND_FLOW)/backend/eco.tcl) RUN_LOG_NAME_STEM=6_0_eco
+
+$(ECO3_RESULTS)/6_final.odb $(ECO3_RESULTS)/6_1_merged.gds: $(ECO3_RESULTS)/6_1_fill.odb
+	$(ECO3_ORFS) do-6_report do-gds
+
+$(ECO3_RESULTS)/6_final.gds: $(ECO3_RESULTS)/6_1_merged.gds $(GDS_INPUTS)
+	$(call finish_gds,$<,$@,$(ECO3_LOGS))
+
+eco: $(ECO3_RESULTS)/6_final.gds
 
 # Timing of a routed database on its own extraction, at sign-off's corners,
 # modes and derates, one session each. The database is taken as it stands,

@@ -2,10 +2,10 @@ include = "signoff/ths_chip.limits.toml"
 design = "design.json"
 patience = 4
 
-# The layout judged is the ECO stage's second pass (variant base_eco2);
+# The layout judged is the ECO stage's third pass (variant base_eco3);
 # -D variant=base judges the routed database ahead of it
 [vars]
-variant = "base_eco2"
+variant = "base_eco3"
 
 [files]
 synth = "build/flow/results/ihp-sg13g2/ths_chip/base/1_2_yosys.v"

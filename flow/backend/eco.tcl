@@ -48,6 +48,8 @@ namespace eval eco {
   # Nets from a gate of drive 1 or 2 above this (fF) on a failing path get
   # a buffer beside the gate
   variable split_cap [setting ECO_SPLIT_CAP 80.0]
+  # Useful skew also where only the routed timing reads a miss
+  variable skew_routed [setting ECO_SKEW_ROUTED 0]
   # Clock pin slew at typical: the specification's 150 ps, with a margin
   variable clock_slew_ns 0.13
   variable dry_run [setting ECO_DRY_RUN 0]
@@ -459,7 +461,12 @@ dict for {endpoint slack} $setup_targets {
   if {[get_pins -quiet $register/CLK] eq "" || [get_pins -quiet $register/Q] eq ""} continue
   set endpoint_slack [eco::pin_slack $endpoint max $slow]
   set count 0
-  while {$endpoint_slack < $eco::setup_target && $count < 5} {
+  # With ECO_SKEW_ROUTED, a register under the target in the routed timing
+  # takes one buffer even where sizing has lifted its estimate: on r12's
+  # second pass an endpoint at +0.043 ns read as met after sizing and came
+  # out at -0.007 ns once routed
+  while {($endpoint_slack < $eco::setup_target || ($eco::skew_routed && $count == 0 && $slack < $eco::setup_target))
+         && $count < 5} {
     lassign [eco::pin_point $register/CLK] x y
     set buffer [eco::buffer_loads sg13g2_buf_1 [list $register/CLK] $x $y ${eco::prefix}_skew_$skew_buffers]
     [[$buffer findITerm X] getNet] setSigType CLOCK
