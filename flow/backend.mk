@@ -205,7 +205,9 @@ $(ECO2_RESULTS)/6_final.odb $(ECO2_RESULTS)/6_1_merged.gds: $(ECO2_RESULTS)/6_1_
 # Third pass, alike, on the second's result; here a register that the routed
 # timing reads under the target is skewed even where sizing lifts its
 # estimate (r12's second pass: one endpoint at -0.007 ns, read as met after
-# sizing). Cells of this pass are named eco3_*.
+# sizing), and a clock gate whose registers' clock pins are slow gets a
+# buffer (r12: 12 pins over 150 ps at typical behind three gate copies).
+# Cells of this pass are named eco3_*.
 ECO3_VARIANT ?= $(ECO_VARIANT)3
 ECO3_RESULTS = $(BACKEND_WORK)/results/ihp-sg13g2/ths_chip/$(ECO3_VARIANT)
 ECO3_LOGS = $(BACKEND_WORK)/logs/ihp-sg13g2/ths_chip/$(ECO3_VARIANT)
@@ -222,7 +224,7 @@ $(ECO3_TARGETS)/done: $(ECO2_RESULTS)/6_final.odb $(BACKEND_FLOW)/backend/routed
 $(ECO3_RESULTS)/6_1_fill.odb: $(ECO2_RESULTS)/6_final.odb $(ECO3_TARGETS)/done $(BACKEND_FLOW)/backend/eco.tcl
 	@mkdir -p $(dir $@) $(ECO_OBJECTS)/$(ECO3_VARIANT)
 	cp -r $(ECO_OBJECTS)/$(BACKEND_VARIANT)/. $(ECO_OBJECTS)/$(ECO3_VARIANT)/
-	ECO_SOURCE=$(abspath $(ECO2_RESULTS)/6_final.odb) ECO_TARGETS=$(abspath $(ECO3_TARGETS)) ECO_PREFIX=eco3 ECO_SKEW_ROUTED=1 \
+	ECO_SOURCE=$(abspath $(ECO2_RESULTS)/6_final.odb) ECO_TARGETS=$(abspath $(ECO3_TARGETS)) ECO_PREFIX=eco3 ECO_SKEW_ROUTED=1 ECO_GATE_REPEATERS=1 \
 	  $(ECO3_ORFS) run RUN_SCRIPT=$(abspath $(BACKEND_FLOW)/backend/eco.tcl) RUN_LOG_NAME_STEM=6_0_eco
 
 $(ECO3_RESULTS)/6_final.odb $(ECO3_RESULTS)/6_1_merged.gds: $(ECO3_RESULTS)/6_1_fill.odb

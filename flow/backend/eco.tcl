@@ -9,9 +9,10 @@
 #   1. chains of single-fanout repair buffers on failing setup paths go
 #   2. a functional load behind a hold buffer of the scan path moves to the
 #      buffer's input where its fast-corner hold slack allows it
-#   3. setup repair on the failing paths, without removing buffers, then a
-#      buffer beside a weak gate that drives a long net on a path still
-#      failing, then useful skew at registers that still fail
+#   3. setup repair on the failing paths, without removing buffers; with
+#      ECO_GATE_REPEATERS a buffer after a clock gate whose registers' clock
+#      pins are slow; a buffer beside a weak gate that drives a long net on a
+#      path still failing; useful skew at registers that still fail
 #   4. SRAM outputs over their capacitance limit drive a buffer at the halo edge
 #   5. clock pins over their slew limit: the driver of the leaf is upsized, or
 #      the leaf is split by a clock buffer
@@ -50,6 +51,8 @@ namespace eval eco {
   variable split_cap [setting ECO_SPLIT_CAP 80.0]
   # Useful skew also where only the routed timing reads a miss
   variable skew_routed [setting ECO_SKEW_ROUTED 0]
+  # A buffer after a clock gate whose registers' clock pins are slow
+  variable gate_repeaters [setting ECO_GATE_REPEATERS 0]
   # Clock pin slew at typical: the specification's 150 ps, with a margin
   variable clock_slew_ns 0.13
   variable dry_run [setting ECO_DRY_RUN 0]
@@ -366,6 +369,39 @@ proc eco::buffer_loads {master loads x y name} {
   }
   return $inst
 }
+
+# ---------------------------------------------------------------------------
+# 3a. With ECO_GATE_REPEATERS: a clock gate whose registers' clock pins read
+# over the slew bar drives a buffer beside it, which drives the registers.
+# sg13g2_slgcp_1 has no larger size; on r12 the first pass upsized registers
+# on three gate copies' nets and legalization lengthened them, and 12 clock
+# pins read up to 212 ps at typical (150 ps allowed). The gate then drives a
+# stub, so the registers' clock arrives about as early as before.
+
+set repeaters 0
+if {$eco::gate_repeaters} {
+  set bar [expr {1.3 * $eco::clock_slew_ns}]
+  set repeated [dict create]
+  foreach pin [all_registers -clock_pins] {
+    set slew [get_property $pin slew_max]
+    if {![string is double -strict $slew] || $slew < $bar} continue
+    set net [get_nets -of_objects $pin]
+    set drivers [get_pins -of_objects $net -filter "direction==output"]
+    if {[llength $drivers] != 1} continue
+    set driver [get_full_name [lindex $drivers 0]]
+    if {![string match sg13g2_*gcp_* [eco::master_of $driver]] || [dict exists $repeated $driver]} continue
+    dict set repeated $driver 1
+    set loads {}
+    foreach load [get_pins -of_objects $net -filter "direction==input"] { lappend loads [get_full_name $load] }
+    lassign [eco::pin_point $driver] x y
+    set buffer [eco::buffer_loads sg13g2_buf_8 $loads $x $y ${eco::prefix}_gate_$repeaters]
+    [[$buffer findITerm X] getNet] setSigType CLOCK
+    eco::line [format "ECO 3a: %s drives %d clock pins, %s at %.3f ns at slow: %s" $driver [llength $loads] \
+      [get_full_name $pin] $slew [$buffer getName]]
+    incr repeaters
+  }
+}
+eco::line "ECO 3a: $repeaters clock gates given a buffer"
 
 # ---------------------------------------------------------------------------
 # 3b. Slow stages that sizing cannot mend, on paths that still fail: a gate
