@@ -170,3 +170,53 @@ table give the cause and the fix for every run that decided something.
      - router 0 at its last pass; sign-off routing 1 Metal2 spacing at a restored trunk wire; kit deck M2.b 2, M3Fil.c 6 (989 inside the pad cells not counted); LVS clean
      - 1,405,330
      - ``r10_eco.rst``, ``r11_excerpts.rst``
+   * - r12 back end
+     - 10ae776 (placement, tree, global route); 8aebb1b (detailed route)
+     - clean clone: record FIFO given a channel of rows (floorplan), placement, tree, global route, detailed route; ``routed-timing``
+     - -0.769 (routed-timing, func; 71 endpoints)
+     - -13.96
+     - -0.024 (func, fast, 6 endpoints); -0.063 (shift, fast, 17)
+     - 0
+     - router 0
+     - 1,391,324
+     - ``r12_floorplan.rst``
+   * - r12 ECO trial
+     - a3bf1ce
+     - ECO stage with buffers at weak drivers (step 3b), without useful skew; routed, not used
+     - -0.293 (the stage's estimate)
+     -
+     -
+     - 0
+     - router 0
+     -
+     - ``r12_floorplan.rst``
+   * - r12 ECO pass 1
+     - 3bf50a4
+     - ECO stage with useful skew (35 clock buffers at 13 registers); routed; ``routed-timing``
+     - -0.174 (routed-timing, func; 3 endpoints)
+     - -0.200
+     - +0.054 (func, fast); met in both modes at every corner
+     - 0
+     - router 0
+     - 1,396,776
+     - ``r12_floorplan.rst``
+   * - r12 ECO pass 2
+     - 4c7929a
+     - second pass on pass 1's routed result with its own targets; routed; ``routed-timing``
+     - -0.0067 (routed-timing, func; 1 endpoint)
+     - -0.0067
+     - +0.063 (func and shift, fast); met in both modes at every corner
+     - 0
+     - router 0
+     - 1,397,043
+     - ``r12_floorplan.rst``
+   * - r12 ECO pass 3
+     - 40e7dd8 (sign-off at 3c660b5)
+     - third pass, skew where the routed timing reads a miss; routed; ``routed-timing``; GDS; whole sign-off run (``make signoff JOBS=12``) with --record
+     - +0.0659 (routed-timing, func); sign-off: slack 36 of 36 items pass
+     - 0
+     - +0.1001 (func, fast); met in both modes at every corner
+     - 0
+     - router 0; sign-off routing 4 of 4 pass
+     - 1,397,215
+     - ``r12_floorplan.rst``
