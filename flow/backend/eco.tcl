@@ -53,6 +53,7 @@ namespace eval eco {
   variable skew_routed [setting ECO_SKEW_ROUTED 0]
   # A buffer after a clock gate whose registers' clock pins are slow
   variable gate_repeaters [setting ECO_GATE_REPEATERS 0]
+  variable gate_slew_ns [setting ECO_GATE_SLEW 0.22]
   # Clock pin slew at typical: the specification's 150 ps, with a margin
   variable clock_slew_ns 0.13
   variable dry_run [setting ECO_DRY_RUN 0]
@@ -376,11 +377,14 @@ proc eco::buffer_loads {master loads x y name} {
 # sg13g2_slgcp_1 has no larger size; on r12 the first pass upsized registers
 # on three gate copies' nets and legalization lengthened them, and 12 clock
 # pins read up to 212 ps at typical (150 ps allowed). The gate then drives a
-# stub, so the registers' clock arrives about as early as before.
+# stub, so the registers' clock arrives about as early as before. The bar is
+# at slow: there the worst of those pins read 0.355 ns, 1.67 times its
+# typical slew, so 0.22 ns stands for about 130 ps at typical. (At 0.169 ns,
+# the bar of step 5, a first start buffered 394 gates.)
 
 set repeaters 0
 if {$eco::gate_repeaters} {
-  set bar [expr {1.3 * $eco::clock_slew_ns}]
+  set bar $eco::gate_slew_ns
   set repeated [dict create]
   foreach pin [all_registers -clock_pins] {
     set slew [get_property $pin slew_max]
