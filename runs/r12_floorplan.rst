@@ -165,15 +165,79 @@ over its capacitance or slew limit at slow, typical or fast, apart from the
 output pads' Liberty limits. The database holds 73,579 standard cells,
 1,397,215 um2.
 
+Sign-off of r12
+---------------
+
+``make signoff JOBS=12`` in the clone at 3c660b5 judged the first third
+pass: slack 36 of 36, electrical 19 of 19, routing 4 of 4 (the spacing at
+the trunk of r11 is gone), antenna, LVS 25 of 25 and IR passed; clocks
+failed 2 of 19 items: register clock slew at typical, 12 of 11,160 pins over
+150 ps, worst 212.4 ps at ``stream[6].u_buffer.rd_data[20]``. The 12 pins
+hang on three clock-gate copies (``stream[4]`` and ``stream[6]`` capture
+gates, a readout crossing gate). The first pass had upsized registers on
+two of those nets (``sg13g2_sdfrbpq_1`` to ``_2``) and legalization had
+moved them, which lengthened the nets; ``sg13g2_slgcp_1`` has no larger
+size. At those pins the slew at slow read 1.67 times that at typical.
+
+r13: third pass with buffers after slow clock gates
+---------------------------------------------------
+
+The third pass (f4437d1) now also gives a clock gate whose registers' clock
+pins read over 0.22 ns at slow (about 130 ps at typical) a ``sg13g2_buf_8``
+beside it, which drives the registers while the gate drives a stub (step 3a,
+third pass only). A first start with step 5's bar of 0.169 ns buffered 394
+gates and was stopped before routing. The run copied r12's databases up to
+the second pass and ran the third pass again: 24 gates buffered, the same
+two skew buffers and hold cells as before, router 0 violations, no antenna
+violation, trunk wires restored. Routed and extracted:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner
+     - setup WNS (ns)
+     - hold WNS (ns)
+   * - func, slow
+     - +0.0638
+     - +0.2223
+   * - func, typical
+     - +3.1743
+     - +0.1365
+   * - func, fast
+     - +4.9221
+     - +0.0818
+   * - shift, slow
+     - +18.7933
+     - +0.2224
+   * - shift, fast
+     - +24.9967
+     - +0.0818
+
+No register clock pin over 150 ps at typical; no pin over its capacitance
+or slew limit at slow or fast, apart from the output pads' Liberty limits.
+
+Sign-off of r13: ``make signoff JOBS=12`` in a clean clone at f4437d1 (with
+r12's databases up to the second pass, whose inputs that commit leaves as
+they were): **SIGNOFF PASS**, 28 checks passed (lock, frozen, rebuilt,
+levels, faults and record had nothing to judge in the clone; lock passes on
+the project). Slack 36 of 36 (setup +0.0638 ns at slow, hold +0.0818 ns at
+fast, both equal to ``routed-timing``'s), clocks 19 of 19, electrical 19 of
+19, routing 4 of 4, antenna, DRC 3 of 3 (0 markers outside the kit's pad
+cells), LVS 25 of 25, IR 0.288 % at 40.69 mW. Every own check of the layout
+passed: EM (worst 25.8 % of the LEF limit, VDD Metal1), trunks, signal
+layers, pinout, ``clk_sys`` insertion (2.659 ns at slow), TopMetal2
+spacing, utilization (59.6 %), scan flush through all eight chains, the
+four-state reset check. Worst paths are in ``r13_excerpts.rst``.
+
 Useful skew, measured
 ---------------------
 
-Capture clock arrival (early, slow corner) and setup slack of the skewed
-registers of the first two passes, on r12's routed database before the
-stage and on the third pass's result, each on its own extraction; the last
-column is the worst slack of the paths the register launches. Hold at these
-registers stayed above 0.1 ns at fast in the stage's timing, and their scan
-inputs each took a delay cell.
+Capture clock arrival (early, slow corner) and setup slack of every skewed
+register, on r12's routed database before the stage and on r13's final
+database, each on its own extraction; the last column is the worst slack of
+the paths the register launches. Hold at these registers stayed above 0.1
+ns at fast in the stage's timing, and their scan inputs each took a delay
+cell.
 
 .. list-table::
    :header-rows: 1
@@ -184,12 +248,24 @@ inputs each took a delay cell.
      - setup slack, before (ns)
      - after (ns)
      - launched paths, after (ns)
+   * - ``stream[2].u_buffer.rd_avail[8]``
+     - 2.301
+     - 2.402
+     - -0.226
+     - +0.105
+     - +0.148
+   * - ``stream[1].u_buffer.rd_avail[8]``
+     - 2.264
+     - 2.364
+     - -0.162
+     - +0.091
+     - +0.091
    * - ``u_merge.order[16]``
      - 2.226
-     - 2.407
+     - 2.405
      - -0.755
-     - +0.108
-     - +1.373
+     - +0.106
+     - +1.375
    * - ``u_window.cand_fill_discarded[7]``
      - 2.206
      - 2.301
@@ -206,26 +282,26 @@ inputs each took a delay cell.
      - 2.078
      - 2.511
      - -0.320
-     - +0.218
-     - +5.120
+     - +0.220
+     - +5.121
    * - ``u_window.discarded[11]``
      - 2.079
      - 2.354
      - -0.308
-     - +0.075
+     - +0.077
      - +5.238
    * - ``u_window.discarded[14]``
      - 2.074
      - 2.253
      - -0.182
-     - +0.382
+     - +0.383
      - +6.003
    * - ``u_window.discarded[1]``
      - 2.078
      - 2.180
      - -0.232
-     - +0.112
-     - +4.412
+     - +0.114
+     - +4.413
    * - ``u_window.discarded[2]``
      - 2.076
      - 2.474
@@ -236,42 +312,41 @@ inputs each took a delay cell.
      - 2.076
      - 2.485
      - -0.425
-     - +0.424
-     - +4.120
+     - +0.426
+     - +4.121
    * - ``u_window.discarded[4]``
      - 2.076
      - 2.276
      - -0.192
-     - +0.142
-     - +4.541
+     - +0.144
+     - +4.542
    * - ``u_window.discarded[5]``
      - 2.077
-     - 2.368
+     - 2.367
      - -0.245
-     - +0.138
+     - +0.140
      - +4.587
    * - ``u_window.discarded[6]``
      - 2.077
      - 2.468
      - -0.316
-     - +0.169
-     - +4.557
+     - +0.171
+     - +4.558
    * - ``u_window.discarded[7]``
      - 2.075
      - 2.442
      - -0.341
-     - +0.125
+     - +0.127
      - +4.749
    * - ``u_window.discarded[8]``
      - 2.078
      - 2.181
      - -0.066
-     - +0.139
+     - +0.140
      - +5.046
    * - ``u_window.discarded[9]``
      - 2.078
      - 2.178
      - -0.082
-     - +0.124
+     - +0.125
      - +4.916
-

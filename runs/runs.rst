@@ -212,11 +212,21 @@ table give the cause and the fix for every run that decided something.
      - ``r12_floorplan.rst``
    * - r12 ECO pass 3
      - 40e7dd8 (sign-off at 3c660b5)
-     - third pass, skew where the routed timing reads a miss; routed; ``routed-timing``; GDS; whole sign-off run (``make signoff JOBS=12``) with --record
-     - +0.0659 (routed-timing, func); sign-off: slack 36 of 36 items pass
+     - third pass, skew where the routed timing reads a miss; routed; GDS; whole sign-off run (``make signoff JOBS=12``) with --record: SIGNOFF FAIL, clocks 17 of 19 (12 register clock pins up to 212.4 ps at typical behind three clock-gate copies), every other check passed
+     - +0.0659 (sign-off, func)
      - 0
-     - +0.1001 (func, fast); met in both modes at every corner
+     - +0.1001 (sign-off, func, fast); met in both modes at every corner
      - 0
-     - router 0; sign-off routing 4 of 4 pass
+     - router 0; sign-off routing 4 of 4; kit deck clean (3 of 3); LVS 25 of 25
      - 1,397,215
      - ``r12_floorplan.rst``
+   * - r13
+     - f4437d1
+     - ``make signoff JOBS=12`` in a clean clone carrying r12's databases to the second pass: third pass again with a buffer after each clock gate whose registers' clock pins read over 0.22 ns at slow (24 gates); GDS; whole sign-off run with --record: SIGNOFF PASS (28 passed); own checks pass; views built and read back
+     - +0.0638 (sign-off, func)
+     - 0
+     - +0.0818 (sign-off, fast, both modes)
+     - 0
+     - router 0; sign-off routing 4 of 4; kit deck clean (3 of 3); LVS 25 of 25
+     - 1,397,781
+     - ``r12_floorplan.rst``, ``r13_excerpts.rst``

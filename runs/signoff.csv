@@ -1,15 +1,15 @@
 name,figure,value
 ths_chip,bench_hits_per_cycle,1
-ths_chip,cell_area_um2,1.40533e+06
+ths_chip,cell_area_um2,1.39778e+06
 ths_chip,core_area_um2,4.01056e+06
 ths_chip,die_area_um2,7.701e+06
 ths_chip,excepted_endpoints,2148
 ths_chip,exceptions,8
-ths_chip,hold_slack_ns,0.034275
+ths_chip,hold_slack_ns,0.081763
 ths_chip,max_delays_ns,8
 ths_chip,period_ns,8.333
-ths_chip,power_mw,41.0735
-ths_chip,setup_slack_ns,-0.006804
+ths_chip,power_mw,40.6874
+ths_chip,setup_slack_ns,0.063781
 ths_chip,synth_cells,57712
-ths_chip,timed_endpoints,56120
-ths_chip,wire_length_um,5.21066e+06
+ths_chip,timed_endpoints,55986
+ths_chip,wire_length_um,5.0097e+06
