@@ -229,6 +229,14 @@ layers, pinout, ``clk_sys`` insertion (2.659 ns at slow), TopMetal2
 spacing, utilization (59.6 %), scan flush through all eight chains, the
 four-state reset check. Worst paths are in ``r13_excerpts.rst``.
 
+Reproduction and release bars: a second clean checkout at f4437d1 ran
+``make place`` and the ECO target from the RTL. Its placed
+``3_6_place_repair_timing.odb``, ``4_cts.odb``, routed
+``6_final.odb`` and the ``6_1_fill.odb`` of each of the three passes were
+byte for byte equal to r13's (MD5). ``signoff run --release`` on r13's
+database: SIGNOFF PASS, 29 passed, the record's 16 figures equal to
+``runs/signoff.csv``.
+
 Useful skew, measured
 ---------------------
 

@@ -15,7 +15,8 @@ f4437d1, gave SIGNOFF PASS on `ths_chip` (28 checks passed; lock, frozen,
 rebuilt, levels, faults and record had nothing to judge in the clone where it
 ran, and lock passes on the project), and every own check of the layout
 passes. This is **release 1.0**: design and flow as at commit f4437d1, judged
-by sign-off run r13, whose figures are below and in `runs/signoff.csv`.
+by sign-off run r13, whose figures are below and in `runs/signoff.csv`;
+the release bars (`signoff run --release`) pass on it.
 Later commits change only records and documents. The RTL is frozen (see
 below).
 
@@ -38,7 +39,13 @@ clean clone of the project at commit f4437d1, whose sign-off run is recorded
 in `runs/signoff.csv`. The clone carried r12's databases up to the second
 ECO pass, built there at earlier commits of the same flow whose changes did
 not reach those stages' inputs, and ran the third pass, the GDS and the
-sign-off run anew. CLEAN_CHECKOUT_NOTE The run records in `runs/` give the
+sign-off run anew. A second clean checkout at f4437d1 then rebuilt
+everything from the RTL with `make place` and the ECO target: placement,
+tree, routed database and all three ECO passes came out byte for byte equal
+to r13's (MD5 of `3_6_place_repair_timing.odb`, `4_cts.odb`, the routed
+`6_final.odb` and each pass's `6_1_fill.odb`). `signoff run --release` on
+r13's database gave SIGNOFF PASS as well (29 passed, the record's 16
+figures equal to `runs/signoff.csv`). The run records in `runs/` give the
 cause and fix behind each figure.
 
 | target | specification | measured | run, commit |
