@@ -233,7 +233,10 @@ Reproduction and release bars: a second clean checkout at f4437d1 ran
 ``make place`` and the ECO target from the RTL. Its placed
 ``3_6_place_repair_timing.odb``, ``4_cts.odb``, routed
 ``6_final.odb`` and the ``6_1_fill.odb`` of each of the three passes were
-byte for byte equal to r13's (MD5). ``signoff run --release`` on r13's
+byte for byte equal to r13's (MD5). Its final GDS differs from r13's file
+in record order only: sorted, the top cell's shapes on each of 57 layers and
+its 738,016 instances with their placements are identical (KLayout read of
+both files). ``signoff run --release`` on r13's
 database: SIGNOFF PASS, 29 passed, the record's 16 figures equal to
 ``runs/signoff.csv``.
 

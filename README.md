@@ -43,7 +43,9 @@ sign-off run anew. A second clean checkout at f4437d1 then rebuilt
 everything from the RTL with `make place` and the ECO target: placement,
 tree, routed database and all three ECO passes came out byte for byte equal
 to r13's (MD5 of `3_6_place_repair_timing.odb`, `4_cts.odb`, the routed
-`6_final.odb` and each pass's `6_1_fill.odb`). `signoff run --release` on
+`6_final.odb` and each pass's `6_1_fill.odb`); its final GDS holds the same
+top-cell shapes on every layer and the same 738,016 cell instances (the
+files differ only in the order of their records). `signoff run --release` on
 r13's database gave SIGNOFF PASS as well (29 passed, the record's 16
 figures equal to `runs/signoff.csv`). The run records in `runs/` give the
 cause and fix behind each figure.
