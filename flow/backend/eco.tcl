@@ -1,29 +1,4 @@
-# Scripted ECO on the routed database, written as 6_1_fill.odb of its own variant
-#
-# The targets are the routed database's own misses, extracted and timed as
-# sign-off does it, one mode and corner a session (routed_timing.tcl, in
-# ECO_TARGETS). This session reads that extraction back for the slow and fast
-# corners, so unchanged nets keep their extracted parasitics; nets the ECO
-# edits are estimated with the calibrated wire values of set_rc.tcl. The edits,
-# in order:
-#   1. chains of single-fanout repair buffers on failing setup paths go
-#   2. a functional load behind a hold buffer of the scan path moves to the
-#      buffer's input where its fast-corner hold slack allows it
-#   3. setup repair on the failing paths, without removing buffers; with
-#      ECO_GATE_REPEATERS a buffer after a clock gate whose registers' clock
-#      pins are slow; a buffer beside a weak gate that drives a long net on a
-#      path still failing; useful skew at registers that still fail
-#   4. SRAM outputs over their capacitance limit drive a buffer at the halo edge
-#   5. clock pins over their slew limit: the driver of the leaf is upsized, or
-#      the leaf is split by a clock buffer
-#   6. hold: a delay cell at each endpoint under its hold target, in front of
-#      that pin alone, so that no functional output net carries it
-# Unchanged cells stay where they are; new and resized cells are legalized,
-# and only nets whose pins changed are routed again. Clock trunk nets keep
-# their wires: the stage stops if an edit reaches one.
-#
-# ECO_DRY_RUN=1 makes the edits and reports their estimated effect, without
-# legalizing, routing or writing a database.
+# Scripted ECO on the routed database
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(BACKEND_SCRIPTS)/report.tcl
@@ -56,6 +31,8 @@ namespace eval eco {
   variable gate_slew_ns [setting ECO_GATE_SLEW 0.22]
   # Clock pin slew at typical: the specification's 150 ps, with a margin
   variable clock_slew_ns 0.13
+  # With ECO_DRY_RUN=1 the edits are made and their estimated effect is
+  # reported, but nothing is legalized, routed or written
   variable dry_run [setting ECO_DRY_RUN 0]
   # Names of the cells a round adds start with this
   variable prefix [setting ECO_PREFIX eco]
@@ -187,7 +164,9 @@ set_propagated_clock [all_clocks]
 set_operating_conditions -analysis_type on_chip_variation
 set ::sta_recovery_removal_checks_enabled 1
 set ::sta_gated_clock_checks_enabled 1
-# Every existing net takes its extracted values
+# The routed timing's extraction is read back for the slow and fast corners,
+# so every net the edits leave alone keeps its extracted values. Nets that
+# the edits touch are estimated with the calibrated wire values of set_rc.tcl.
 foreach corner $::env(CORNERS) {
   set spef [glob -nocomplain $::env(ECO_TARGETS)/${corner}_*.spef]
   if {[llength $spef] != 1} { utl::error FLW 940 "ECO: no single extraction for corner $corner in $::env(ECO_TARGETS)." }
@@ -219,6 +198,8 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] $pins]
 }
 
+# Targets: the routed database's own misses, extracted and timed as sign-off
+# does it, one mode and corner a session (routed_timing.tcl, in ECO_TARGETS)
 set setup_targets [eco::read_targets setup $eco::setup_target]
 set hold_targets [eco::read_targets hold $eco::hold_target]
 set failing [dict create]
@@ -236,11 +217,11 @@ remove_fillers
 global_route -start_incremental
 
 # ---------------------------------------------------------------------------
-# 1. Repair buffers that drive only another buffer, on failing setup paths,
-# add delay and nothing else: the timing repair before routing left runs of
-# them (12 sg13g2_buf_1 in a row, 1.3 ns, on the window's spill path in r09,
-# and pairs of buf_8 and buf_16 ahead of the window's counters, which a rule
-# for runs of three left in run r10).
+# 1. Buffer chains on failing setup paths. Repair buffers that drive only
+# another buffer add delay and nothing else, so they are removed. The timing
+# repair before routing left runs of them (12 sg13g2_buf_1 in a row, 1.3 ns,
+# on the window's spill path in r09, and pairs of buf_8 and buf_16 ahead of
+# the window's counters, which a rule for runs of three left in run r10).
 
 set chain_buffers {}
 dict for {endpoint slack} $failing {
@@ -607,7 +588,8 @@ eco::summary "after 4 and 5 (SRAM outputs, clock pins)"
 # ---------------------------------------------------------------------------
 # 6. Hold: a delay cell in front of each endpoint under the hold target, in
 # any mode or corner, sized until its fast-corner delay covers the shortfall;
-# only where setup at that pin (slow, functional) keeps 0.5 ns.
+# only where setup at that pin (slow, functional) keeps 0.5 ns. The cell
+# drives that pin alone, so that no functional output net carries it.
 
 set delay_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 set inserted 0
@@ -654,8 +636,8 @@ foreach {min_max label} {max setup min hold} {
 }
 
 # ---------------------------------------------------------------------------
-# Nets to route again: every net of a cell that was added, removed, resized,
-# moved or reconnected, before and after
+# Only nets whose pins changed are routed again: every net of a cell that was
+# added, removed, resized, moved or reconnected, before and after
 
 proc eco::touched_nets {before} {
   set block [ord::get_db_block]
@@ -683,6 +665,7 @@ proc eco::touched_nets {before} {
   return [dict keys $touched]
 }
 
+# The stage stops if an edit reaches a clock trunk net
 set touched [eco::touched_nets $before]
 set reached {}
 foreach name $touched {
@@ -698,7 +681,8 @@ if {$eco::dry_run} {
 }
 
 # ---------------------------------------------------------------------------
-# Legalization of the new and changed cells only, with every other cell held
+# Legalization of the new and resized cells only, with every other cell held
+# where it stands
 
 set held {}
 foreach inst [$block getInsts] {
@@ -850,6 +834,7 @@ check_placement -verbose
 report::line $eco::channel "ECO: [llength [$block getInsts]] instances written"
 close $eco::channel
 
+# Written as 6_1_fill.odb of the ECO's own variant
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
 file copy -force $::env(RESULTS_DIR)/6_1_fill.sdc $::env(RESULTS_DIR)/6_final.sdc
