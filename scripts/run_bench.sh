@@ -5,7 +5,11 @@ cd "$(dirname "$0")/.."
 
 build=${BENCH_BUILD:-build/bench}
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
-runs=(fill_start saturate boundaries offsets window matcher config reset_core reset_sys reset_all dead_link limits)
+
+# Sources from SRC (default the checkout), such as the ECO folder that eco/apply.sh writes. The
+# runs are the bench plusargs of that tree's design.json unless named on the command line.
+src=${SRC:-.}
+runs=($(python3 -c 'import json, sys; print(" ".join(arg.split("=", 1)[1] for arg in json.load(open(sys.argv[1]))["bench"]["plusargs"]))' "$src/design.json"))
 if [ $# -gt 0 ]; then
   runs=("$@")
 fi
@@ -22,15 +26,15 @@ models=(
   "$sram/RM_IHPSG13_1P_512x64_c2_bm_bist.v"
   "$kit/sg13g2_stdcell/verilog/sg13g2_udp.v"
 )
-rtl=(rtl/ths_pkg.sv $(ls rtl/*.sv | grep -v '^rtl/ths_pkg.sv$'))
+rtl=("$src/rtl/ths_pkg.sv" $(ls "$src"/rtl/*.sv | grep -v '/ths_pkg.sv$'))
 
 verilator --binary --timing --timescale 1ns/1ps \
   -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -Wno-ASSIGNIN \
   -DFUNCTIONAL -DUNIT_DELAY= --x-initial unique --x-assign unique \
   --output-groups 4 --output-split-cfuncs 1000 -j 4 -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
-  -I. -Irtl --top-module ths_tb --Mdir "$build/obj" -o bench \
+  -I. -I"$src/rtl" --top-module ths_tb --Mdir "$build/obj" -o bench \
   "${models[@]}" -v "$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v" \
-  "${rtl[@]}" tb/ths_tb.sv > "$build/build.log" 2>&1 || { tail -30 "$build/build.log"; exit 1; }
+  "${rtl[@]}" "$src/tb/ths_tb.sv" > "$build/build.log" 2>&1 || { tail -30 "$build/build.log"; exit 1; }
 
 # One run per plusarg set, from the project's root, with the first clock's period last
 failed=0

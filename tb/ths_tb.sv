@@ -82,10 +82,15 @@ module ths_tb;
   real core_period = 8.333;
   bit trace = 1'b0;
 
+  // A run stops at its first error. Cases that clear stop_on_error print every failing check and
+  // run to their end. Such a run exits with status 0, so only its BENCH FAIL lines mark the failure.
+  bit stop_on_error = 1'b1;
+
   task automatic fail(input string what);
     errors++;
     $display("[%0t] BENCH FAIL %s: %s", $time, test_name, what);
-    $error("%s", what);
+    if (stop_on_error)
+      $error("%s", what);
   endtask
 
   task automatic note(input string what);
@@ -165,7 +170,7 @@ module ths_tb;
   // Run selection; each run is its own process, which keeps the compiled processes small. A run's
   // steps stay at the top level of its process, where Verilator can split the process into functions.
   typedef enum int {RUN_NONE, RUN_CASE, RUN_WINDOW, RUN_MATCHER, RUN_CONFIG, RUN_RING_MAP, RUN_RESET_CORE, RUN_RESET_SYS,
-                    RUN_RESET_ALL, RUN_DEAD_LINK, RUN_LIMITS} run_t;
+                    RUN_RESET_ALL, RUN_DEAD_LINK, RUN_LIMITS, RUN_RECORD_FULL} run_t;
   run_t run = RUN_NONE;
 
   // The processes of the other runs stop here for good. They wait for a change of run rather than
@@ -192,6 +197,7 @@ module ths_tb;
       "reset_all": run = RUN_RESET_ALL;
       "dead_link": run = RUN_DEAD_LINK;
       "limits": run = RUN_LIMITS;
+      "record_full": run = RUN_RECORD_FULL;
       default: begin
         fail($sformatf("unknown run %s", test_name));
         finish_run();
@@ -260,9 +266,22 @@ module ths_tb;
     finish_run();
   end
 
+  // The limits run ends with the record FIFO case, which can also be run alone as record_full
+  event limits_done;
+
   initial begin
     wait_for_run(RUN_LIMITS);
     test_limits();
+    -> limits_done;
+  end
+
+  initial begin
+    wait_for_run(RUN_LIMITS, RUN_RECORD_FULL);
+    if (run == RUN_LIMITS)
+      @(limits_done);
+    else
+      start_watchdog(3000.0);
+    test_record_full();
     finish_run();
   end
 

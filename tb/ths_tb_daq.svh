@@ -26,6 +26,7 @@ int records_received = 0;
 int candidates_received = 0;
 int trailers_received = 0;
 logic [63:0] trailer_log [$];
+logic [63:0] record_log [$];
 int matched_received = 0;
 real last_record_time = 0.0;
 
@@ -167,6 +168,7 @@ endtask
 
 task automatic handle_record(input logic [63:0] record);
   records_received++;
+  record_log.push_back(record);
   last_record_time = $realtime;
   if (record[63:62] == 2'b01)
     candidates_received++;

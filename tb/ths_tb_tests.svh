@@ -1777,7 +1777,7 @@ endtask
 
 task automatic test_limits();
   bench_config_t value;
-  start_watchdog(3000.0);
+  start_watchdog(4000.0);
   value = default_config();
   value.dead_timeout = 16'd0;
   start_directed(value, 1'b1);
@@ -1797,4 +1797,205 @@ task automatic test_limits();
   limits_cal_control();
   limits_held_words();
   limits_waiting_markers();
+endtask
+
+// Record FIFO full
+
+localparam int RECORD_FIFO_ENTRIES = 512;
+localparam int FULL_SINGLE_ROWS = 80;
+localparam int FULL_TRACK_ROWS = 260;
+localparam int FULL_BUFFERED_ROWS = 190;
+localparam int FULL_ROW_UNITS = 200;
+
+function automatic logic [63:0] trailer_word(input int fill, input int hits_merged, input int records, input int discarded);
+  /*verilator no_inline_task*/
+  return {2'b10, fill[7:0], hits_merged[23:0], records[15:0], discarded[13:0]};
+endfunction
+
+function automatic logic [15:0] record_drops_of(input logic [447:0] status);
+  /*verilator no_inline_task*/
+  return status[447:432];
+endfunction
+
+function automatic logic [15:0] records_built_of(input logic [191:0] status);
+  /*verilator no_inline_task*/
+  return status[127:112];
+endfunction
+
+// A hit on every link, link s at first_time + spacing * s on straw first_straw + straw_step * s.
+// Rows are FULL_ROW_UNITS apart, more than assoc_window, so the next row closes this one.
+function automatic void full_row(input int first_time, input int spacing, input int first_straw, input int straw_step);
+  for (int s = 0; s < 8; s++)
+    send_hit(s, first_time + spacing * s, first_straw + straw_step * s);
+endfunction
+
+// Tracks of eight adjacent straws, seven units long
+task automatic full_tracks(input int first_time, input int rows, ref logic [63:0] expected [$]);
+  for (int j = 0; j < rows; j++) begin
+    full_row(first_time + FULL_ROW_UNITS * j, 1, 500, 1);
+    expected.push_back(candidate_word(1'b0, 8, first_time + FULL_ROW_UNITS * j + 7, 7, 0, 0));
+  end
+endtask
+
+// daq_ready stays low while one-hit candidates fill the record FIFO and tracks from buffers
+// loaded with sorting stopped keep the merge at one hit per cycle. Two fills end while it is
+// full, then daq_ready returns.
+task automatic test_record_full();
+  bench_config_t value;
+  logic [63:0] expected [$];
+  logic [63:0] second_fill [$];
+  logic [447:0] sys;
+  logic [191:0] core;
+  scan_t first;
+  scan_t second;
+  real first_time;
+  real second_time;
+  longint hits_merged;
+  longint cycles;
+  int drops_stopped;
+  int drops_held;
+  int drops_expected;
+  int built_held;
+  int kept;
+  int fill_one;
+  int fill_three;
+  int fill_one_candidates;
+  int received_before;
+  stop_on_error = 1'b0;
+  value = default_config();
+  value.min_size = 5'd1;
+  start_directed(value, 1'b1);
+  check_directed = 1'b0;
+  cal_far_marker = 1'b1;
+  ready_mode = READY_LOW;
+  record_log.delete();
+  received_before = records_received;
+  next_fill();
+  fill_one = fills[fill_index].chip_number;
+
+  // One-hit candidates, more than the FIFO holds
+  for (int i = 0; i < FULL_SINGLE_ROWS; i++) begin
+    full_row(1000 + FULL_ROW_UNITS * i, 5, 10, 100);
+    for (int s = 0; s < 8; s++)
+      expected.push_back(candidate_word(1'b0, 1, 1000 + FULL_ROW_UNITS * i + 5 * s, 0, 0, 0));
+  end
+  wait_scripts();
+  wait_ns(2000.0);
+  write_control(1'b0, 1'b0, 1'b0, 1'b0);
+  wait_ns(2000.0);
+  read_status_sys(STATUS_SYS_BITS, sys);
+  drops_stopped = int'(record_drops_of(sys));
+  note($sformatf("record_full: record_drops %0d after %0d one-hit candidates were sent with daq_ready low", drops_stopped,
+                 8 * FULL_SINGLE_ROWS));
+  if (drops_stopped == 0)
+    fail($sformatf("record_full: record_drops is 0 after %0d one-hit candidates were sent with daq_ready low", 8 * FULL_SINGLE_ROWS));
+
+  // Tracks into the stream buffers, then sorting resumes while the links go on
+  full_tracks(1000 + FULL_ROW_UNITS * (FULL_SINGLE_ROWS + 5), FULL_TRACK_ROWS, expected);
+  fill_one_candidates = expected.size();
+  while (link_script[0].size() > FULL_TRACK_ROWS - FULL_BUFFERED_ROWS)
+    @(posedge clk_sys);
+  write_control(1'b0, 1'b0, 1'b1, 1'b0);
+  ring_ir_scan(IR_STATUS_CORE);
+  first_time = ring_update_time;
+  ring_idle(8);
+  ring_dr_scan(72, '0, first);
+  second_time = ring_update_time;
+  ring_idle(8);
+  ring_dr_scan(72, '0, second);
+  if (first[0] !== 1'b1 || second[0] !== 1'b1)
+    fail($sformatf("record_full: snapshot_done is %b and %b in the merge snapshots", first[0], second[0]));
+  hits_merged = longint'(second[39:8]) - longint'(first[39:8]);
+  cycles = longint'(second[71:40]) - longint'(first[71:40]);
+  note($sformatf("record_full: merged_hits %0d -> %0d, core_cycles %0d -> %0d while the record FIFO is full",
+                 first[39:8], second[39:8], first[71:40], second[71:40]));
+  if (real'(cycles) < 0.98 * (second_time - first_time) / core_period - 8.0)
+    fail($sformatf("record_full: core_cycles advanced %0d between snapshots %.0f ns apart", cycles, second_time - first_time));
+  if (hits_merged < cycles)
+    fail($sformatf("record_full: the merge passed %0d hits in %0d core cycles while records were dropped", hits_merged, cycles));
+  read_status_sys(STATUS_SYS_BITS, sys);
+  if (int'(record_drops_of(sys)) <= drops_stopped)
+    fail($sformatf("record_full: record_drops stayed at %0d while the merge ran", drops_stopped));
+
+  // Fill 1 ends with one entry free, fill 2 with none
+  wait_scripts();
+  directed_time = 1000 + FULL_ROW_UNITS * (FULL_SINGLE_ROWS + FULL_TRACK_ROWS + 10);
+  wait_ns(2000.0);
+  next_fill();
+  full_tracks(1000, 4, second_fill);
+  wait_scripts();
+  directed_time = 1000 + FULL_ROW_UNITS * 10;
+  wait_ns(2000.0);
+  next_fill();
+  fill_three = fills[fill_index].chip_number;
+  wait_ns(5000.0);
+  read_status_sys(STATUS_SYS_BITS, sys);
+  drops_held = int'(record_drops_of(sys));
+  read_status_core(128, core);
+  built_held = int'(records_built_of(core));
+  if (record_log.size() != 0)
+    fail($sformatf("record_full: %0d records were taken with daq_ready low", record_log.size()));
+
+  // daq_ready returns
+  ready_mode = READY_ALWAYS;
+  wait_ns(2000.0);
+  wait_daq_quiet(5000.0);
+  kept = 0;
+  while (kept < record_log.size() && record_log[kept][63:62] == 2'b01)
+    kept++;
+  note($sformatf("record_full: %0d records after daq_ready returned, %0d candidates ahead of the first trailer, record_drops %0d, records_built %0d",
+                 record_log.size(), kept, drops_held, built_held));
+
+  // A candidate takes an entry only while two are free and the trailer takes the last one. The
+  // serializer may already hold up to two records outside the FIFO, so 511 to 513 candidates stay.
+  if (kept < RECORD_FIFO_ENTRIES - 1 || kept > RECORD_FIFO_ENTRIES + 1)
+    fail($sformatf("record_full: %0d candidates kept ahead of the trailer of fill %0d, expected %0d to %0d", kept, fill_one,
+                   RECORD_FIFO_ENTRIES - 1, RECORD_FIFO_ENTRIES + 1));
+  for (int i = 0; i < kept && i < fill_one_candidates; i++)
+    if (record_log[i] !== expected[i]) begin
+      fail($sformatf("record_full: record %0d after daq_ready returned: expected %s, seen %s", i, record_text(expected[i]),
+                     record_text(record_log[i])));
+      break;
+    end
+  if (kept >= record_log.size())
+    fail($sformatf("record_full: the trailer of fill %0d was dropped", fill_one));
+  else if (record_log[kept] !== trailer_word(fill_one, 8 * (FULL_SINGLE_ROWS + FULL_TRACK_ROWS), fill_one_candidates, 0))
+    fail($sformatf("record_full: expected %s after the kept candidates, seen %s",
+                   record_text(trailer_word(fill_one, 8 * (FULL_SINGLE_ROWS + FULL_TRACK_ROWS), fill_one_candidates, 0)),
+                   record_text(record_log[kept])));
+  if (record_log.size() > kept + 1)
+    fail($sformatf("record_full: %0d records after the trailer of fill %0d, the first %s; fill %0d ended with the FIFO full",
+                   record_log.size() - kept - 1, fill_one, record_text(record_log[kept + 1]), fill_one + 1));
+
+  // Every record built while daq_ready was low was either sent or counted
+  drops_expected = fill_one_candidates - kept + second_fill.size() + 1;
+  if (drops_held != drops_expected)
+    fail($sformatf("record_full: record_drops is %0d, expected %0d (%0d of fill %0d's candidates, the %0d of fill %0d and its trailer)",
+                   drops_held, drops_expected, fill_one_candidates - kept, fill_one, second_fill.size(), fill_one + 1));
+  if (built_held != fill_one_candidates + second_fill.size() + 2)
+    fail($sformatf("record_full: records_built is %0d, expected %0d", built_held, fill_one_candidates + second_fill.size() + 2));
+
+  // Normal readout afterwards, nothing more dropped
+  check_directed = 1'b1;
+  directed_step = "record_full after daq_ready returned";
+  full_tracks(1000, 4, directed_expected);
+  wait_scripts();
+  directed_time = 1000 + FULL_ROW_UNITS * 10;
+  wait_directed(10000.0);
+  begin
+    int trailers;
+    trailers = trailer_log.size();
+    next_fill();
+    for (int i = 0; i < 20 && trailer_log.size() == trailers; i++)
+      wait_ns(1000.0);
+    if (trailer_log.size() != trailers + 1 || trailer_log[trailers] !== trailer_word(fill_three, 32, 4, 0))
+      fail($sformatf("record_full: fill %0d ended without its trailer %s", fill_three, record_text(trailer_word(fill_three, 32, 4, 0))));
+  end
+  read_status_sys(STATUS_SYS_BITS, sys);
+  read_status_core(128, core);
+  if (int'(record_drops_of(sys)) != drops_held)
+    fail($sformatf("record_full: record_drops went from %0d to %0d after daq_ready returned", drops_held, record_drops_of(sys)));
+  if (int'(records_built_of(core)) != records_received - received_before + int'(record_drops_of(sys)))
+    fail($sformatf("record_full: records_built %0d, but %0d records were received and %0d dropped", records_built_of(core),
+                   records_received - received_before, record_drops_of(sys)));
 endtask

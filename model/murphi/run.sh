@@ -3,8 +3,10 @@
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
-models="$root/model/murphi"
-out="$root/build/murphi"
+
+# Models from SRC, a copy such as the ECO folder that eco/apply.sh writes
+models="$(cd "${SRC:-$root}" && pwd)/model/murphi"
+out=${MURPHI_BUILD:-$root/build/murphi}
 mkdir -p "$out"
 
 if ! command -v rumur >/dev/null; then
