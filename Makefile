@@ -4,7 +4,7 @@ SHELL := /bin/bash
 CONFIG := signoff/ths_chip.toml
 JOBS ?= 8
 
-.PHONY: all ci print-ci-steps cases model model-test selftest bench latency function early floorplan-check own-checks signoff em-ir-report views clean
+.PHONY: all ci print-ci-steps cases model model-test selftest bench latency function function-eco1 early floorplan-check own-checks own-checks-eco1 signoff em-ir-report em-ir-report-eco1 views views-eco1 clean
 
 all: ci
 
@@ -44,8 +44,14 @@ selftest:
 	bash tests/own_checks/run_selftest.sh
 	python3 doc/pinout.py --check
 
+# ECO 1 on release 1.0: the patched sources' lock, design and bench
+ECO1_CONFIG := signoff/ths_chip_eco1.toml
+function-eco1:
+	bash eco/apply.sh build/eco1
+	signoff run $(ECO1_CONFIG) -j $(JOBS) --only lock,design,bench --out build/signoff/function_eco1
+
 # What CI runs on every landing
-CI_STEPS := model-test selftest latency function early floorplan-check
+CI_STEPS := model-test selftest latency function function-eco1 early floorplan-check
 ci: $(CI_STEPS)
 
 print-ci-steps:
@@ -56,29 +62,53 @@ print-ci-steps:
 # stage's third pass (flow/backend/eco.tcl), each pass taking its targets
 # from its input database's own extraction and timing.
 FINAL = build/flow_backend/results/ihp-sg13g2/ths_chip/base_eco3
+OWN_RUN = build/signoff/ths_chip
+OWN_RTL =
 own-checks:
-	python3 scripts/check_em.py --run build/signoff/ths_chip
+	python3 scripts/check_em.py --run $(OWN_RUN)
 	python3 scripts/check_trunks.py $(FINAL)/6_final.odb
 	python3 scripts/check_signal_layers.py $(FINAL)/6_final.odb
 	python3 doc/pinout.py --check --database $(FINAL)/6_final.odb
-	for corner in slow typ fast; do CORNER=$$corner openroad -exit scripts/check_clk_sys_insertion.tcl || exit 1; done
+	for corner in slow typ fast; do RUN=$(OWN_RUN) CORNER=$$corner openroad -exit scripts/check_clk_sys_insertion.tcl || exit 1; done
 	$(PYTHON_EXE) scripts/check_tm2_spacing.py $(FINAL)/6_final.gds
 	python3 scripts/check_utilization.py $(PLACED_ODB) $(FINAL)/6_final.odb
 	bash scripts/scan_flush.sh $(FINAL)/6_final.v
-	bash scripts/reset_xcheck.sh
+	bash scripts/reset_xcheck.sh $(OWN_RTL)
 
+# The same checks on ECO 1's layout and patched sources
+ECO1_FINAL = build/flow_backend/results/ihp-sg13g2/ths_chip/eco1
+own-checks-eco1:
+	$(MAKE) own-checks FINAL=$(ECO1_FINAL) OWN_RUN=build/signoff/ths_chip_eco1 \
+	  OWN_RTL="build/eco1/rtl/ths_pkg.sv $$(ls build/eco1/rtl/*.sv | grep -v '/ths_pkg.sv$$' | tr '\n' ' ')"
+
+# Release 1.0, then ECO 1 on its routed database
 signoff: place
 	$(MAKE) -f Makefile -f flow/backend.mk eco
 	signoff run $(CONFIG) -j $(JOBS) --record --out build/signoff/ths_chip
 	$(MAKE) own-checks
 	$(MAKE) em-ir-report
+	$(MAKE) -f Makefile -f flow/backend.mk -f flow/eco1/eco1.mk eco1
+	signoff run $(ECO1_CONFIG) -j $(JOBS) --record --out build/signoff/ths_chip_eco1
+	$(MAKE) own-checks-eco1
+	$(MAKE) em-ir-report-eco1
 
 # Supply reports per rail from the whole sign-off run, for the hand-off
 RUN_LABEL ?= final
 em-ir-report:
 	python3 scripts/power_report.py --run build/signoff/ths_chip --label $(RUN_LABEL) --out runs/em_ir
 
+ECO1_LABEL ?= final
+em-ir-report-eco1:
+	python3 scripts/power_report.py --run build/signoff/ths_chip_eco1 --config $(ECO1_CONFIG) \
+	  --label $(ECO1_LABEL) --out runs/em_ir_eco1
+
 include flow/views.mk
+
+# Hand-off views of ECO 1's layout
+views: views-eco1
+views-eco1:
+	$(MAKE) build/views_eco1/readback.log VIEWS=build/views_eco1 VIEWS_FINAL=$(ECO1_FINAL) \
+	  VIEWS_SIGNOFF=build/signoff/ths_chip_eco1
 
 clean:
 	rm -rf build/*

@@ -1,0 +1,288 @@
+# Functional ECO 1 on the released routed database
+
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(BACKEND_SCRIPTS)/report.tcl
+package require json
+
+# Release database, constraints and the release's own extraction
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(ECO_SOURCE)
+set ::clock_tree_built 1
+read_sdc $::env(BACKEND_SDC)
+source $::env(BACKEND_SCRIPTS)/set_rc.tcl
+set_propagated_clock [all_clocks]
+set_operating_conditions -analysis_type on_chip_variation
+set ::sta_recovery_removal_checks_enabled 1
+set ::sta_gated_clock_checks_enabled 1
+foreach corner $::env(CORNERS) {
+  set spef [glob -nocomplain $::env(ECO_TIMING)/${corner}_*.spef]
+  if {[llength $spef] != 1} { utl::error FLW 980 "ECO 1: no single extraction for corner $corner in $::env(ECO_TIMING)." }
+  read_spef -corner $corner [lindex $spef 0]
+}
+set_cmd_units -time ns -capacitance fF
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set channel [open $::env(REPORTS_DIR)/6_0_eco1.rpt w]
+report::slack $channel "release"
+
+# Trunk nets: their wires stay
+set trunk_nets [dict create]
+foreach net [$block getNets] {
+  set rule [$net getNonDefaultRule]
+  if {$rule != "NULL" && [$rule getName] eq "clock_trunk"} { dict set trunk_nets [$net getName] 1 }
+}
+
+# The patch from flow/eco1/cone.py
+set stream [open $::env(ECO_PATCH)]
+set patch [json::json2dict [read $stream]]
+close $stream
+
+proc find_inst {name} {
+  set inst [[ord::get_db_block] findInst $name]
+  if {$inst == "NULL"} { utl::error FLW 981 "ECO 1: no instance $name in the release database." }
+  return $inst
+}
+
+proc find_net {reference} {
+  lassign $reference kind name
+  set net [[ord::get_db_block] findNet $name]
+  if {$net == "NULL"} { utl::error FLW 982 "ECO 1: no $kind net $name." }
+  return $net
+}
+
+# Every cell's place and every routed net's pins before the edits
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+remove_fillers
+global_route -start_incremental
+
+# New nets and cells, placed where the patch estimates their loads to be
+set touched [dict create]
+foreach name [dict get $patch nets] {
+  odb::dbNet_create $block $name
+  dict set touched $name 1
+}
+set added {}
+foreach cell [dict get $patch cells] {
+  set master [[ord::get_db] findMaster [dict get $cell master]]
+  if {$master == "NULL"} { utl::error FLW 983 "ECO 1: no master [dict get $cell master]." }
+  set inst [odb::dbInst_create $block $master [dict get $cell name]]
+  $inst setOrient R0
+  $inst setLocation [expr {round([dict get $cell x] * $dbu)}] [expr {round([dict get $cell y] * $dbu)}]
+  $inst setPlacementStatus PLACED
+  dict for {pin reference} [dict get $cell pins] {
+    set net [find_net $reference]
+    [$inst findITerm $pin] connect $net
+    dict set touched [$net getName] 1
+  }
+  lappend added $inst
+}
+
+# Registers take their new inputs
+foreach item [dict get $patch connect] {
+  set iterm [[find_inst [dict get $item inst]] findITerm [dict get $item pin]]
+  set old [$iterm getNet]
+  if {$old != "NULL"} { dict set touched [$old getName] 1 }
+  $iterm disconnect
+  set net [find_net [dict get $item net]]
+  $iterm connect $net
+  dict set touched [$net getName] 1
+}
+
+# Gates left without a load, with the antenna diodes of their nets
+foreach name [dict get $patch remove] {
+  set inst [find_inst $name]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net != "NULL" && ![$net isSpecial]} { dict set touched [$net getName] 1 }
+  }
+  odb::dbInst_destroy $inst
+}
+set emptied 0
+foreach name [dict keys $touched] {
+  set net [$block findNet $name]
+  if {$net == "NULL"} continue
+  if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+    odb::dbNet_destroy $net
+    dict unset touched $name
+    incr emptied
+  } elseif {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+    utl::error FLW 984 "ECO 1: net $name is left with a single pin."
+  }
+}
+set reached {}
+foreach name [dict keys $touched] {
+  if {[dict exists $trunk_nets $name]} { lappend reached $name }
+}
+if {[llength $reached] > 0} { utl::error FLW 985 "ECO 1: the patch reaches the clock trunk nets $reached." }
+report::line $channel "ECO 1: [llength $added] cells added, [llength [dict get $patch remove]] cells removed, [llength [dict get $patch connect]] register inputs reconnected, $emptied nets emptied and removed"
+
+# Legalization of the new cells only, with every other cell held
+set held {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] ne "PLACED"} continue
+  if {[dict exists $before [$inst getName]]} {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+}
+detailed_placement
+foreach inst $held { $inst setPlacementStatus PLACED }
+check_placement -verbose
+set moved 0
+dict for {name record} $before {
+  set inst [$block findInst $name]
+  if {$inst == "NULL"} continue
+  if {[$inst getLocation] ne [lindex $record 1] || [[$inst getMaster] getName] ne [lindex $record 0]} { incr moved }
+}
+if {$moved > 0} { utl::error FLW 986 "ECO 1: legalization moved $moved cells of the release." }
+set distance 0.0
+foreach inst $added {
+  set cell [lsearch -inline -index 1 [lmap c [dict get $patch cells] {list [dict get $c x] [dict get $c name] [dict get $c y]}] [$inst getName]]
+  lassign [$inst getLocation] x y
+  set distance [expr {max($distance, abs($x / double($dbu) - [lindex $cell 0]) + abs($y / double($dbu) - [lindex $cell 2]))}]
+}
+report::line $channel [format "ECO 1: new cells legalized, at most %.1f um from their estimated places" $distance]
+
+# Only the nets whose pins changed are routed again
+set rerouted 0
+foreach name [dict keys $touched] {
+  set wire [[$block findNet $name] getWire]
+  if {$wire != "NULL"} {
+    odb::dbWire_destroy $wire
+    incr rerouted
+  }
+}
+global_route -end_incremental
+report::line $channel "ECO 1: [dict size $touched] nets to route, $rerouted of them routed in the release"
+
+# The patch at global route: the paths through its cells, on the global
+# route's estimates. These read about 0.6 ns worse than the extraction on the
+# release's critical paths, so setup is allowed that far below zero here.
+estimate_parasitics -global_routing
+report::slack $channel "ECO 1 at global route"
+set worst [dict create setup Inf hold Inf]
+foreach inst $added {
+  foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"] {
+    foreach {check min_max} {setup max hold min} {
+      foreach path_end [find_timing_paths -through $pin -path_delay $min_max -group_path_count 1 -endpoint_path_count 1] {
+        dict set worst $check [expr {min([dict get $worst $check], [get_property $path_end slack])}]
+      }
+    }
+  }
+}
+report::line $channel [format "ECO 1 at global route: through the new cells, setup WNS %.3f ns, hold WNS %.3f ns" \
+  [dict get $worst setup] [dict get $worst hold]]
+if {[dict get $worst setup] < -0.6 || [dict get $worst hold] < 0} {
+  utl::error FLW 987 "ECO 1: paths through the new cells miss at global route: no detailed routing."
+}
+
+# Detailed routing, with the clock trunks kept aside as in the release's ECO
+# passes: every shape of a trunk wire is a routing obstruction and its pins
+# are disconnected while the router runs, and the wires come back unchanged.
+proc wire_signature {net} {
+  set wire [$net getWire]
+  if {$wire == "NULL"} { return none }
+  set code {}
+  for {set i 0} {$i < [$wire count]} {incr i} { lappend code [$wire getOpcode $i] [$wire getData $i] }
+  return $code
+}
+
+proc wire_boxes {wire} {
+  set boxes {}
+  set itr [odb::dbWirePathItr]
+  $itr begin $wire
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  while {[$itr getNextPath $path]} {
+    while {[$itr getNextShape $path_shape]} {
+      set shape [odb::dbWirePathShape_shape_get $path_shape]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via == "NULL"} { set via [$shape getVia] }
+        lassign [$shape getViaXY] x y
+        foreach box [$via getBoxes] {
+          lappend boxes [list [$box getTechLayer] [expr {[$box xMin] + $x}] [expr {[$box yMin] + $y}] \
+                           [expr {[$box xMax] + $x}] [expr {[$box yMax] + $y}]]
+        }
+      } else {
+        set box [$shape getBox]
+        lappend boxes [list [$shape getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  return $boxes
+}
+
+set held_wires [dict create]
+set kept_wires [dict create]
+set held_pins {}
+set obstructions {}
+dict for {name flag} $trunk_nets {
+  set net [$block findNet $name]
+  dict set held_wires $name [list [wire_signature $net] [llength [$net getITerms]] [$net isDoNotTouch]]
+  set wire [$net getWire]
+  set kept [odb::dbWire_create $net 1]
+  $kept append $wire
+  dict set kept_wires $name $kept
+  foreach box [wire_boxes $wire] {
+    lassign $box layer x0 y0 x1 y1
+    lappend obstructions [odb::dbObstruction_create $block $layer $x0 $y0 $x1 $y1]
+  }
+  $net setDoNotTouch 0
+  foreach iterm [$net getITerms] {
+    lappend held_pins [list $iterm $name]
+    $iterm disconnect
+  }
+  odb::dbWire_destroy $wire
+}
+report::line $channel "ECO 1: [dict size $held_wires] trunk nets held aside as [llength $obstructions] routing obstructions"
+
+detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco1_drc.rpt -verbose 1
+
+# Antennas: repair and route again until none is left
+set round 0
+while {[check_antennas]} {
+  if {$round == 4} { utl::error FLW 988 "ECO 1: antenna violations left after four repair rounds." }
+  incr round
+  repair_antennas -ratio_margin $::env(ANTENNA_RATIO_MARGIN)
+  detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco1_drc.rpt -verbose 1
+}
+report::line $channel "ECO 1: antennas clean after $round repair rounds"
+
+# Trunk wires back
+foreach obstruction $obstructions { odb::dbObstruction_destroy $obstruction }
+foreach held $held_pins {
+  lassign $held iterm name
+  $iterm connect [$block findNet $name]
+}
+dict for {name record} $held_wires {
+  set net [$block findNet $name]
+  if {[llength [$net getITerms]] != [lindex $record 1]} { utl::error FLW 989 "ECO 1: trunk net $name gained or lost a pin." }
+  if {[$net getWire] != "NULL"} { utl::error FLW 990 "ECO 1: the router wired the held trunk net $name." }
+  set kept [dict get $kept_wires $name]
+  [odb::dbWire_create $net 0] append $kept
+  odb::dbWire_destroy $kept
+  $net setDoNotTouch [lindex $record 2]
+  if {[wire_signature $net] ne [lindex $record 0]} { utl::error FLW 991 "ECO 1: trunk net $name could not be restored." }
+}
+report::line $channel "ECO 1: [dict size $held_wires] trunk nets restored to their wires of the release"
+
+# Filler cells and supply connections. global_connect passes over
+# dont_touch cells (the scan input delays), so their mark is lifted first.
+filler_placement $::env(BACKEND_FILL_CELLS)
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch]} { $inst setDoNotTouch 0 }
+}
+global_connect
+check_placement -verbose
+report::line $channel "ECO 1: [llength [$block getInsts]] instances written"
+close $channel
+
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+file copy -force $::env(RESULTS_DIR)/6_1_fill.sdc $::env(RESULTS_DIR)/6_final.sdc
