@@ -4,7 +4,7 @@ SHELL := /bin/bash
 CONFIG := signoff/ths_chip.toml
 JOBS ?= 8
 
-.PHONY: all ci print-ci-steps cases model model-test selftest bench latency function function-eco1 early floorplan-check own-checks own-checks-eco1 signoff em-ir-report em-ir-report-eco1 views views-eco1 clean
+.PHONY: all ci print-ci-steps cases model model-eco1 model-test selftest bench latency function function-eco1 early floorplan-check own-checks own-checks-eco1 signoff em-ir-report em-ir-report-eco1 views views-eco1 clean
 
 all: ci
 
@@ -15,9 +15,13 @@ cases:
 model-test:
 	python3 -m pytest -q tests/model
 
-# Murphi models (outside CI)
+# Murphi models (outside CI); model-eco1 runs ECO 1's patched copy
 model:
 	bash model/murphi/run.sh
+
+model-eco1:
+	bash eco/apply.sh build/eco1
+	SRC=build/eco1 MURPHI_BUILD=build/murphi_eco1 bash model/murphi/run.sh
 
 # Bench and unit benches
 bench:

@@ -606,7 +606,17 @@ def main():
     for name in removed:
         touched |= {routed.netlist.resolve(bits[0]) for bits in routed.netlist.instances[name][1].values() if bits}
     touched -= {"1'b0", "1'b1"}
-    result["estimate"] = {"cells_added": len(cells), "cells_removed": len(removed),
+    # Buffers for the new nets over the kit's fanout limit of 8
+    fanout = {}
+    for cell in cells:
+        for pin, (kind, net) in cell["pins"].items():
+            if kind == "new" and not net.endswith("_" + pin.lower()):
+                fanout[net] = fanout.get(net, 0) + 1
+    for item in reconnect:
+        if item["net"][0] == "new":
+            fanout[item["net"][1]] = fanout.get(item["net"][1], 0) + 1
+    buffers = sum((count - 1) // 8 for count in fanout.values())
+    result["estimate"] = {"cells_added": len(cells), "buffers": buffers, "cells_removed": len(removed),
                           "routed_nets_touched": len(touched),
                           "new_nets": len(result["nets"])}
     print("estimate: %s" % ", ".join("%s %d" % item for item in result["estimate"].items()))

@@ -57,7 +57,7 @@ $(ECO1_RESULTS)/6_1_fill.odb: $(RELEASE_RESULTS)/6_final.odb $(ECO1_BEFORE)/done
 	@mkdir -p $(dir $@) $(ECO_OBJECTS)/$(ECO1_VARIANT)
 	cp -r $(ECO_OBJECTS)/$(BACKEND_VARIANT)/. $(ECO_OBJECTS)/$(ECO1_VARIANT)/
 	ECO_SOURCE=$(abspath $(RELEASE_RESULTS)/6_final.odb) ECO_TIMING=$(abspath $(ECO1_BEFORE)) \
-	  ECO_PATCH=$(abspath $(ECO1_PATCH)) \
+	  ECO_PATCH=$(abspath $(ECO1_PATCH)) ECO1_SCRIPTS=$(abspath flow/eco1) \
 	  $(ECO1_ORFS) run RUN_SCRIPT=$(abspath flow/eco1/eco1.tcl) RUN_LOG_NAME_STEM=6_0_eco1
 
 $(ECO1_RESULTS)/6_final.odb $(ECO1_RESULTS)/6_1_merged.gds: $(ECO1_RESULTS)/6_1_fill.odb

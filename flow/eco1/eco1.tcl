@@ -62,9 +62,11 @@ global_route -start_incremental
 
 # New nets and cells, placed where the patch estimates their loads to be
 set touched [dict create]
+set new_nets [dict create]
 foreach name [dict get $patch nets] {
   odb::dbNet_create $block $name
   dict set touched $name 1
+  dict set new_nets $name 1
 }
 set added {}
 foreach cell [dict get $patch cells] {
@@ -121,6 +123,71 @@ foreach name [dict keys $touched] {
 if {[llength $reached] > 0} { utl::error FLW 985 "ECO 1: the patch reaches the clock trunk nets $reached." }
 report::line $channel "ECO 1: [llength $added] cells added, [llength [dict get $patch remove]] cells removed, [llength [dict get $patch connect]] register inputs reconnected, $emptied nets emptied and removed"
 
+# The patch's cells come from synthesis unsized, where the bypass compare fed
+# one register; here it feeds all 24 expired flags (r14's first route: 9 of
+# them failed by up to 0.326 ns). The resizer sizes and buffers the patch
+# alone. Every cell of the release is dont_touch while it runs, and its nets
+# while the design rules are repaired (repair_design otherwise buffers the
+# release's nets; repair_timing stopped on dont_touch nets with ODB-0373).
+# Paths that end anywhere but at the changed registers are false, so that
+# repair_timing spends no time on endpoints it may not change.
+set marked {}
+foreach inst [$block getInsts] {
+  if {[dict exists $before [$inst getName]] && ![$inst isDoNotTouch]} {
+    $inst setDoNotTouch 1
+    lappend marked $inst
+  }
+}
+set patch_ends {}
+foreach item [dict get $patch connect] {
+  lappend patch_ends [get_pins "[dict get $item inst]/[dict get $item pin]"]
+}
+set other_ends {}
+foreach pin [get_pins -of_objects [all_registers] -filter "direction == input"] {
+  if {[lsearch -exact $patch_ends $pin] < 0} { lappend other_ends $pin }
+}
+set_false_path -to [concat $other_ends [all_outputs]]
+proc patch_slack {ends} {
+  set worst Inf
+  foreach path_end [find_timing_paths -to $ends -path_delay max -group_path_count [llength $ends] -endpoint_path_count 1] {
+    set worst [expr {min($worst, [get_property $path_end slack])}]
+  }
+  return $worst
+}
+
+# Placement estimates on every net: they read the release's part of these
+# paths about 0.8 ns later than its extraction, which the repair keeps as
+# margin. The same view judges the patch after legalization.
+estimate_parasitics -placement
+report::line $channel [format "ECO 1 placed, before repair: worst setup slack at the changed registers %.3f ns" [patch_slack $patch_ends]]
+set marked_nets {}
+foreach net [$block getNets] {
+  if {![$net isSpecial] && ![dict exists $new_nets [$net getName]] && ![$net isDoNotTouch]} {
+    $net setDoNotTouch 1
+    lappend marked_nets $net
+  }
+}
+repair_design
+foreach net $marked_nets { $net setDoNotTouch 0 }
+repair_timing -setup -setup_margin 0.0
+foreach object $marked { $object setDoNotTouch 0 }
+report::line $channel [format "ECO 1 placed, after repair: worst setup slack at the changed registers %.3f ns" [patch_slack $patch_ends]]
+
+# Cells that the resizer added are named as the patch's
+set serial 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] && ![string match eco1_* $name]} {
+    $inst rename eco1_repair_[incr serial]
+    lappend added $inst
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net != "NULL" && ![$net isSpecial]} { dict set touched [$net getName] 1 }
+    }
+  }
+}
+report::line $channel "ECO 1: $serial cells added by sizing and buffering"
+
 # Legalization of the new cells only, with every other cell held
 set held {}
 foreach inst [$block getInsts] {
@@ -141,12 +208,11 @@ dict for {name record} $before {
 }
 if {$moved > 0} { utl::error FLW 986 "ECO 1: legalization moved $moved cells of the release." }
 set distance 0.0
-foreach inst $added {
-  set cell [lsearch -inline -index 1 [lmap c [dict get $patch cells] {list [dict get $c x] [dict get $c name] [dict get $c y]}] [$inst getName]]
-  lassign [$inst getLocation] x y
-  set distance [expr {max($distance, abs($x / double($dbu) - [lindex $cell 0]) + abs($y / double($dbu) - [lindex $cell 2]))}]
+foreach cell [dict get $patch cells] {
+  lassign [[$block findInst [dict get $cell name]] getLocation] x y
+  set distance [expr {max($distance, abs($x / double($dbu) - [dict get $cell x]) + abs($y / double($dbu) - [dict get $cell y]))}]
 }
-report::line $channel [format "ECO 1: new cells legalized, at most %.1f um from their estimated places" $distance]
+report::line $channel [format "ECO 1: new cells legalized, the patch's at most %.1f um from their estimated places" $distance]
 
 # Only the nets whose pins changed are routed again
 set rerouted 0
@@ -160,11 +226,12 @@ foreach name [dict keys $touched] {
 global_route -end_incremental
 report::line $channel "ECO 1: [dict size $touched] nets to route, $rerouted of them routed in the release"
 
-# The patch at global route: the paths through its cells, on the global
-# route's estimates. These read about 0.6 ns worse than the extraction on the
-# release's critical paths, so setup is allowed that far below zero here.
-estimate_parasitics -global_routing
-report::slack $channel "ECO 1 at global route"
+# The patch judged on the legalized places, in the view of the repair. A
+# global route estimate needs global routes of every net, and the release's
+# nets have only their detailed wires here. This view read the unrepaired
+# patch's worst path 0.55 ns worse than its extraction after routing (-0.877
+# against -0.326 ns in r14's first trial), so setup may read down to -0.3 ns.
+estimate_parasitics -placement
 set worst [dict create setup Inf hold Inf]
 foreach inst $added {
   foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"] {
@@ -175,10 +242,10 @@ foreach inst $added {
     }
   }
 }
-report::line $channel [format "ECO 1 at global route: through the new cells, setup WNS %.3f ns, hold WNS %.3f ns" \
+report::line $channel [format "ECO 1 legalized: through the new cells, setup WNS %.3f ns, hold WNS %.3f ns" \
   [dict get $worst setup] [dict get $worst hold]]
-if {[dict get $worst setup] < -0.6 || [dict get $worst hold] < 0} {
-  utl::error FLW 987 "ECO 1: paths through the new cells miss at global route: no detailed routing."
+if {[dict get $worst setup] < -0.3 || [dict get $worst hold] < 0} {
+  utl::error FLW 987 "ECO 1: paths through the new cells miss after legalization: no routing."
 }
 
 # Detailed routing, with the clock trunks kept aside as in the release's ECO
@@ -284,5 +351,6 @@ report::line $channel "ECO 1: [llength [$block getInsts]] instances written"
 close $channel
 
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
-file copy -force $::env(RESULTS_DIR)/6_1_fill.sdc $::env(RESULTS_DIR)/6_final.sdc
+# The release's constraints, without the repair's false paths
+file copy -force [file rootname $::env(ECO_SOURCE)].sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+file copy -force [file rootname $::env(ECO_SOURCE)].sdc $::env(RESULTS_DIR)/6_final.sdc
