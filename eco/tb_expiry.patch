@@ -1,5 +1,5 @@
 diff --git a/tb/ths_tb.sv b/tb/ths_tb.sv
-index e0cf81b..471563c 100644
+index 7d1aa23..ce0526c 100644
 --- a/tb/ths_tb.sv
 +++ b/tb/ths_tb.sv
 @@ -152,6 +152,7 @@ module ths_tb;
@@ -14,8 +14,8 @@ index e0cf81b..471563c 100644
    // Run selection; each run is its own process, which keeps the compiled processes small. A run's
    // steps stay at the top level of its process, where Verilator can split the process into functions.
    typedef enum int {RUN_NONE, RUN_CASE, RUN_WINDOW, RUN_MATCHER, RUN_CONFIG, RUN_RING_MAP, RUN_RESET_CORE, RUN_RESET_SYS,
--                    RUN_RESET_ALL, RUN_DEAD_LINK, RUN_LIMITS, RUN_RECORD_FULL} run_t;
-+                    RUN_RESET_ALL, RUN_DEAD_LINK, RUN_LIMITS, RUN_RECORD_FULL, RUN_EXPIRY} run_t;
+-                    RUN_RESET_ALL, RUN_DEAD_LINK, RUN_LIMITS, RUN_RECORD_FULL, RUN_CONFIG_AFTER_CORE_RESET} run_t;
++                    RUN_RESET_ALL, RUN_DEAD_LINK, RUN_LIMITS, RUN_RECORD_FULL, RUN_CONFIG_AFTER_CORE_RESET, RUN_EXPIRY} run_t;
    run_t run = RUN_NONE;
  
    // The processes of the other runs stop here for good. They wait for a change of run rather than
@@ -27,7 +27,7 @@ index e0cf81b..471563c 100644
        "matcher": run = RUN_MATCHER;
        "config": run = RUN_CONFIG;
        "ring_map": run = RUN_RING_MAP;
-@@ -211,9 +213,22 @@ module ths_tb;
+@@ -212,9 +214,22 @@ module ths_tb;
      finish_run();
    end
  

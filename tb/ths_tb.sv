@@ -170,7 +170,7 @@ module ths_tb;
   // Run selection; each run is its own process, which keeps the compiled processes small. A run's
   // steps stay at the top level of its process, where Verilator can split the process into functions.
   typedef enum int {RUN_NONE, RUN_CASE, RUN_WINDOW, RUN_MATCHER, RUN_CONFIG, RUN_RING_MAP, RUN_RESET_CORE, RUN_RESET_SYS,
-                    RUN_RESET_ALL, RUN_DEAD_LINK, RUN_LIMITS, RUN_RECORD_FULL} run_t;
+                    RUN_RESET_ALL, RUN_DEAD_LINK, RUN_LIMITS, RUN_RECORD_FULL, RUN_CONFIG_AFTER_CORE_RESET} run_t;
   run_t run = RUN_NONE;
 
   // The processes of the other runs stop here for good. They wait for a change of run rather than
@@ -198,6 +198,7 @@ module ths_tb;
       "dead_link": run = RUN_DEAD_LINK;
       "limits": run = RUN_LIMITS;
       "record_full": run = RUN_RECORD_FULL;
+      "config_after_core_reset": run = RUN_CONFIG_AFTER_CORE_RESET;
       default: begin
         fail($sformatf("unknown run %s", test_name));
         finish_run();
@@ -282,6 +283,14 @@ module ths_tb;
     else
       start_watchdog(3000.0);
     test_record_full();
+    finish_run();
+  end
+
+  // Fails on the released RTL, so it runs only when named
+  initial begin
+    wait_for_run(RUN_CONFIG_AFTER_CORE_RESET);
+    start_watchdog(1000.0);
+    test_config_after_core_reset();
     finish_run();
   end
 

@@ -545,6 +545,92 @@ task automatic min_size_tracks(input int block, input bit four_kept, input strin
     fail($sformatf("%s: discarded went from %0d to %0d", directed_step, earlier[111:96], later[111:96]));
 endtask
 
+// The four-hit and six-hit tracks of min_size_tracks, judged from the records alone, so that a
+// fill with the wrong min_size fails once
+task automatic min_size_applied(input int block, input string fill, input int expected);
+  logic [63:0] four;
+  logic [63:0] six;
+  bit four_kept;
+  bit six_kept;
+  string four_outcome;
+  string six_outcome;
+  int first;
+  real deadline;
+  four = candidate_word(1'b0, 4, block + 30, 30, 0, 0);
+  six = candidate_word(1'b0, 6, block + 250, 50, 0, 0);
+  first = record_log.size();
+  directed_time = block - 100;
+  send_track(block, 300, 4);
+  send_track(block + 200, 400, 6);
+  wait_scripts();
+  directed_time = block + 1000;
+
+  // The six-hit track is kept at either size and closes last
+  four_kept = 1'b0;
+  six_kept = 1'b0;
+  deadline = $realtime + 10000.0;
+  while (!six_kept && $realtime < deadline) begin
+    @(posedge clk_sys);
+    for (int i = first; i < record_log.size(); i++) begin
+      four_kept |= record_log[i] === four;
+      six_kept |= record_log[i] === six;
+    end
+  end
+  four_outcome = four_kept ? "kept" : "discarded";
+  six_outcome = six_kept ? "kept" : "not received";
+  if (six_kept && four_kept == (expected <= 4))
+    note($sformatf("config_after_core_reset: %s ran with min_size %0d", fill, expected));
+  else
+    fail($sformatf("%s must run with min_size %0d, but its four-hit track was %s and its six-hit track %s", fill, expected,
+                   four_outcome, six_outcome));
+endtask
+
+// An update pending across a core reset applies from fill 2, and one accepted after fill 2's rise
+// from fill 3. The released RTL loads the later one at fill 2's marker already, so this run fails
+// and is kept out of the bench runs.
+task automatic test_config_after_core_reset();
+  bench_config_t first;
+  bench_config_t second;
+  bench_config_t third;
+  logic [188:0] word;
+  int fill_three_size;
+  string outcome;
+  stop_on_error = 1'b0;
+  first = default_config();
+  first.min_size = 5'd6;
+  start_directed(first, 1'b1);
+  check_directed = 1'b0;
+  cal_far_marker = 1'b1;
+  next_fill();
+  wait_ns(2000.0);
+
+  // min_size 3 pending across a core reset, then fill 2 starts with sorting stopped
+  second = first;
+  second.min_size = 5'd3;
+  write_config(second);
+  soft_reset_set(1'b1, 1'b0);
+  soft_reset_clear();
+  wait_ns(2000.0);
+  write_control(1'b0, 1'b0, 1'b0, 1'b0);
+  next_fill();
+  wait_ns(2000.0);
+
+  // min_size 6 after fill 2's rise applies from fill 3, if it is accepted at all
+  third = second;
+  third.min_size = 5'd6;
+  write_config(third);
+  read_config(word);
+  fill_three_size = word === config_word(third) ? 6 : 3;
+  outcome = fill_three_size == 6 ? "accepted" : "refused";
+  note($sformatf("config_after_core_reset: min_size %0d written after fill 2's fill_sync, %s", third.min_size, outcome));
+  write_control(1'b0, 1'b0, 1'b1, 1'b0);
+  min_size_applied(4000, "fill 2", 3);
+
+  next_fill();
+  wait_ns(2000.0);
+  min_size_applied(4000, "fill 3", fill_three_size);
+endtask
+
 // Generated traffic
 
 task automatic start_generated(input bench_config_t value, input bit write, input bit early);
