@@ -45,14 +45,14 @@ except = [
 reason = "gates of the old next-state logic of u_core.u_window.entry_expired, left without a load once the registers take their patched inputs"
 
 # The patch's size as flow/eco1/cone.py estimates it before the stage runs:
-# 166 cells added (2 more as buffers for the new nets over the fanout limit
-# of 8), 25 removed, 166 new nets and 220 routed nets whose pins change.
+# 169 cells added (2 more as buffers for the new nets over the fanout limit
+# of 8), 25 removed, 169 new nets and 226 routed nets whose pins change.
 # Timing repair may add up to one buffer for each of the 24 changed
 # registers, antenna repair up to six diodes, and the router also reroutes
 # neighbours of the nets it must route, up to as many again.
 [[goal]]
 figure = "cells_added"
-max = 198
+max = 201
 
 [[goal]]
 figure = "cells_removed"
@@ -60,7 +60,7 @@ max = 25
 
 [[goal]]
 figure = "nets_rerouted"
-max = 606
+max = 621
 
 # Corners, with the pad ring's views beside the core cells
 [[corner]]

@@ -428,37 +428,54 @@ def main():
         serial[0] += 1
         return "%s_%s_%d" % (args.prefix, kind, serial[0])
 
+    # The kit's fanout limit of 8 binds the routed nets that the patch loads:
+    # of the nets that carry a value, one with room is taken, else the value
+    # is built anew
+    fanout_limit = 8
+    extra = {}
+
+    def is_diode(load):
+        return routed.netlist.instances[load[0]][0].startswith("sg13g2_antenna")
+
+    def take(nets, point):
+        free = [net for net in nets
+                if sum(1 for load in routed.loads.get(net, []) if not is_diode(load)) + extra.get(net, 0) < fanout_limit]
+        if not free:
+            return None
+        chosen = nearest(free, point)
+        extra[chosen] = extra.get(chosen, 0) + 1
+        return chosen
+
     def map_net(net, point):
-        """Routed net that carries the new netlist's net, adding cells as needed."""
+        """Net that carries the new netlist's net at one more load, adding cells as needed."""
         net = new.netlist.resolve(net)
         if net in mapped:
             return mapped[net]
         if net in ("1'b0", "1'b1"):
             raise SystemExit("constant %s in the cone" % net)
-        if net in new.cut:
-            key = new.cut[net]
-            if key not in cut_net:
-                raise SystemExit("cut point %s has no routed net" % key)
-            mapped[net] = ("routed", cut_net[key])
-            return mapped[net]
         value = new.value(net)
-        if usable(value) and value in by_value:
-            mapped[net] = ("routed", nearest(by_value[value], point))
-            return mapped[net]
+        if net in new.cut and new.cut[net] not in cut_net:
+            raise SystemExit("cut point %s has no routed net" % new.cut[net])
+        if (net in new.cut or usable(value)) and value in by_value:
+            chosen = take(by_value[value], point)
+            if chosen:
+                return ("routed", chosen)
         inverse = ~value & MASK
         if usable(value) and inverse in by_value:
-            source = nearest(by_value[inverse], point)
-            name = new_name("inv")
-            output = name + "_y"
-            cells.append({"name": name, "master": "sg13g2_inv_1", "point": point,
-                          "pins": {"A": ("routed", source), "Y": ("new", output)}})
-            mapped[net] = ("new", output)
-            return mapped[net]
+            source = take(by_value[inverse], point)
+            if source:
+                name = new_name("inv")
+                output = name + "_y"
+                cells.append({"name": name, "master": "sg13g2_inv_1", "point": point,
+                              "pins": {"A": ("routed", source), "Y": ("new", output)}})
+                mapped[net] = ("new", output)
+                return mapped[net]
+        if net in new.cut:
+            raise SystemExit("every routed net of cut point %s is at the fanout limit" % new.cut[net])
         instance, pin = new.driver[net]
         master, pins = new.netlist.instances[instance]
         if re.match(r"sg13g2_buf_\d+$", master):
-            mapped[net] = map_net(pins["A"][0], point)
-            return mapped[net]
+            return map_net(pins["A"][0], point)
         name = new_name("cell")
         output = name + "_" + pin.lower()
         mapped[net] = ("new", output)
