@@ -6,8 +6,10 @@ review read the requirements and the plan three ways (ordinary operation,
 limits and mode changes, and budgets) and found DR-01 to DR-12. A second
 review worked concrete cases through the revised plan and found DR-13 to
 DR-18. DR-19 concerns the check field that the fix of DR-13 brought in, and
-DR-20 to DR-22 were found by probes and runs after the RTL was written. The
-fixes are part of the design that the interface notes and the specification
+DR-20 to DR-22 were found by probes and runs after the RTL was written, and
+DR-23 and DR-24 after release 1.0, whose RTL stays frozen; ECO 1 fixes
+DR-23. The fixes
+are part of the design that the interface notes and the specification
 describe.
 
 The first review also recomputed and found sound the pad count and sides (93
@@ -71,10 +73,10 @@ Findings
      - Minimum candidate size, records dropped and counted at a full record
        FIFO, the record rate budgeted, and the hit patterns of ``fill_start``
        and ``saturate`` defined.
-     - bench runs ``fill_start`` and ``saturate`` (1.0 hit per cycle), a bench
-       run with the record FIFO full
-     - passed (bench runs ``fill_start``, ``saturate``), record FIFO full
-       open: no bench run fills it yet
+     - bench runs ``fill_start`` and ``saturate`` (1.0 hit per cycle), case
+       ``record_full`` of the ``limits`` run (record FIFO full)
+     - passed (bench runs ``fill_start``, ``saturate``, ``limits`` with
+       ``record_full``)
    * - DR-05
      - The calorimeter sends new-fill clusters (time 8) behind old ones
        (4,000,020). The matcher's pointer skips them as old, or waits for a
@@ -278,7 +280,33 @@ Findings
      - The output flop changes at the rising edge and takes the bit that the
        edge puts at the shifting end, so the host sees the same sequence.
      - all bench runs (ring scans), sign-off timing
-     - open: needs the routed chip
+     - passed (sign-off of r13)
+   * - DR-23
+     - A hit at time 1100 is written into the window in c5 in the same cycle
+       in which a time marker at 1100 + ``assoc_window`` + 1 is compared in
+       c4. The write clears the new entry's expired flag, so the marker never
+       expires it, and the candidate closes one marker late (release 1.0).
+     - medium
+     - ECO 1 (``eco/ths_window.patch``): the written entry's expired flag
+       takes the c4 item's compare against the c5 hit's expiry, which the
+       bypass already computes.
+     - ECO 1's bench, case ``expiry`` at the end of the ``window`` run
+       (``eco/tb_expiry.patch``); Murphi model ``merge_pipeline`` with the
+       expiry invariant (``eco/model_expiry.patch``)
+     - open in release 1.0 (5 of the 8 expiry cases fail); passed in ECO 1
+   * - DR-24
+     - After a core reset the core applies a pending update at once, and
+       ``config_pending`` clears at the next ``fill_sync``. An update accepted
+       after that pulse but before the fill's apply-flagged marker reaches
+       the core units is loaded by them at that marker, one fill early, while
+       the ingress takes it a fill later (interface notes, Configuration
+       timing).
+     - medium
+     - none yet; release 1.0 and ECO 1 both behave so
+     - bench run ``config_after_core_reset`` (run alone, not among the
+       twelve)
+     - open: fails on release 1.0 and ECO 1 (fill 2 runs with ``min_size`` 6
+       where the notes give 3)
 
 Runs behind the table
 ---------------------
@@ -322,9 +350,72 @@ once a hit or time marker carries a time above the entry's time plus
 expires that hit's entry, because the entry is written in that cycle and its
 expired flag is cleared on write. The candidate then closes at the next
 marker instead: late, but no hit is lost or reordered. The bench sends a
-second closing marker where this matters. It is listed among the known
-limitations; the frozen RTL is unchanged.
+second closing marker where this matters. It is listed among release 1.0's
+known limitations, and the frozen RTL is unchanged. ECO 1 fixes it (DR-23).
 
 Sign-off timing on the routed chip ran in runs r06, r07 and r09; DR-10
-passed on r09. No bench run fills the record FIFO, so the drop rule of DR-04
-has no test yet.
+passed on r09.
+
+The ``limits`` run ends with the case ``record_full`` (also run alone as
+``+test=record_full``). It holds ``daq_ready`` low while all eight links send
+until the record FIFO is full, then releases it. The merge passed 1,020 hits
+in 1,020 core cycles while records were dropped, 513 candidate records of
+the first fill and that fill's trailer came out in order, the second fill's
+four candidates and its trailer were dropped, and ``record_drops`` read 392
+over the ring (387 + 4 + 1). It passes on the frozen RTL and with ECO 1. One
+detail is not fixed by the interface notes: whether the record that the
+serializer holds counts among the FIFO's 512 entries. The case accepts 511 to
+513 kept candidates, and the RTL keeps 513.
+
+ECO 1
+-----
+
+DR-23 is fixed by ECO 1 on release 1.0. Before the patch went into the
+layout it was read against the specification (pipeline c3 to c5, its two
+hazards, Window and candidates, the slot rules, the spill queue and the
+flush) and against both models, and worked through cycle by cycle: a marker
+or a hit right after a hit (it expires the entry, also when that hit joined
+an older candidate through the bypass or a stored entry), a marker exactly
+at the entry's time plus ``assoc_window`` (it does not), a full window with a
+forced displacement in the same cycle (``displaced`` counts as before), a
+fresh entry that is also the head, a flush (no hit or marker reaches c4 or
+c5 while the window flushes), the configuration switch at a fill marker,
+reset and ``test_mode``. No functional hazard was found. Three findings
+followed. The Murphi pipeline model still cleared the flag on write and had
+no invariant on expiry, so ECO 1 patches it too; the released rule fails the
+new invariant within three clock cycles and the patched model passes over
+2,586,589 states. The bench's second closing marker in ``map_close``, which
+worked around the limitation, is kept and its comment corrected. The new
+compare drives all 24 expired flags where it used to feed one register; the
+paths through the patch had 1.876 ns of setup slack at global route.
+
+The expiry cases run at the end of the ``window`` run in ECO 1's bench and
+alone as ``+test=expiry``. On the frozen RTL five of eight fail, each with
+its candidate still open after the deadline, for example::
+
+  BENCH FAIL expiry: expiry: marker at time + assoc_window + 1 in the cycle
+  after the hit: candidate 4100113000000000 (matched 0 hits 1 last 1100
+  duration 0 energy 0 crystal 0) still open 4300 ns after sorting resumed,
+  1 of 1 records missing
+
+The other three (a marker exactly at the expiry time, a marker two cycles
+after the hit, a fill marker right after the hit) cannot fail on the frozen
+RTL, since it handles them as the specification does; they hold the fix to
+not expiring too early and to the flush. Each was made to fail once on a bad
+expectation.
+
+The mutant check on ECO 1's copy passed 28 of 30 and 18 of 20 in control
+logic. Its draw follows the release's up to mutant 97; the release's mutant
+98 sits on the line that the patch replaces, so from there on ECO 1's
+mutants are the release's one number lower, and its mutant 109 is new:
+``fresh`` of the core's configuration copy stuck at 1. It survives, beside
+19, 23 and 94. The copy then takes ``CONFIG`` in every cycle, so an accepted
+update reaches it two ``clk_core`` cycles before the synchronized toggle
+would bring it. Apply decisions, applied toggles and every unit's load were
+the same in all twelve runs, compared cycle by cycle with and without the
+mutant. A unit loads the copy only at an apply-flagged marker or an apply
+at once, at least 200 ns after an accepted update, except in the case of
+DR-24. There the two differ only when the load falls on the second or third
+core edge after the update, and the frozen RTL breaks the rule a cycle later
+too, so a test placed on those two edges would test the race rather than
+the specification. None was added.

@@ -198,7 +198,10 @@ compare and resolve creates two hazards, and each has a fixed answer:
 * The hit one stage ahead (in c5) is written in the same cycle that the hit
   in c4 is compared. A one-entry bypass compares the c4 hit with the c5 hit,
   and on a match the c4 hit joins the candidate that the c5 hit resolved to,
-  which is then the newest entry and so the most recent match.
+  which is then the newest entry and so the most recent match. The same
+  compare times a c4 hit or time marker against the entry being written, so
+  that entry is written already expired when the item's time is above its
+  expiry (ECO 1; release 1.0 wrote it unexpired, DR-23).
 * The entry that c5 removes in a cycle (expired, displaced or flushed) is
   masked in the c4 compare of that cycle, and every entry is masked while c5
   holds a fill marker. A removed entry is never matched by a later hit.
@@ -721,7 +724,10 @@ watchdog, and ends each with ``BENCH PASS``.
        words and frame errors, the late check restarting at a fill
    * - ``window``
      - time and straw edges, the most recent match, equal times, a full window
-       with displacement, the size filter, saturating counts and durations
+       with displacement, the size filter, saturating counts and durations;
+       in ECO 1's bench also the expiry cases (``expiry``, also run alone): a
+       marker or hit in the cycle right after a hit, at and beyond its expiry,
+       behind a joined candidate, a displacement and a flush
    * - ``matcher``
      - match window edges, the earliest remaining cluster, one cluster for
        several candidates, waits on markers and on a late calorimeter
@@ -744,7 +750,8 @@ watchdog, and ends each with ``BENCH PASS``.
      - counters held at 255, snapshots taken at their trigger, all buffers
        full with sorting stopped, fill markers owed while a buffer is full,
        a missed end-of-fill word, back-to-back link words across
-       ``fill_sync``
+       ``fill_sync``, and the record FIFO filled with ``daq_ready`` low while
+       all links send (``record_full``, also run alone)
 
 A unit bench on ``ths_merge`` and ``ths_window`` (``tests/unit``) measures the
 merge latency of six cycles. The project's own scripts (``scripts/``) check
@@ -768,6 +775,14 @@ Model              States       Time    Result
 ``merge_order``    4,813,331    51 s    no error found, no deadlock
 ``merge_pipeline`` 2,737,509    26 s    no error found, no deadlock
 ================== ============ ======= ================================
+
+ECO 1 patches ``merge_pipeline`` as it patches the RTL
+(``eco/model_expiry.patch``, run by ``make model-eco1``): the entry written
+in c5 is timed against the item in c4, and an invariant holds every valid
+entry's expired flag to the expiry rule whenever c5 holds a hit or time
+marker. The patched model passes over 2,586,589 states in 26 s. With only
+the invariant added, the release's rule fails it within three clock cycles,
+on a hit written while a later hit beyond its expiry is compared.
 
 Both models restart from reset at the end of a run, so a state with no way
 forward is a real deadlock. A message or item that a state does not expect is

@@ -230,3 +230,33 @@ table give the cause and the fix for every run that decided something.
      - router 0; sign-off routing 4 of 4; kit deck clean (3 of 3); LVS 25 of 25
      - 1,397,781
      - ``r12_floorplan.rst``, ``r13_excerpts.rst``
+   * - r14a
+     - da95496 (stage as first written)
+     - ECO 1 on r13's routed database: 84 cells added, 25 removed, routed; ``signoff --only frozen,equiv``: frozen 7 of 7, equiv failed at the 24 expired flags (a ``<`` compare taken for the patched ``<=``)
+     - 
+     - 
+     - 
+     - 0
+     - router 0
+     - 
+     - ``eco1.rst``
+   * - r14b
+     - da95496
+     - ECO 1 with sparse and dense random values: 166 cells added, 25 removed, routed; equiv 6 of 6, frozen 7 of 7 (526 nets rerouted); ``routed-timing``
+     - -0.326 (routed-timing, func; 9 expired flags)
+     - -1.831
+     - +0.082 (fast)
+     - 0
+     - router 0
+     - 
+     - ``eco1.rst``
+   * - r14h
+     - 4aa3eb6
+     - ECO 1 with the patch sized and buffered (5 upsized, 3 buffers), routed, GDS; whole sign-off run: SIGNOFF FAIL, electrical 13 of 19 (fanout: 14 release buffers loaded to 9 or 10 by the patch), every other check that ended passed
+     - +0.061 (routed-timing, func); the flags +0.457
+     - 0
+     - +0.082 (fast)
+     - 0
+     - router 0; sign-off routing 4 of 4; LVS 25 of 25
+     - 
+     - ``eco1.rst``

@@ -37,6 +37,7 @@ proc pictures {names box out} {
   set margin 20.0
   gui::set_display_controls "Nets/Signal" visible false
   gui::set_display_controls "Nets/Clock" visible false
+  gui::set_display_controls "Instances/StdCells/*" visible false
   save_image -area [list [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]] \
     -width 800 $out/eco1_patch.png
 }
