@@ -206,59 +206,70 @@ path enters a chain and the tester's hold at the pin is covered.
 =====  ======================  ===============  ========  ==========
 chain  scan input              scan output      clock     flops
 =====  ======================  ===============  ========  ==========
-0      ``stream0_frame``       ``daq_data[0]``  clk_sys   1,669
-1      ``stream1_frame``       ``daq_data[1]``  clk_core  1,427
+0      ``stream0_frame``       ``daq_data[0]``  clk_core  1,427
+1      ``stream1_frame``       ``daq_data[1]``  clk_sys   1,669
 2      ``stream2_frame``       ``daq_data[2]``  clk_ring  686
 3      ``stream3_frame``       ``daq_data[3]``  clk_core  1,427
 4      ``stream4_frame``       ``daq_data[4]``  clk_core  1,427
-5      ``stream5_frame``       ``daq_data[5]``  clk_core  1,427
+5      ``stream5_frame``       ``daq_data[5]``  clk_core  1,428
 6      ``stream6_frame``       ``daq_data[6]``  clk_sys   1,669
-7      ``stream7_frame``       ``daq_data[7]``  clk_core  1,428
+7      ``stream7_frame``       ``daq_data[7]``  clk_core  1,427
 =====  ======================  ===============  ========  ==========
 
 A pattern is shifted in with ``fill_sync`` high for as many cycles as the
 longest chain (1,669), then captured with one cycle of ``fill_sync`` low. A
 shorter chain takes its pattern in the last cycles of the shift. ``scripts/scan_flush.sh`` shifts a
-256-bit pattern through every chain of the final netlist in order.
+256-bit pattern through every chain of the final netlist in order; the flop
+counts above are the ones it traced on the final netlists of r13 and r15.
 
 Measured figures
 ----------------
 
-The figures of the final layout come from run r13 (``make signoff`` at
-commit f4437d1, release 1.0; the sign-off run, SIGNOFF PASS, is recorded in
-``runs/signoff.csv``).
+The figures of release 1.0's layout come from run r13 (``make signoff`` at
+commit f4437d1; the sign-off run, SIGNOFF PASS, is recorded in
+``runs/signoff.csv``), and those of release 1.1, ECO 1 on that layout, from
+run r15 (SIGNOFF PASS on ``ths_chip_eco1``, recorded in the same file).
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 31 23 23 23
 
    * - Figure
      - Specification
-     - r13
+     - release 1.0 (r13)
+     - release 1.1 (r15)
    * - ``clk_core`` setup, slow corner
      - met at 8.333 ns
+     - met, worst +0.064 ns
      - met, worst +0.064 ns
    * - hold, every corner, both modes
      - met
      - met; worst +0.082 ns (fast)
+     - met; worst +0.082 ns (fast)
    * - ``clk_sys`` insertion, pad to register
      - at most 3.5 ns
      - 2.659 ns at slow, 1.761 ns typical, 1.240 ns fast
+     - the same
    * - power at the ``fill_start`` workload, typical
      - -
      - 40.69 mW (the power check's instance table, typical corner)
+     - 40.71 mW (the same check)
    * - static IR drop
      - 1.6 %
+     - 0.288 % on VSS (3.46 mV), 0.279 % on VDD
      - 0.288 % on VSS (3.46 mV), 0.279 % on VDD
    * - supply EM, worst segment
      - 35 % of the LEF DC limit
      - 25.8 % on a VDD Metal1 rail
+     - 25.75 % on a VDD Metal1 rail
    * - core utilization
      - 45 to 60 %
      - 59.6 %
+     - 59.6 %
 
 The supply reports per rail, with the workload, the drop map and the worst
-segments per layer, are in ``runs/em_ir/``. The SRAM power in them rests on
+segments per layer, are in ``runs/em_ir/`` (release 1.0) and
+``runs/em_ir_eco1/`` (release 1.1). The SRAM power in them rests on
 the kit's typical Liberty energies and is an estimate.
 
 Useful skew: the clocks of 17 registers arrive later than the tree alone
@@ -274,10 +285,16 @@ Known limitations
 * Setup at the slow corner holds with 0.064 ns to spare, so the core clock
   has little margin over the full slow corner at 120 MHz. At the typical
   corner setup holds with 3.17 ns to spare.
-* A time marker that arrives in the cycle right after a hit does not expire
-  that hit's window entry, so its candidate closes at the next marker
-  instead. No hit is lost or reordered, but a candidate can close one marker
-  late.
+* In release 1.0 only, a time marker that arrives in the cycle right after
+  a hit does not expire that hit's window entry, so its candidate closes at
+  the next marker instead. No hit is lost or reordered, but a candidate can
+  close one marker late. Release 1.1 (ECO 1) fixes it (DR-23).
+* After a core reset, a ``CONFIG`` update accepted between the next
+  ``fill_sync`` and the arrival of that fill's apply-flagged marker at the
+  core is loaded by the core one fill early, while the stream ingress takes
+  it a fill later (DR-24). A host that writes no update between a core
+  reset and the second ``fill_sync`` after it stays clear of the gap; this
+  follows from the rule and was not run in the bench.
 * The SRAMs' built-in self test is not used, and scan does not cover the
   SRAM contents.
 

@@ -201,3 +201,70 @@ Coverage on the patched copy is 99.8 % of lines and 96.8 % of branches,
 as on release 1.0 with the same bench. The mutant check caught 28 of 30 and
 18 of 20 in control logic; the survivors are the release's 19, 23 and 94
 and ECO 1's 109, whose reason is in the design review (ECO 1).
+
+Run r15: ``make signoff`` from a clean checkout
+------------------------------------------------
+
+Run r15 was ``make signoff JOBS=8`` in a clean clone of the project with the
+locked files beside it, started at commit f4205d3 and brought forward to
+1f03ae3 while the back end ran; the commits in between touched no input of
+the release's stages (ECO files, bench, records). Release 1.0 came out as
+r13 made it: its final routed database is byte for byte equal to r13's
+(MD5 of ``base_eco3/6_final.odb`` and ``6_1_fill.odb``), and its sign-off
+run, with the current bench, ended::
+
+  PASS  lock         2 of 2 items passed, 0 s
+  PASS  bench        17 of 17 items passed, 57 s
+  PASS  drc          3 of 3 items passed, 4010 s
+  SIGNOFF PASS ths_chip: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Its 14 recorded figures equal ``runs/signoff.csv`` of r13, and every own
+check of the layout passed. The running ``make`` held f4205d3's recipe,
+which ends after release 1.0, so the ECO half ran as 1f03ae3's recipe runs
+it (``eco1``, the sign-off run, ``own-checks-eco1``, ``em-ir-report-eco1``).
+The stage took 25 minutes, and its result is byte for byte equal to r14i's
+(MD5 of ``eco1/6_1_fill.odb``, and the same ``patch.json``). Its routed
+timing passed the gate in every mode and corner. The first sign-off run of
+``ths_chip_eco1`` was ended after 7.5 minutes by the kernel's out-of-memory
+killer, with a second sign-off run and three DRC sessions beside it; run
+again with six jobs it ended::
+
+  PASS  lock         2 of 2 items passed, 0 s
+  PASS  bench        17 of 17 items passed, 49 s
+  PASS  equiv        6 of 6 items passed, 131 s
+  PASS  electrical   19 of 19 items passed, 137 s
+  PASS  slack        36 of 36 items passed, 156 s
+  PASS  frozen       7 of 7 items passed, 197 s
+  PASS  lvs          25 of 25 items passed, 1404 s
+  PASS  ir           2 of 2 items passed, 1476 s
+  PASS  mutants      2 of 2 items passed, 2199 s
+  PASS  drc          3 of 3 items passed, 3720 s
+  PASS  goals        5 of 5 items passed, 0 s
+          cells_added 172 (at most 201), cells_removed 25 (at most 25), nets_rerouted 533 (at most 621)
+  SIGNOFF PASS ths_chip_eco1: 30 passed; not applicable: rebuilt, levels, faults, record
+
+The own checks of the ECO's layout all passed: em (25.75 % of the LEF limit
+on a VDD Metal1 rail), trunks, signal layers (73,785 nets), pinout,
+``clk_sys`` insertion (2.659, 1.761 and 1.240 ns), TopMetal2 spacing,
+utilization (59.6 %), scan flush (8 chains) and the four-state reset on the
+patched RTL. The supply reports then failed::
+
+  FAIL build/signoff/ths_chip_eco1/report.json: 2 layouts among the run's inputs
+
+since the ECO's run reads its ``[frozen]`` start too. ``power_report.py``
+now takes the layout that the configuration's ``files.odb`` names when the
+run has more than one, and wrote ``em_ir_eco1/`` from r15's run: 40.71 mW
+at the workload (40.69 mW in release 1.0), a drop of 3.46 mV (0.288 %) on
+VSS and 3.34 mV (0.279 %) on VDD. The hand-off views of the ECO's layout
+were built with ``make views-eco1`` (VIEWS_ECO1).
+
+Open points
+-----------
+
+* The fix of ``power_report.py`` came after r15's ``make signoff`` and was
+  run on r15's sign-off folder by hand; no ``make signoff`` has run it.
+* ``config_after_core_reset`` (DR-24) fails on release 1.0 and ECO 1 alike
+  and is listed in ``signoff/pending``; ECO 1 does not touch it.
+* ECO 1's mutant 109 survives, with the reason in the design review.
+* The stage judges the patch on placement estimates, 0.55 ns pessimistic on
+  its paths; the real figure comes from the routed timing gate after it.

@@ -260,3 +260,33 @@ table give the cause and the fix for every run that decided something.
      - router 0; sign-off routing 4 of 4; LVS 25 of 25
      - 
      - ``eco1.rst``
+   * - r14i
+     - 1f03ae3
+     - ECO 1 with the fanout rule in ``cone.py`` (169 cells), routed, GDS; whole sign-off run (six jobs) stopped during DRC to free memory: every check that ended passed (electrical 19 of 19, slack 36 of 36, equiv, frozen, gatesim, lvs, ir); own checks pass
+     - +0.0638 (sign-off, func); the flags +0.523
+     - 0
+     - +0.0818 (sign-off, fast)
+     - 0
+     - router 0; sign-off routing 4 of 4; LVS 25 of 25
+     - 1,399,002
+     - ``eco1.rst``
+   * - r15
+     - f4205d3 to 1f03ae3
+     - ``make signoff JOBS=8`` in a clean clone with the locked files beside it: release 1.0 rebuilt from the RTL (routed database equal to r13's), its sign-off SIGNOFF PASS (29 passed, lock judged, record equal to r13's), own checks pass; 3 h 28 min
+     - +0.0638 (sign-off, func)
+     - 0
+     - +0.0818 (sign-off, fast, both modes)
+     - 0
+     - router 0; sign-off routing 4 of 4; kit deck clean (3 of 3); LVS 25 of 25
+     - 1,397,781
+     - ``eco1.rst``
+   * - r15 ECO 1
+     - 1f03ae3
+     - ECO 1 on r15's routed database (equal to r14i's result), routed-timing gate, GDS; sign-off of ``ths_chip_eco1``: SIGNOFF PASS (30 passed, lock and frozen among them; a first attempt ended by the out-of-memory killer), own checks pass, supply reports (after the fix of ``power_report.py``), views
+     - +0.0638 (sign-off, func)
+     - 0
+     - +0.0818 (sign-off, fast, both modes)
+     - 0
+     - router 0; sign-off routing 4 of 4; kit deck clean (3 of 3); LVS 25 of 25
+     - 1,399,002
+     - ``eco1.rst``

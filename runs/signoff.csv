@@ -13,3 +13,17 @@ ths_chip,setup_slack_ns,0.063781
 ths_chip,synth_cells,57712
 ths_chip,timed_endpoints,55986
 ths_chip,wire_length_um,5.0097e+06
+ths_chip_eco1,bench_hits_per_cycle,1
+ths_chip_eco1,cell_area_um2,1.399e+06
+ths_chip_eco1,core_area_um2,4.01056e+06
+ths_chip_eco1,die_area_um2,7.701e+06
+ths_chip_eco1,excepted_endpoints,2148
+ths_chip_eco1,exceptions,8
+ths_chip_eco1,hold_slack_ns,0.081763
+ths_chip_eco1,max_delays_ns,8
+ths_chip_eco1,period_ns,8.333
+ths_chip_eco1,power_mw,40.7095
+ths_chip_eco1,setup_slack_ns,0.063781
+ths_chip_eco1,synth_cells,57643
+ths_chip_eco1,timed_endpoints,55986
+ths_chip_eco1,wire_length_um,5.02327e+06

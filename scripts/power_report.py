@@ -80,6 +80,8 @@ def read_config(path):
             merged["workload_file"] = current
         merged["limits"].update(table.get("limits", {}))
         merged["macro"].extend(entry["name"] for entry in table.get("macro", []))
+        if "odb" in table.get("files", {}):
+            merged["odb"] = table["files"]["odb"]
     if "workload" not in merged["power"]:
         raise ReportError(f"{path}: no [power] workload in the configuration or its includes")
     if "ir_drop_pct" not in merged["limits"]:
@@ -647,6 +649,9 @@ def main():
         power = read_power(args.run, config)
         inputs = power["report"].get("inputs", {})
         databases = [name for name in inputs if name.endswith((".odb", ".def"))]
+        # An ECO's run also reads its [frozen] start: the layout judged is files.odb
+        if len(databases) > 1 and config.get("odb") in databases:
+            databases = [config["odb"]]
         if len(databases) != 1:
             raise ReportError(f"{args.run}/report.json: {len(databases)} layouts among the run's inputs")
         database = (databases[0], inputs[databases[0]])
