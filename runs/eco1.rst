@@ -256,7 +256,9 @@ now takes the layout that the configuration's ``files.odb`` names when the
 run has more than one, and wrote ``em_ir_eco1/`` from r15's run: 40.71 mW
 at the workload (40.69 mW in release 1.0), a drop of 3.46 mV (0.288 %) on
 VSS and 3.34 mV (0.279 %) on VDD. The hand-off views of the ECO's layout
-were built with ``make views-eco1`` (VIEWS_ECO1).
+were built with ``make views-eco1`` in r15's clone and read back: three
+timing models of 81 pins each, the abstract of 81 pins at 3,020 by 2,550
+um, the netlists with 31 ports and 73,488 cells, the GDS with 396 cells.
 
 Open points
 -----------

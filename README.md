@@ -176,7 +176,11 @@ pins each, the abstract of 81 pins at 3,020 by 2,550 um, the netlists with
 SPEF files are sign-off's, taken only after the sign-off report is checked
 to have judged this very database. The timing models are
 written one corner a session, from the functional SDC without its driving
-cells, on sign-off's parasitics of the same database.
+cells, on sign-off's parasitics of the same database. Release 1.1's views
+were built from r15's ECO database in the clone of that run and read back
+the same way (`make views-eco1`: three timing models of 81 pins each, the
+abstract of 81 pins, the netlists with 31 ports and 73,488 cells, the GDS
+with 396 cells).
 
 | view | file under `build/views/` | corner | mode |
 | --- | --- | --- | --- |
