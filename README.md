@@ -14,7 +14,9 @@ The chip is **signed off** in two releases. **Release 1.1** is release 1.0
 with ECO 1, a functional ECO on its routed database that fixes the window's
 expiry rule (DR-23): a time marker or hit in the cycle right after a hit
 now expires that hit's entry, so its candidate no longer closes one marker
-late. **Release 1.0** is design and flow as at commit f4437d1, signed off in
+late. It is design and flow as at commit 1f03ae3, signed off in run r15;
+later commits change records, documents and the supply report script.
+**Release 1.0** is design and flow as at commit f4437d1, signed off in
 run r13 and rebuilt unchanged by every `make signoff`. The RTL of release
 1.0 is frozen and locked; ECO 1's RTL, bench and model changes are patches
 in `eco/` that make applies to a copy, and the ECO is a scripted stage on
