@@ -753,6 +753,11 @@ watchdog, and ends each with ``BENCH PASS``.
        ``fill_sync``, and the record FIFO filled with ``daq_ready`` low while
        all links send (``record_full``, also run alone)
 
+Some cases can also be named alone (``+test=NAME``): ``ring_map`` (inside
+``config``), ``record_full`` (inside ``limits``), ``expiry`` (inside ECO 1's
+``window``), and ``config_after_core_reset``, which is not part of any run
+because the RTL fails it (DR-24).
+
 A unit bench on ``ths_merge`` and ``ths_window`` (``tests/unit``) measures the
 merge latency of six cycles. The project's own scripts (``scripts/``) check
 what sign-off does not measure: the EM margin, the trunk rules, the
