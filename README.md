@@ -81,7 +81,8 @@ its trials and the figures are in `runs/eco1.rst`, the supply reports in
 | signal layers, TopMetal2 spacing | as release 1.0 | pass (73,785 signal nets); pass (117 wide parts) | own checks, r15 |
 | scan flush, four-state reset | every chain in order; no unknown control output | pass (8 chains); pass on the patched RTL | own checks, r15 |
 | routing, DRC, LVS | clean, no waiver | router 0 violations; routing 4 of 4; antennas clean; DRC clean (3 of 3 items); LVS 25 of 25 | sign-off of r15 |
-| throughput, merge latency, die, pads, macros | as release 1.0 | unchanged by the ECO (bench `saturate` 1.0000 hit per cycle; die 3,020 x 2,550 um) | sign-off of r15 |
+| throughput | 1.0 sorted hit per core cycle | 1.0000 (bench `saturate` on the patched copy) | sign-off of r15 |
+| merge latency, die, pads, macros | as release 1.0 | die 3,020 x 2,550 um, pads and macros unchanged (frozen); the merge latency bench was not run on the patched copy, whose change lies in the window's expired flags only | sign-off of r15 |
 
 ## Release 1.0: targets and results
 
