@@ -714,6 +714,14 @@ discarded, and a record being sent is abandoned. The sys counters keep
 counting and the fill number goes on. The first fill marker after the reset
 sends no trailer.
 
+The core takes its configuration from the sys domain again after a core reset.
+With no update pending when the interfaces open, the core loads the
+configuration that the sys domain runs at once. An update that is pending
+across the reset stays pending, and the core applies it at the next fill's
+apply-flagged marker, as in any fill. ``config_pending`` stays set until the
+matcher has finished that marker, and a further ``CONFIG`` update is refused
+until then.
+
 A sys reset alone leaves the fill number counting on, because only ``rst_n``
 clears it, so the first fill after the reset takes the next number. The reset
 empties the crossings and the record FIFO. The core keeps its window and

@@ -1,20 +1,35 @@
 #!/usr/bin/env bash
-# Copies the released sources into an ECO folder and applies eco/*.patch, or with --tests-only the test patches (eco/tb_*.patch) alone
+# Copies the released sources into an ECO folder and applies the ECO's patches:
+#   eco/apply.sh [OUT]                ECO 1: eco/*.patch (default OUT build/eco1)
+#   eco/apply.sh --eco2 [OUT]         ECO 2: eco/*.patch, then eco/eco2/*.patch (default OUT build/eco2)
+# With --tests-only, the last ECO's RTL patches are left out: ECO 1 applies eco/tb_*.patch alone,
+# ECO 2 applies all of ECO 1's and then eco/eco2/tb_*.patch (its cases on release 1.1's RTL).
 set -euo pipefail
 cd "$(dirname "$0")/.."
-out=build/eco1
-patches=(eco/*.patch)
+eco=1
+tests_only=0
+out=
 for arg in "$@"; do
   case $arg in
-    --tests-only) patches=(eco/tb_*.patch) ;;
+    --tests-only) tests_only=1 ;;
+    --eco2) eco=2 ;;
     *) out=$arg ;;
   esac
 done
+
+if [ $eco = 1 ]; then
+  out=${out:-build/eco1}
+  if [ $tests_only = 1 ]; then patches=(eco/tb_*.patch); else patches=(eco/*.patch); fi
+else
+  out=${out:-build/eco2}
+  if [ $tests_only = 1 ]; then patches=(eco/*.patch eco/eco2/tb_*.patch); else patches=(eco/*.patch eco/eco2/*.patch); fi
+fi
 
 rm -rf "$out"
 mkdir -p "$out"
 cp -r rtl tb model design.json "$out/"
 for patch in "${patches[@]}"; do
+  [ -f "$patch" ] || { echo "apply.sh: no patch $patch" >&2; exit 1; }
   patch -d "$out" -p1 -s --no-backup-if-mismatch < "$patch"
 done
 
