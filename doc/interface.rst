@@ -371,7 +371,10 @@ their last hit times. The trailer of a fill follows its last candidate. Every
 fill marker that ends a fill sends one, and the first marker after a core
 reset ends no fill and sends none.
 
-The record FIFO holds 512 records. When it fills up, a candidate record is
+The record FIFO holds 512 records, and two more wait outside it, one read
+ahead into the serializer's capture register and one being sent. With
+``daq_ready`` held low, a fill that fills the FIFO therefore keeps exactly 513
+candidates ahead of its trailer. When the FIFO fills up, a candidate record is
 dropped once fewer than two entries are free and a trailer only when none is
 free, so the trailer of a fill survives its candidates. Every drop is counted
 in ``record_drops``. A full record FIFO never holds up the sort.
@@ -714,13 +717,14 @@ discarded, and a record being sent is abandoned. The sys counters keep
 counting and the fill number goes on. The first fill marker after the reset
 sends no trailer.
 
-The core takes its configuration from the sys domain again after a core reset.
-With no update pending when the interfaces open, the core loads the
-configuration that the sys domain runs at once. An update that is pending
+After a core reset alone, the core runs the last accepted configuration and
+reports it applied only once the sys domain has decided. With no update
+pending when the interfaces open, that is at once. An update that is pending
 across the reset stays pending, and the core applies it at the next fill's
 apply-flagged marker, as in any fill. ``config_pending`` stays set until the
 matcher has finished that marker, and a further ``CONFIG`` update is refused
-until then.
+until then. With a sys reset as well, a pending update applies at once in
+both domains, as after any sys reset.
 
 A sys reset alone leaves the fill number counting on, because only ``rst_n``
 clears it, so the first fill after the reset takes the next number. The reset
@@ -862,5 +866,7 @@ follows.
        odd number of accepted ``CONFIG`` updates since ``rst_n`` and the update
        is refused. An accepted one is loaded by the domain in reset when it
        leaves reset and applies from the first fill after the reset in both
-       domains. The host should write ``CONFIG`` with both soft reset bits at
-       0.
+       domains. A core out of reset reports its copy as not applied until the
+       interfaces open again, so while the sys domain is still in reset
+       ``config_pending`` reads 1 whatever the count. The host should write
+       ``CONFIG`` with both soft reset bits at 0.

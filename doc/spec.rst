@@ -342,6 +342,15 @@ flag. A ``clk_core`` unit therefore never decides on its own, and both domains
 switch at the same fill. An update that reaches ``clk_sys`` while no fill runs
 applies at once in both domains.
 
+After a core reset the core loads the last accepted configuration and runs
+it, but reports it applied only as the sys domain decides. The sys domain
+changes the apply toggle when the interfaces open again with no update
+pending, and the core reports at once. With an update pending, the next
+marker's apply flag decides as in any fill, and the core reports the update
+applied when the matcher has finished that marker. Releases 1.0 and 1.1
+reported the first copy at once, which let a later update through one fill
+early (DR-24). ECO 2 changes this.
+
 A dead link rejoins at the next fill. Its dead flag crosses to the merge
 through a synchronizer, which is faster than the data path through the
 buffer, so the merge always sees a clear before the marker behind it. The

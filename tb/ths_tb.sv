@@ -83,7 +83,7 @@ module ths_tb;
   bit trace = 1'b0;
 
   // A run stops at its first error. Cases that clear stop_on_error print every failing check and
-  // run to their end. Such a run exits with status 0, so only its BENCH FAIL lines mark the failure.
+  // run to their end, where finish_run ends the simulation with a non-zero exit status.
   bit stop_on_error = 1'b1;
 
   task automatic fail(input string what);

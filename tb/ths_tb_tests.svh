@@ -14,24 +14,32 @@ task automatic start_watchdog(input real limit_us);
     begin
       #(limit_us * 1000.0);
       fail($sformatf("watchdog: no verdict after %.0f us of simulated time", limit_us));
-      $finish;
+      finish_run();
     end
   join_none
 endtask
 
-task automatic finish_run();
+task automatic expect_last_trailer();
   if (check_generated && trailers_expected.size() > 0)
     fail($sformatf("the trailer of bench fill %0d (number %0d) never arrived", trailers_expected[0], fills[trailers_expected[0]].chip_number));
+endtask
+
+// The binary exits with status 0 after $finish, so a failed run ends with $fatal instead
+task automatic finish_run();
+  expect_last_trailer();
   note($sformatf("%0d records (%0d candidates, %0d matched, %0d trailers), %0d clusters sent", records_received,
                  candidates_received, matched_received, trailers_received, cal_sent));
   if (check_generated)
     note($sformatf("%0d fills, %0d trailers and %0d matches compared exactly, worst latency %.0f ns", fills.size() - 1,
                    trailers_checked, matches_checked, latency_worst));
-  if (errors == 0)
+  if (errors == 0) begin
     $display("BENCH PASS");
-  else
+    $finish;
+  end
+  else begin
     $display("BENCH FAIL %s: %0d errors", test_name, errors);
-  $finish;
+    $fatal(1, "run %s failed", test_name);
+  end
 endtask
 
 // Pad reset, then the ring controller to Run-Test/Idle
@@ -1888,6 +1896,7 @@ endtask
 // Record FIFO full
 
 localparam int RECORD_FIFO_ENTRIES = 512;
+localparam int FULL_KEPT = 513;
 localparam int FULL_SINGLE_ROWS = 80;
 localparam int FULL_TRACK_ROWS = 260;
 localparam int FULL_BUFFERED_ROWS = 190;
@@ -1943,6 +1952,8 @@ task automatic test_record_full();
   int drops_expected;
   int built_held;
   int kept;
+  logic [11:0] offered_beat;
+  string offered;
   int fill_one;
   int fill_three;
   int fill_one_candidates;
@@ -2023,6 +2034,7 @@ task automatic test_record_full();
     fail($sformatf("record_full: %0d records were taken with daq_ready low", record_log.size()));
 
   // daq_ready returns
+  offered_beat = daq_offered ? daq_offered_data : 12'h000;
   ready_mode = READY_ALWAYS;
   wait_ns(2000.0);
   wait_daq_quiet(5000.0);
@@ -2031,12 +2043,14 @@ task automatic test_record_full();
     kept++;
   note($sformatf("record_full: %0d records after daq_ready returned, %0d candidates ahead of the first trailer, record_drops %0d, records_built %0d",
                  record_log.size(), kept, drops_held, built_held));
+  offered = record_log.size() > 0 && offered_beat == {1'b1, record_log[0][63:53]} ? "the first beat of the first record" : "no first beat";
+  note($sformatf("record_full: %0d records held with daq_ready low for %0d FIFO entries, %s offered at the DAQ port",
+                 built_held - drops_held, RECORD_FIFO_ENTRIES, offered));
 
-  // A candidate takes an entry only while two are free and the trailer takes the last one. The
-  // serializer may already hold up to two records outside the FIFO, so 511 to 513 candidates stay.
-  if (kept < RECORD_FIFO_ENTRIES - 1 || kept > RECORD_FIFO_ENTRIES + 1)
-    fail($sformatf("record_full: %0d candidates kept ahead of the trailer of fill %0d, expected %0d to %0d", kept, fill_one,
-                   RECORD_FIFO_ENTRIES - 1, RECORD_FIFO_ENTRIES + 1));
+  // A candidate takes an entry only while two are free and the trailer takes the last one. Two
+  // more records wait outside the FIFO, one of them offered at the DAQ port.
+  if (kept != FULL_KEPT)
+    fail($sformatf("record_full: %0d candidates kept ahead of the trailer of fill %0d, expected %0d", kept, fill_one, FULL_KEPT));
   for (int i = 0; i < kept && i < fill_one_candidates; i++)
     if (record_log[i] !== expected[i]) begin
       fail($sformatf("record_full: record %0d after daq_ready returned: expected %s, seen %s", i, record_text(expected[i]),

@@ -1,16 +1,16 @@
 diff --git a/rtl/ths_config_sync.sv b/rtl/ths_config_sync.sv
-index 21adc95..ef93dc3 100644
+index 21adc95..c21f2b6 100644
 --- a/rtl/ths_config_sync.sv
 +++ b/rtl/ths_config_sync.sv
 @@ -3,8 +3,16 @@
  // cfg_next is taken when the synchronized toggle differs from the one last copied, and
  // once after this domain's reset. cfg_apply_now tells the units to switch at once,
  // after that first copy and whenever the sys apply toggle changes.
-+// With FOLLOW_SYS (the core's copy) the first copy after a reset is not applied and is
-+// reported as not applied: the units wait for the sys domain, which changes the apply
-+// toggle when the interfaces open again with no update pending, or sets the apply flag
-+// of the next fill marker when one is pending. The first copy's own look at the apply
-+// toggle is not taken for a change.
++// With FOLLOW_SYS (the core's copy) the first copy after a reset is applied but reported
++// as not applied, because the sys domain may still hold it pending. The sys domain
++// changes the apply toggle when the interfaces open again with no update pending, or
++// sets the apply flag of the next fill marker when one is pending, and the report
++// follows that apply. The synchronizer's refill after reset is not taken for a change.
  module ths_config_sync
    import ths_pkg::*;
 +#(
@@ -19,24 +19,24 @@ index 21adc95..ef93dc3 100644
  (
    input  logic clk,
    input  logic rst_n,
-@@ -77,7 +85,15 @@ module ths_config_sync
+@@ -77,8 +85,16 @@ module ths_config_sync
    logic apply_pending;
    logic apply_issue;
  
--  assign apply_issue = apply_pending & (load | ~fresh);
 +  logic apply_pending_next;
 +
+   assign apply_issue = apply_pending & (load | ~fresh);
+ 
 +  if (FOLLOW_SYS) begin : follow
-+    assign apply_issue = apply_pending & ~fresh;
-+    assign apply_pending_next = ~fresh & ((apply_toggle != apply_seen) | (apply_pending & ~apply_issue));
++    assign apply_pending_next = ((apply_toggle != apply_seen) & ~fresh) | (apply_pending & ~apply_issue);
 +  end else begin : first
-+    assign apply_issue = apply_pending & (load | ~fresh);
 +    assign apply_pending_next = (apply_toggle != apply_seen) | (apply_pending & ~apply_issue);
 +  end
- 
++
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
-@@ -86,7 +102,7 @@ module ths_config_sync
+       apply_seen <= 1'b0;
+@@ -86,16 +102,23 @@ module ths_config_sync
        cfg_apply_now <= 1'b0;
      end else begin
        apply_seen <= apply_toggle;
@@ -45,17 +45,26 @@ index 21adc95..ef93dc3 100644
        cfg_apply_now <= apply_issue;
      end
    end
-@@ -95,6 +111,8 @@ module ths_config_sync
+ 
+-  // Applied toggle back to the ring
++  // Applied toggle back to the ring. The core's copy reports an apply toggle change as
++  // it issues the apply, and cfg_applied comes from the matcher for markers only.
++  logic report;
++
++  assign report = FOLLOW_SYS ? (apply_issue & ~fresh) | cfg_applied : cfg_applied;
++
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
        applied_toggle <= 1'b0;
+-    end else if (cfg_applied) begin
 +    end else if (FOLLOW_SYS && load && fresh) begin
 +      applied_toggle <= ~toggle_synced;
-     end else if (cfg_applied) begin
++    end else if (report) begin
        applied_toggle <= loaded_toggle;
      end
+   end
 diff --git a/rtl/ths_core.sv b/rtl/ths_core.sv
-index 26e3785..a5eba71 100644
+index 26e3785..208ebbf 100644
 --- a/rtl/ths_core.sv
 +++ b/rtl/ths_core.sv
 @@ -52,6 +52,7 @@ module ths_core
@@ -90,8 +99,8 @@ index 26e3785..a5eba71 100644
  
 -  // The core switches on markers and apply-now only, so its load pulse is not needed.
 +  // The core switches on markers and apply-now only, so its load pulse is not needed. After
-+  // a core reset it follows the sys domain (FOLLOW_SYS): at once when the interfaces open
-+  // with no update pending, else at the next apply-flagged marker.
++  // a core reset it reports what the sys domain decides (FOLLOW_SYS): at once when the
++  // interfaces open with no update pending, else at the next apply-flagged marker.
    /* verilator lint_off PINCONNECTEMPTY */
 -  ths_config_sync u_config_core (
 +  ths_config_sync #(
@@ -131,6 +140,29 @@ index 216d865..787c976 100644
          apply_toggle <= ~apply_toggle;
        end
        cfg_applied <= apply_now | (fill_start & pending);
+diff --git a/rtl/ths_matcher.sv b/rtl/ths_matcher.sv
+index 59d5691..967f21f 100644
+--- a/rtl/ths_matcher.sv
++++ b/rtl/ths_matcher.sv
+@@ -184,7 +184,8 @@ module ths_matcher
+   logic [15:0]             energy_field;
+   logic [9:0]              crystal_field;
+ 
+-  // Active configuration
++  // Active configuration. cfg_applied reports apply-flagged markers only, and the
++  // configuration copy reports its own applies at once.
+   assign cfg_load = cfg_apply_now || (fill_done && item_apply);
+ 
+   // Flops with a reset value stay on the free clock. A reset that is already
+@@ -202,7 +203,7 @@ module ths_matcher
+         cfg_active_post <= cfg_next.cal_post;
+         cfg_active_timeout <= cfg_next.cal_timeout;
+       end
+-      cfg_applied <= cfg_load;
++      cfg_applied <= fill_done && item_apply;
+     end
+   end
+ 
 diff --git a/rtl/ths_reset.sv b/rtl/ths_reset.sv
 index edf9a27..14ea990 100644
 --- a/rtl/ths_reset.sv

@@ -1,8 +1,12 @@
-# Functional ECO 1 on the released routed database
+# Functional ECO on a released routed database: ECO 1 by default, another ECO
+# with ECO_PREFIX (cell names and reports) and ECO_LABEL (messages)
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(BACKEND_SCRIPTS)/report.tcl
 package require json
+
+set ::eco_prefix [expr {[info exists ::env(ECO_PREFIX)] ? $::env(ECO_PREFIX) : "eco1"}]
+set ::eco_label [expr {[info exists ::env(ECO_LABEL)] ? $::env(ECO_LABEL) : "ECO 1"}]
 
 # Release database, constraints and the release's own extraction
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -16,14 +20,14 @@ set ::sta_recovery_removal_checks_enabled 1
 set ::sta_gated_clock_checks_enabled 1
 foreach corner $::env(CORNERS) {
   set spef [glob -nocomplain $::env(ECO_TIMING)/${corner}_*.spef]
-  if {[llength $spef] != 1} { utl::error FLW 980 "ECO 1: no single extraction for corner $corner in $::env(ECO_TIMING)." }
+  if {[llength $spef] != 1} { utl::error FLW 980 "$::eco_label: no single extraction for corner $corner in $::env(ECO_TIMING)." }
   read_spef -corner $corner [lindex $spef 0]
 }
 set_cmd_units -time ns -capacitance fF
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set channel [open $::env(REPORTS_DIR)/6_0_eco1.rpt w]
+set channel [open $::env(REPORTS_DIR)/6_0_${::eco_prefix}.rpt w]
 report::slack $channel "release"
 
 # Trunk nets: their wires stay
@@ -40,14 +44,14 @@ close $stream
 
 proc find_inst {name} {
   set inst [[ord::get_db_block] findInst $name]
-  if {$inst == "NULL"} { utl::error FLW 981 "ECO 1: no instance $name in the release database." }
+  if {$inst == "NULL"} { utl::error FLW 981 "$::eco_label: no instance $name in the release database." }
   return $inst
 }
 
 proc find_net {reference} {
   lassign $reference kind name
   set net [[ord::get_db_block] findNet $name]
-  if {$net == "NULL"} { utl::error FLW 982 "ECO 1: no $kind net $name." }
+  if {$net == "NULL"} { utl::error FLW 982 "$::eco_label: no $kind net $name." }
   return $net
 }
 
@@ -71,7 +75,7 @@ foreach name [dict get $patch nets] {
 set added {}
 foreach cell [dict get $patch cells] {
   set master [[ord::get_db] findMaster [dict get $cell master]]
-  if {$master == "NULL"} { utl::error FLW 983 "ECO 1: no master [dict get $cell master]." }
+  if {$master == "NULL"} { utl::error FLW 983 "$::eco_label: no master [dict get $cell master]." }
   set inst [odb::dbInst_create $block $master [dict get $cell name]]
   $inst setOrient R0
   $inst setLocation [expr {round([dict get $cell x] * $dbu)}] [expr {round([dict get $cell y] * $dbu)}]
@@ -113,15 +117,15 @@ foreach name [dict keys $touched] {
     dict unset touched $name
     incr emptied
   } elseif {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
-    utl::error FLW 984 "ECO 1: net $name is left with a single pin."
+    utl::error FLW 984 "$::eco_label: net $name is left with a single pin."
   }
 }
 set reached {}
 foreach name [dict keys $touched] {
   if {[dict exists $trunk_nets $name]} { lappend reached $name }
 }
-if {[llength $reached] > 0} { utl::error FLW 985 "ECO 1: the patch reaches the clock trunk nets $reached." }
-report::line $channel "ECO 1: [llength $added] cells added, [llength [dict get $patch remove]] cells removed, [llength [dict get $patch connect]] register inputs reconnected, $emptied nets emptied and removed"
+if {[llength $reached] > 0} { utl::error FLW 985 "$::eco_label: the patch reaches the clock trunk nets $reached." }
+report::line $channel "$::eco_label: [llength $added] cells added, [llength [dict get $patch remove]] cells removed, [llength [dict get $patch connect]] register inputs reconnected, $emptied nets emptied and removed"
 
 # The patch's cells come from synthesis unsized, where the bypass compare fed
 # one register; here it feeds all 24 expired flags (r14's first route: 9 of
@@ -159,7 +163,7 @@ proc patch_slack {ends} {
 # paths about 0.8 ns later than its extraction, which the repair keeps as
 # margin. The same view judges the patch after legalization.
 estimate_parasitics -placement
-report::line $channel [format "ECO 1 placed, before repair: worst setup slack at the changed registers %.3f ns" [patch_slack $patch_ends]]
+report::line $channel [format "$::eco_label placed, before repair: worst setup slack at the changed registers %.3f ns" [patch_slack $patch_ends]]
 set marked_nets {}
 foreach net [$block getNets] {
   if {![$net isSpecial] && ![dict exists $new_nets [$net getName]] && ![$net isDoNotTouch]} {
@@ -171,14 +175,14 @@ repair_design
 foreach net $marked_nets { $net setDoNotTouch 0 }
 repair_timing -setup -setup_margin 0.0
 foreach object $marked { $object setDoNotTouch 0 }
-report::line $channel [format "ECO 1 placed, after repair: worst setup slack at the changed registers %.3f ns" [patch_slack $patch_ends]]
+report::line $channel [format "$::eco_label placed, after repair: worst setup slack at the changed registers %.3f ns" [patch_slack $patch_ends]]
 
 # Cells that the resizer added are named as the patch's
 set serial 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![dict exists $before $name] && ![string match eco1_* $name]} {
-    $inst rename eco1_repair_[incr serial]
+  if {![dict exists $before $name] && ![string match ${::eco_prefix}_* $name]} {
+    $inst rename ${::eco_prefix}_repair_[incr serial]
     lappend added $inst
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
@@ -186,7 +190,7 @@ foreach inst [$block getInsts] {
     }
   }
 }
-report::line $channel "ECO 1: $serial cells added by sizing and buffering"
+report::line $channel "$::eco_label: $serial cells added by sizing and buffering"
 
 # Legalization of the new cells only, with every other cell held
 set held {}
@@ -206,13 +210,13 @@ dict for {name record} $before {
   if {$inst == "NULL"} continue
   if {[$inst getLocation] ne [lindex $record 1] || [[$inst getMaster] getName] ne [lindex $record 0]} { incr moved }
 }
-if {$moved > 0} { utl::error FLW 986 "ECO 1: legalization moved $moved cells of the release." }
+if {$moved > 0} { utl::error FLW 986 "$::eco_label: legalization moved $moved cells of the release." }
 set distance 0.0
 foreach cell [dict get $patch cells] {
   lassign [[$block findInst [dict get $cell name]] getLocation] x y
   set distance [expr {max($distance, abs($x / double($dbu) - [dict get $cell x]) + abs($y / double($dbu) - [dict get $cell y]))}]
 }
-report::line $channel [format "ECO 1: new cells legalized, the patch's at most %.1f um from their estimated places" $distance]
+report::line $channel [format "$::eco_label: new cells legalized, the patch's at most %.1f um from their estimated places" $distance]
 
 # Only the nets whose pins changed are routed again
 set rerouted 0
@@ -224,14 +228,23 @@ foreach name [dict keys $touched] {
   }
 }
 global_route -end_incremental
-report::line $channel "ECO 1: [dict size $touched] nets to route, $rerouted of them routed in the release"
+report::line $channel "$::eco_label: [dict size $touched] nets to route, $rerouted of them routed in the release"
 
-# The patch judged on the legalized places, in the view of the repair. A
-# global route estimate needs global routes of every net, and the release's
-# nets have only their detailed wires here. This view read the unrepaired
-# patch's worst path 0.55 ns worse than its extraction after routing (-0.877
-# against -0.326 ns in r14's first trial), so setup may read down to -0.3 ns.
-estimate_parasitics -placement
+# The patch judged on the legalized places, in the view of the repair. This
+# view read ECO 1's unrepaired worst path 0.55 ns worse than its extraction
+# after routing (-0.877 against -0.326 ns in r14's first trial), so setup may
+# read down to -0.3 ns there. With ECO_GRT_JUDGE the patch is judged on the
+# global routes of the nets just routed instead, and must meet setup and hold.
+set grt_judge [expr {[info exists ::env(ECO_GRT_JUDGE)] && $::env(ECO_GRT_JUDGE)}]
+if {$grt_judge} {
+  estimate_parasitics -global_routing
+  set view "global route"
+  set setup_floor 0.0
+} else {
+  estimate_parasitics -placement
+  set view "legalized"
+  set setup_floor -0.3
+}
 set worst [dict create setup Inf hold Inf]
 foreach inst $added {
   foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"] {
@@ -242,10 +255,10 @@ foreach inst $added {
     }
   }
 }
-report::line $channel [format "ECO 1 legalized: through the new cells, setup WNS %.3f ns, hold WNS %.3f ns" \
+report::line $channel [format "$::eco_label $view: through the new cells, setup WNS %.3f ns, hold WNS %.3f ns" \
   [dict get $worst setup] [dict get $worst hold]]
-if {[dict get $worst setup] < -0.3 || [dict get $worst hold] < 0} {
-  utl::error FLW 987 "ECO 1: paths through the new cells miss after legalization: no routing."
+if {[dict get $worst setup] < $setup_floor || [dict get $worst hold] < 0} {
+  utl::error FLW 987 "$::eco_label: paths through the new cells miss at $view: no detailed routing."
 }
 
 # Detailed routing, with the clock trunks kept aside as in the release's ECO
@@ -307,19 +320,19 @@ dict for {name flag} $trunk_nets {
   }
   odb::dbWire_destroy $wire
 }
-report::line $channel "ECO 1: [dict size $held_wires] trunk nets held aside as [llength $obstructions] routing obstructions"
+report::line $channel "$::eco_label: [dict size $held_wires] trunk nets held aside as [llength $obstructions] routing obstructions"
 
-detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco1_drc.rpt -verbose 1
+detailed_route -output_drc $::env(REPORTS_DIR)/6_0_${::eco_prefix}_drc.rpt -verbose 1
 
 # Antennas: repair and route again until none is left
 set round 0
 while {[check_antennas]} {
-  if {$round == 4} { utl::error FLW 988 "ECO 1: antenna violations left after four repair rounds." }
+  if {$round == 4} { utl::error FLW 988 "$::eco_label: antenna violations left after four repair rounds." }
   incr round
   repair_antennas -ratio_margin $::env(ANTENNA_RATIO_MARGIN)
-  detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco1_drc.rpt -verbose 1
+  detailed_route -output_drc $::env(REPORTS_DIR)/6_0_${::eco_prefix}_drc.rpt -verbose 1
 }
-report::line $channel "ECO 1: antennas clean after $round repair rounds"
+report::line $channel "$::eco_label: antennas clean after $round repair rounds"
 
 # Trunk wires back
 foreach obstruction $obstructions { odb::dbObstruction_destroy $obstruction }
@@ -329,15 +342,15 @@ foreach held $held_pins {
 }
 dict for {name record} $held_wires {
   set net [$block findNet $name]
-  if {[llength [$net getITerms]] != [lindex $record 1]} { utl::error FLW 989 "ECO 1: trunk net $name gained or lost a pin." }
-  if {[$net getWire] != "NULL"} { utl::error FLW 990 "ECO 1: the router wired the held trunk net $name." }
+  if {[llength [$net getITerms]] != [lindex $record 1]} { utl::error FLW 989 "$::eco_label: trunk net $name gained or lost a pin." }
+  if {[$net getWire] != "NULL"} { utl::error FLW 990 "$::eco_label: the router wired the held trunk net $name." }
   set kept [dict get $kept_wires $name]
   [odb::dbWire_create $net 0] append $kept
   odb::dbWire_destroy $kept
   $net setDoNotTouch [lindex $record 2]
-  if {[wire_signature $net] ne [lindex $record 0]} { utl::error FLW 991 "ECO 1: trunk net $name could not be restored." }
+  if {[wire_signature $net] ne [lindex $record 0]} { utl::error FLW 991 "$::eco_label: trunk net $name could not be restored." }
 }
-report::line $channel "ECO 1: [dict size $held_wires] trunk nets restored to their wires of the release"
+report::line $channel "$::eco_label: [dict size $held_wires] trunk nets restored to their wires of the release"
 
 # Filler cells and supply connections. global_connect passes over
 # dont_touch cells (the scan input delays), so their mark is lifted first.
@@ -347,7 +360,7 @@ foreach inst [$block getInsts] {
 }
 global_connect
 check_placement -verbose
-report::line $channel "ECO 1: [llength [$block getInsts]] instances written"
+report::line $channel "$::eco_label: [llength [$block getInsts]] instances written"
 close $channel
 
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
