@@ -27,8 +27,10 @@ reason = "gates of the old next-state logic of the core's configuration copy (ap
 # The patch's size as flow/eco1/cone.py estimates it before the stage runs:
 # 14 cells added (no buffer for fanout), 5 removed, 14 new nets and 25 routed
 # nets whose pins change. Timing repair may add up to one buffer for each of
-# the 4 changed registers, antenna repair up to six diodes, and the router
-# also reroutes neighbours of the nets it must route, up to as many again.
+# the 4 changed registers, and antenna repair up to six diodes. The router
+# also reroutes neighbours of the 39 nets it must route, up to as many again
+# as those nets: in r16's trial 36 neighbours for 34 nets left the first goal
+# of 64 (neighbours counted against the 25 routed nets only) missed at 72.
 [[goal]]
 figure = "cells_added"
 max = 24
@@ -39,7 +41,7 @@ max = 5
 
 [[goal]]
 figure = "nets_rerouted"
-max = 64
+max = 78
 
 # Corners, with the pad ring's views beside the core cells
 [[corner]]

@@ -298,11 +298,50 @@ proc wire_boxes {wire} {
   return $boxes
 }
 
+# With ECO_HOLD_CLOCKS the clock nets of the tree within 20 um of a net to
+# route are held aside too (r16's trial rerouted a leaf net of clk_core)
+set held_nets $trunk_nets
+if {[info exists ::env(ECO_HOLD_CLOCKS)] && $::env(ECO_HOLD_CLOCKS)} {
+  set margin [expr {round(20 * $dbu)}]
+  set regions {}
+  foreach name [dict keys $touched] {
+    set net [$block findNet $name]
+    if {$net == "NULL"} continue
+    set x0 Inf; set y0 Inf; set x1 -Inf; set y1 -Inf
+    foreach iterm [$net getITerms] {
+      set box [[$iterm getInst] getBBox]
+      set x0 [expr {min($x0, [$box xMin])}]; set y0 [expr {min($y0, [$box yMin])}]
+      set x1 [expr {max($x1, [$box xMax])}]; set y1 [expr {max($y1, [$box yMax])}]
+    }
+    if {$x0 != Inf} { lappend regions [list [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]] }
+  }
+  set clock_held 0
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$net getSigType] ne "CLOCK" || [dict exists $held_nets $name] || [dict exists $touched $name] || [$net getWire] == "NULL"} continue
+    set x0 Inf; set y0 Inf; set x1 -Inf; set y1 -Inf
+    foreach iterm [$net getITerms] {
+      set box [[$iterm getInst] getBBox]
+      set x0 [expr {min($x0, [$box xMin])}]; set y0 [expr {min($y0, [$box yMin])}]
+      set x1 [expr {max($x1, [$box xMax])}]; set y1 [expr {max($y1, [$box yMax])}]
+    }
+    foreach region $regions {
+      lassign $region rx0 ry0 rx1 ry1
+      if {$x0 <= $rx1 && $x1 >= $rx0 && $y0 <= $ry1 && $y1 >= $ry0} {
+        dict set held_nets $name 1
+        incr clock_held
+        break
+      }
+    }
+  }
+  report::line $channel "$::eco_label: $clock_held clock nets of the tree near the patch held aside with the trunks"
+}
+
 set held_wires [dict create]
 set kept_wires [dict create]
 set held_pins {}
 set obstructions {}
-dict for {name flag} $trunk_nets {
+dict for {name flag} $held_nets {
   set net [$block findNet $name]
   dict set held_wires $name [list [wire_signature $net] [llength [$net getITerms]] [$net isDoNotTouch]]
   set wire [$net getWire]
@@ -320,7 +359,7 @@ dict for {name flag} $trunk_nets {
   }
   odb::dbWire_destroy $wire
 }
-report::line $channel "$::eco_label: [dict size $held_wires] trunk nets held aside as [llength $obstructions] routing obstructions"
+report::line $channel "$::eco_label: [dict size $held_wires] [expr {[dict size $held_wires] == [dict size $trunk_nets] ? "trunk" : "trunk and clock"}] nets held aside as [llength $obstructions] routing obstructions"
 
 detailed_route -output_drc $::env(REPORTS_DIR)/6_0_${::eco_prefix}_drc.rpt -verbose 1
 
@@ -350,7 +389,7 @@ dict for {name record} $held_wires {
   $net setDoNotTouch [lindex $record 2]
   if {[wire_signature $net] ne [lindex $record 0]} { utl::error FLW 991 "$::eco_label: trunk net $name could not be restored." }
 }
-report::line $channel "$::eco_label: [dict size $held_wires] trunk nets restored to their wires of the release"
+report::line $channel "$::eco_label: [dict size $held_wires] [expr {[dict size $held_wires] == [dict size $trunk_nets] ? "trunk" : "trunk and clock"}] nets restored to their wires of the release"
 
 # Filler cells and supply connections. global_connect passes over
 # dont_touch cells (the scan input delays), so their mark is lifted first.

@@ -1,6 +1,7 @@
 # ECO 2 on release 1.1, after flow/eco1/eco1.mk: ECO 1's scripts by
 # parameter, from ECO 1's routed database and synthesis, into variant eco2.
-# The patch is judged at global route (ECO_GRT_JUDGE) before detailed routing.
+# The patch is judged at global route (ECO_GRT_JUDGE) before detailed routing,
+# and the clock nets near it keep their wires (ECO_HOLD_CLOCKS).
 
 SECOND_ECO_COPY = build/eco2
 SECOND_ECO_FLOW = build/eco2_flow
@@ -46,7 +47,7 @@ $(SECOND_ECO_RESULTS)/6_1_fill.odb: $(ECO1_RESULTS)/6_final.odb $(ECO1_AFTER)/do
 	@mkdir -p $(dir $@) $(ECO_OBJECTS)/$(SECOND_ECO_VARIANT)
 	cp -r $(ECO_OBJECTS)/$(BACKEND_VARIANT)/. $(ECO_OBJECTS)/$(SECOND_ECO_VARIANT)/
 	ECO_SOURCE=$(abspath $(ECO1_RESULTS)/6_final.odb) ECO_TIMING=$(abspath $(ECO1_AFTER)) \
-	  ECO_PATCH=$(abspath $(SECOND_ECO_PATCH)) ECO_PREFIX=$(SECOND_ECO_VARIANT) ECO_LABEL="ECO 2" ECO_GRT_JUDGE=1 \
+	  ECO_PATCH=$(abspath $(SECOND_ECO_PATCH)) ECO_PREFIX=$(SECOND_ECO_VARIANT) ECO_LABEL="ECO 2" ECO_GRT_JUDGE=1 ECO_HOLD_CLOCKS=1 \
 	  $(SECOND_ECO_ORFS) run RUN_SCRIPT=$(abspath flow/eco1/eco1.tcl) RUN_LOG_NAME_STEM=6_0_eco2
 
 $(SECOND_ECO_RESULTS)/6_final.odb $(SECOND_ECO_RESULTS)/6_1_merged.gds: $(SECOND_ECO_RESULTS)/6_1_fill.odb
@@ -70,6 +71,6 @@ eco2: $(SECOND_ECO_COPY)/design.json $(SECOND_ECO_RESULTS)/6_final.gds $(SECOND_
 SECOND_ECO_PICTURES ?= runs
 eco2-pictures: $(SECOND_ECO_RESULTS)/6_final.odb
 	ECO_ODB=$(abspath $<) ECO_PICTURES=$(abspath $(SECOND_ECO_PICTURES)) ECO_PREFIX=$(SECOND_ECO_VARIANT) \
-	  ECO_REGISTERS="*u_config_core.applied_toggle* *u_config_core.apply_pending* *u_config_core.cfg_apply_now* *u_fill_control.apply_toggle*" QT_QPA_PLATFORM=offscreen \
+	  ECO_REGISTERS="*u_config_core.applied_toggle* *u_config_core.apply_pending* *u_matcher.cfg_applied* *u_fill_control.apply_toggle*" QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -no_splash -exit flow/eco1/picture.tcl > $(SECOND_ECO_LOGS)/picture.log 2>&1 \
 	  || { tail -20 $(SECOND_ECO_LOGS)/picture.log; exit 1; }
