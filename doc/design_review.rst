@@ -8,9 +8,8 @@ review worked concrete cases through the revised plan and found DR-13 to
 DR-18. DR-19 concerns the check field that the fix of DR-13 brought in, and
 DR-20 to DR-22 were found by probes and runs after the RTL was written, and
 DR-23 and DR-24 after release 1.0, whose RTL stays frozen; ECO 1 fixes
-DR-23. The fixes
-are part of the design that the interface notes and the specification
-describe.
+DR-23 and ECO 2 fixes DR-24. The fixes are part of the design that the
+interface notes and the specification describe.
 
 The first review also recomputed and found sound the pad count and sides (93
 pads, 22, 22, 21 and 28), the macro area of 0.99 mm2, the link, merge and DAQ
@@ -302,11 +301,16 @@ Findings
        the ingress takes it a fill later (interface notes, Configuration
        timing).
      - medium
-     - none yet; release 1.0 and ECO 1 both behave so
-     - bench run ``config_after_core_reset`` (run alone, not among the
-       twelve)
-     - open: fails on release 1.0 and ECO 1 (fill 2 runs with ``min_size`` 6
-       where the notes give 3)
+     - ECO 2 (``eco/eco2/ths_config_follow.patch``): the core's copy applies
+       its first copy after a reset but reports it applied only as the sys
+       domain decides, which changes the apply toggle when the interfaces
+       open again with no update pending; the matcher reports
+       apply-flagged markers only.
+     - ECO 2's bench, ``config_after_core_reset`` and eleven variants at the
+       end of the ``reset_core`` run (``eco/eco2/tb_config_reset.patch``)
+     - open in releases 1.0 and 1.1 (the ``reset_core`` run of ECO 2's bench
+       fails there with five lines); closed in ECO 2, whose sign-off run r18
+       passed the bench, 17 of 17 (runs/eco2.rst)
 
 Runs behind the table
 ---------------------
@@ -419,3 +423,73 @@ DR-24. There the two differ only when the load falls on the second or third
 core edge after the update, and the frozen RTL breaks the rule a cycle later
 too, so a test placed on those two edges would test the race rather than
 the specification. None was added.
+
+ECO 2
+-----
+
+DR-24 is fixed by ECO 2 on release 1.1. The specification, the interface
+notes and the models were read against each other first. The notes' rule
+(Configuration timing) puts the apply decision in the sys domain and clears
+``config_pending`` in the core only when the matcher has finished the
+apply-flagged marker, and says nothing of its own about a core reset. The
+Python reference model does not model soft resets (it reports them as a
+hazard), and the Murphi models carry the apply flag through the merge
+barrier without resets, so neither covers the path and neither was changed.
+The fault lay in the core's report: after its reset the core reported its
+first copy as applied, although the sys domain could still hold it
+pending. The core cannot see that decision, and a new synchronizer would add
+flops to the frozen clock tree. ECO 2 therefore has the core apply its first
+copy but report it as not applied, and the sys domain, which knows, changes
+the apply toggle when the interfaces open again with no update pending. With
+one pending, the next fill's marker carries the apply flag as in any fill.
+The matcher's ``cfg_applied`` now reports apply-flagged markers only, and the
+copy reports an apply-toggle change as it issues the load. Four registers
+change their next-state function (``u_config_core.apply_pending``,
+``u_config_core.applied_toggle``, ``u_matcher.cfg_applied`` and
+``u_fill_control.apply_toggle``), and no crossing is added.
+
+The patch was read twice against the interface notes (Configuration timing,
+Resets), each time independently of its design. The first reading, of a version
+that did not apply the first copy, found that the core then ran ``CONFIG``'s
+reset values until the apply-flagged marker, so the matcher's wait on that
+marker timed out after the reset ``cal_timeout`` of 2400 cycles whatever the
+host had written; the bench's "long wait" case failed the same way. The
+patch was revised to apply the first copy, and the second reading and the
+case confirmed it. Both readings found that ``config_pending`` now reads 1
+after a core reset until the sys domain decides, also while the sys domain
+is still in reset, which the notes' row on an Update-DR during a soft reset
+now states, with the one order of resets in which a sys reset returns the
+apply toggle to 0 and the core takes that for an apply. Neither found a lost,
+doubled or invented apply, a report before the units switch that anything
+could observe, or ``config_pending`` stuck or clearing early. The races of
+the first copy and of the reopen pulse with an update are ruled out by the
+ring's spacing of at least 21 ``clk_ring`` cycles between two Update-DRs,
+against about 200 ns for the synchronizers; that margin was worked by hand
+at the nominal clock periods, not proved. In ``test_mode`` the old pattern
+can still occur, which matters only in scan.
+
+The configuration cases run at the end of ECO 2's ``reset_core`` run and
+alone as ``+test=config_after_core_reset``. On release 1.1's RTL the run
+fails with five lines, the first of them::
+
+  BENCH FAIL reset_core: config marker at the merge, after fill 2's
+  fill_sync: config_pending is 0, expected 1
+
+The other nine cases pass on release 1.1, since it handles them as the notes
+do, and each was made to fail once on a bad expectation.
+
+The mutant check on ECO 2's copy passed 28 of 30 and 18 of 20 in control
+logic (r18). ECO 1's mutant 109, ``fresh`` of the core's copy stuck at 1, is
+drawn again and now caught by the ``offsets`` run, because with ECO 2 the
+copy reports itself not applied in every cycle and ``config_pending`` never
+clears. The new survivor 103 is ``cfg_applied`` of the sys fill control
+stuck at 1, so that the sys domain reports an update applied as soon as it
+loads it. With ECO 2 the core reports an update only after the sys domain
+has applied it (at an apply-toggle change, which the sys domain makes as or
+after it applies, or at the apply-flagged marker, which it writes as it
+applies; an update that reaches the core but not yet the sys domain at a
+reopen would need two Update-DRs closer than the ring allows), so the ring's ``config_pending``, which waits for both reports,
+always follows the core's, and the earlier sys report shows nowhere at the
+pins. In release 1.1 the core reported its first copy at once after a core
+reset, and there the sys report decided. No test from the interface notes
+can tell the mutant apart, and none was added.

@@ -227,49 +227,60 @@ Measured figures
 
 The figures of release 1.0's layout come from run r13 (``make signoff`` at
 commit f4437d1; the sign-off run, SIGNOFF PASS, is recorded in
-``runs/signoff.csv``), and those of release 1.1, ECO 1 on that layout, from
-run r15 (SIGNOFF PASS on ``ths_chip_eco1``, recorded in the same file).
+``runs/signoff.csv``), those of release 1.1, ECO 1 on that layout, from
+run r15 (SIGNOFF PASS on ``ths_chip_eco1``, recorded in the same file), and
+those of release 1.2, ECO 2 on release 1.1's layout, from run r18 (SIGNOFF
+PASS on ``ths_chip_eco2``, recorded there too).
 
 .. list-table::
    :header-rows: 1
-   :widths: 31 23 23 23
+   :widths: 28 18 18 18 18
 
    * - Figure
      - Specification
      - release 1.0 (r13)
      - release 1.1 (r15)
+     - release 1.2 (r18)
    * - ``clk_core`` setup, slow corner
      - met at 8.333 ns
+     - met, worst +0.064 ns
      - met, worst +0.064 ns
      - met, worst +0.064 ns
    * - hold, every corner, both modes
      - met
      - met; worst +0.082 ns (fast)
      - met; worst +0.082 ns (fast)
+     - met; worst +0.082 ns (fast)
    * - ``clk_sys`` insertion, pad to register
      - at most 3.5 ns
      - 2.659 ns at slow, 1.761 ns typical, 1.240 ns fast
+     - the same
      - the same
    * - power at the ``fill_start`` workload, typical
      - -
      - 40.69 mW (the power check's instance table, typical corner)
      - 40.71 mW (the same check)
+     - 40.71 mW (the same check)
    * - static IR drop
      - 1.6 %
+     - 0.288 % on VSS (3.46 mV), 0.279 % on VDD
      - 0.288 % on VSS (3.46 mV), 0.279 % on VDD
      - 0.288 % on VSS (3.46 mV), 0.279 % on VDD
    * - supply EM, worst segment
      - 35 % of the LEF DC limit
      - 25.8 % on a VDD Metal1 rail
      - 25.75 % on a VDD Metal1 rail
+     - 25.75 % on a VDD Metal1 rail
    * - core utilization
      - 45 to 60 %
+     - 59.6 %
      - 59.6 %
      - 59.6 %
 
 The supply reports per rail, with the workload, the drop map and the worst
 segments per layer, are in ``runs/em_ir/`` (release 1.0) and
-``runs/em_ir_eco1/`` (release 1.1). The SRAM power in them rests on
+``runs/em_ir_eco1/`` (release 1.1) and ``runs/em_ir_eco2/`` (release 1.2).
+The SRAM power in them rests on
 the kit's typical Liberty energies and is an estimate.
 
 Useful skew: the clocks of 17 registers arrive later than the tree alone
@@ -289,12 +300,19 @@ Known limitations
   a hit does not expire that hit's window entry, so its candidate closes at
   the next marker instead. No hit is lost or reordered, but a candidate can
   close one marker late. Release 1.1 (ECO 1) fixes it (DR-23).
-* After a core reset, a ``CONFIG`` update accepted between the next
-  ``fill_sync`` and the arrival of that fill's apply-flagged marker at the
-  core is loaded by the core one fill early, while the stream ingress takes
-  it a fill later (DR-24). A host that writes no update between a core
-  reset and the second ``fill_sync`` after it stays clear of the gap; this
-  follows from the rule and was not run in the bench.
+* In releases 1.0 and 1.1 only, a ``CONFIG`` update accepted after a core
+  reset, between the next ``fill_sync`` and the arrival of that fill's
+  apply-flagged marker at the core, is loaded by the core one fill early,
+  while the stream ingress takes it a fill later (DR-24). A host that writes
+  no update between a core reset and the second ``fill_sync`` after it
+  stays clear of the gap; this follows from the rule and was not run in the
+  bench. Release 1.2 (ECO 2) fixes it.
+* In release 1.1 the ECO's router rerouted 14 clock nets as neighbours of
+  the patch, six of the ``clk_core`` tree and eight gated clocks of window
+  entries (their cells, places and sinks unchanged, and sign-off's clock
+  checks passed on the result).
+  ECO 2 holds the clock nets near its patch aside, so release 1.2 keeps
+  release 1.1's clock wires.
 * The SRAMs' built-in self test is not used, and scan does not cover the
   SRAM contents.
 

@@ -867,6 +867,7 @@ follows.
        is refused. An accepted one is loaded by the domain in reset when it
        leaves reset and applies from the first fill after the reset in both
        domains. A core out of reset reports its copy as not applied until the
-       interfaces open again, so while the sys domain is still in reset
-       ``config_pending`` reads 1 whatever the count. The host should write
-       ``CONFIG`` with both soft reset bits at 0.
+       sys domain decides, so while the sys domain is still in reset
+       ``config_pending`` reads 1 whatever the count, unless that reset has
+       returned the apply toggle from 1 to 0, which the core takes for an
+       apply. The host should write ``CONFIG`` with both soft reset bits at 0.

@@ -411,17 +411,17 @@ at 1 and the scan enable high.
 Pads
 ----
 
-======= ========================================================================== =======
-Side    Pads                                                                       Count
-======= ========================================================================== =======
-west    ``stream0_`` to ``stream3_`` (data and frame), one VDD, one VSS             22
-north   ``stream4_`` to ``stream7_``, one VDD, one VSS                              22
-east    ``cal_data[11:0]``, ``cal_valid``, ``cal_hold``, ``clk_sys``, two VDD,      21
+======= ================================================================================ =======
+Side    Pads                                                                             Count
+======= ================================================================================ =======
+west    ``stream0_`` to ``stream3_`` (data and frame), one VDD, one VSS                  22
+north   ``stream4_`` to ``stream7_``, one VDD, one VSS                                   22
+east    ``cal_data[11:0]``, ``cal_valid``, ``cal_hold``, ``clk_sys``, two VDD,           21
         two VSS, one IOVDD, one IOVSS
-south   ``daq_data[11:0]``, ``daq_valid``, ``daq_ready``, ``clk_ring``, ``ring_*``,    28
+south   ``daq_data[11:0]``, ``daq_valid``, ``daq_ready``, ``clk_ring``, ``ring_*``,      28
         ``rst_n``, ``fill_sync``, ``test_mode``, ``clk_core``, one VDD, one VSS,
         two IOVDD, two IOVSS
-======= ========================================================================== =======
+======= ================================================================================ =======
 
 Inputs use ``sg13g2_IOPadIn`` and outputs ``sg13g2_IOPadOut16mA``. The pad
 order within each side is listed in ``flow/floorplan.json``, which the
@@ -745,7 +745,13 @@ watchdog, and ends each with ``BENCH PASS``.
        reset from every DR state, apply at the fill boundary in both domains
    * - ``reset_core``
      - a core reset at its minimum length mid-traffic, accesses in the first
-       cycle after it, records waiting on the sys side
+       cycle after it, records waiting on the sys side; in ECO 2's bench also
+       the configuration cases around soft resets (``config_after_core_reset``,
+       also run alone): an update pending across a core reset with the marker
+       held at the merge and in the matcher, a long wait there with
+       ``cal_timeout`` 0, none pending, an update before ``fill_sync``, after
+       the marker, a core reset mid-fill, a refused update, both resets, and
+       updates in the first cycle the ring allows after each reset
    * - ``reset_sys``
      - a sys reset at every beat position of the calorimeter and DAQ ports,
        just after ``fill_sync``, first-cycle accesses
@@ -764,8 +770,9 @@ watchdog, and ends each with ``BENCH PASS``.
 
 Some cases can also be named alone (``+test=NAME``): ``ring_map`` (inside
 ``config``), ``record_full`` (inside ``limits``), ``expiry`` (inside ECO 1's
-``window``), and ``config_after_core_reset``, which is not part of any run
-because the RTL fails it (DR-24).
+``window``), and ``config_after_core_reset`` (inside ECO 2's ``reset_core``,
+alone only on releases 1.0 and 1.1, whose RTL fails it, DR-24). A failed run
+exits with a non-zero status.
 
 A unit bench on ``ths_merge`` and ``ths_window`` (``tests/unit``) measures the
 merge latency of six cycles. The project's own scripts (``scripts/``) check

@@ -290,3 +290,33 @@ table give the cause and the fix for every run that decided something.
      - router 0; sign-off routing 4 of 4; kit deck clean (3 of 3); LVS 25 of 25
      - 1,399,002
      - ``eco1.rst``
+   * - r16
+     - 40fbe1e
+     - ECO 1 rebuilt in a clone of r15's results with ECO 1's scripts as parametrized (byte for byte r15's), ECO 2's first layout (24 min 37 s), sign-off of ``ths_chip_eco2`` at four jobs without ``--record``: SIGNOFF FAIL, 29 passed; goals failed (``nets_rerouted`` 72, at most 64) and record (no row); the router had rerouted a ``clk_core`` leaf net and two gated clock nets
+     - +0.0638 (sign-off, func)
+     - 0
+     - +0.0818 (sign-off, fast)
+     - 0
+     - router 0; sign-off routing 4 of 4; kit deck clean (3 of 3); LVS 25 of 25
+     - 1,399,089
+     - ``eco2.rst``
+   * - r17
+     - 40fbe1e
+     - ``make signoff`` in a clean clone with the locked files beside it; stopped by hand after 1 h 25 min in release 1.0's back end, once r16 had shown the two faults of the ECO 2 stage
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``eco2.rst``
+   * - r18
+     - fdb47a2
+     - ECO 2's stage with the clock nets near the patch held aside (31 min 12 s, no clock net rerouted), sign-off of ``ths_chip_eco2`` at four jobs: SIGNOFF PASS (30 passed; frozen 7 of 7 with 14 cells added, 5 removed, 73 nets rerouted; goals 5 of 5; mutants 28 of 30 and 18 of 20); own checks pass; supply reports
+     - +0.0638 (sign-off, func)
+     - 0
+     - +0.0818 (sign-off, fast, both modes)
+     - 0
+     - router 0; sign-off routing 4 of 4; kit deck clean (3 of 3); LVS 25 of 25
+     - 1,399,089
+     - ``eco2.rst``

@@ -27,3 +27,17 @@ ths_chip_eco1,setup_slack_ns,0.063781
 ths_chip_eco1,synth_cells,57643
 ths_chip_eco1,timed_endpoints,55986
 ths_chip_eco1,wire_length_um,5.02327e+06
+ths_chip_eco2,bench_hits_per_cycle,1
+ths_chip_eco2,cell_area_um2,1.39909e+06
+ths_chip_eco2,core_area_um2,4.01056e+06
+ths_chip_eco2,die_area_um2,7.701e+06
+ths_chip_eco2,excepted_endpoints,2148
+ths_chip_eco2,exceptions,8
+ths_chip_eco2,hold_slack_ns,0.081763
+ths_chip_eco2,max_delays_ns,8
+ths_chip_eco2,period_ns,8.333
+ths_chip_eco2,power_mw,40.7092
+ths_chip_eco2,setup_slack_ns,0.063781
+ths_chip_eco2,synth_cells,57415
+ths_chip_eco2,timed_endpoints,55986
+ths_chip_eco2,wire_length_um,5.02607e+06
