@@ -284,7 +284,10 @@ r18 (trial, fdb47a2)
   ``runs/eco2_chip.png`` and ``runs/eco2_patch.png`` are of r18's layout
   (the patch's cells and the four registers highlighted; they lie in three
   places, the sys fill control, the core's configuration copy and the
-  matcher).
+  matcher). ``make views-eco2`` wrote the hand-off views of r18's layout and
+  read them back: three timing models, the abstract of 81 pins at 3,020 by
+  2,550 um, the netlists with 31 ports and 73,497 cells, the GDS with 396
+  cells.
 
 
 Schedule of ``make signoff``
