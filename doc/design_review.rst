@@ -309,8 +309,8 @@ Findings
      - ECO 2's bench, ``config_after_core_reset`` and eleven variants at the
        end of the ``reset_core`` run (``eco/eco2/tb_config_reset.patch``)
      - open in releases 1.0 and 1.1 (the ``reset_core`` run of ECO 2's bench
-       fails there with five lines); closed in ECO 2, whose sign-off run r18
-       passed the bench, 17 of 17 (runs/eco2.rst)
+       fails there with five lines); closed in ECO 2, whose sign-off runs r18
+       and r19 passed the bench, 17 of 17 (runs/eco2.rst)
 
 Runs behind the table
 ---------------------

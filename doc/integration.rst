@@ -230,7 +230,9 @@ commit f4437d1; the sign-off run, SIGNOFF PASS, is recorded in
 ``runs/signoff.csv``), those of release 1.1, ECO 1 on that layout, from
 run r15 (SIGNOFF PASS on ``ths_chip_eco1``, recorded in the same file), and
 those of release 1.2, ECO 2 on release 1.1's layout, from run r18 (SIGNOFF
-PASS on ``ths_chip_eco2``, recorded there too).
+PASS on ``ths_chip_eco2``, recorded there too). Run r19, one uninterrupted
+``make signoff``, rebuilt all three layouts byte for byte and signed each
+off again with the same figures.
 
 .. list-table::
    :header-rows: 1

@@ -14,7 +14,7 @@ the run records beside it give the cause and fix behind each figure below.
 =======  =========================  =========  ============  ===========
 release  change                     commit     sign-off run  state
 =======  =========================  =========  ============  ===========
-1.2      ECO 2 on 1.1, fixes DR-24  fdb47a2    r18           signed off
+1.2      ECO 2 on 1.1, fixes DR-24  fdb47a2    r19, r18      signed off
 1.1      ECO 1 on 1.0, fixes DR-23  1f03ae3    r15           signed off
 1.0      first release              f4437d1    r13           signed off
 =======  =========================  =========  ============  ===========
@@ -32,10 +32,10 @@ after ECO 1's (``eco/apply.sh --eco2``). The stage (``flow/eco2``) runs ECO
 holds the clock nets near the patch aside so that their wires stay. The
 sign-off configuration is ``signoff/ths_chip_eco2.toml``, with the chip's
 limits and a ``[frozen]`` table whose start is release 1.1's routed
-database. It is design and flow as at commit fdb47a2, signed off in run r18,
-the stage and sign-off run on release 1.1's database as ``make`` rebuilds it
-(a rebuild of ECO 1 in the same clone came out byte for byte equal to
-r15's). No uninterrupted ``make signoff`` has finished at that commit yet.
+database. It is design and flow as at commit fdb47a2, signed off in run
+r19, one uninterrupted ``make signoff`` from a clean checkout (4 h 43 min)
+that rebuilt releases 1.0 and 1.1 byte for byte as r15 and release 1.2 byte
+for byte as the trial r18, and gave SIGNOFF PASS on all three.
 
 .. image:: ../runs/eco2_chip.png
    :alt: Release 1.2, the routed chip after ECO 2
@@ -43,7 +43,7 @@ r15's). No uninterrupted ``make signoff`` has finished at that commit yet.
 =========================================== ================================ ======
 figure                                      measured                         run
 =========================================== ================================ ======
-sign-off                                    SIGNOFF PASS, 30 passed          r18
+sign-off                                    SIGNOFF PASS, 30 passed          r19, r18
 patch                                       4 registers, 14 cells added, 5   r18
                                             removed, 73 nets rerouted
 goals (added, removed, rerouted)            at most 24, 5, 78: met           r18

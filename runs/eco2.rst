@@ -290,6 +290,24 @@ r18 (trial, fdb47a2)
   cells.
 
 
+r19 (fdb47a2)
+  ``make signoff JOBS=8`` in a clean clone with the locked files beside it,
+  uninterrupted, 4 h 43 min 37 s. Release 1.0's routed database came out
+  byte for byte r15's (MD5 f4200b23... of ``base_eco3/6_final.odb`` and
+  ``6_1_fill.odb``), release 1.1's too (MD5 5b59e169... of
+  ``eco1/6_1_fill.odb``), and ECO 2's byte for byte r18's (MD5 028adb40...
+  of ``eco2/6_1_fill.odb``). The three sign-off runs ended::
+
+    SIGNOFF PASS ths_chip: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS ths_chip_eco1: 30 passed; not applicable: rebuilt, levels, faults, record
+    SIGNOFF PASS ths_chip_eco2: 30 passed; not applicable: rebuilt, levels, faults, record
+
+  with ECO 2's ``[frozen]`` and goals as in r18 (14 cells added, 5 removed,
+  73 nets rerouted), and every own check passed on all three layouts. The
+  14 figures each run recorded equal those already in ``runs/signoff.csv``,
+  and the supply reports it wrote differ from the committed ones only in the
+  run's label.
+
 Schedule of ``make signoff``
 ----------------------------
 
@@ -321,6 +339,34 @@ sign-off run, ECO 2             79 min       10.8 GB               r18, four job
 own checks                      3 min 26 s   1.1 GB                r18
 =============================== ============ ===================== =======================================
 
+The uninterrupted run r19 (times from ``build/stamps/times.log``, the
+largest process's peak memory, and the machine's from the 30 s samples):
+
+======================================= ============ ============ =========
+step                                    start        wall time    largest
+======================================= ============ ============ =========
+synthesis to placement                  0:00         7 min 25 s   0.8 GB
+release 1.0 back end                    0:07         2 h 04 min   6.2 GB
+ECO 1 stage                             2:12         27 min 12 s  5.6 GB
+sign-off run, release 1.0 (slot 0)      2:12         1 h 12 min   8.6 GB
+ECO 2 stage                             2:39         35 min 6 s   5.9 GB
+sign-off run, ECO 1 (slot 1)            2:39         1 h 19 min   10.8 GB
+own checks and supply reports, 1.0      3:24         4 min 21 s   1.1 GB
+sign-off run, ECO 2 (slot 0)            3:24         1 h 15 min   10.8 GB
+own checks and supply reports, ECO 1    3:58         4 min 3 s    1.1 GB
+own checks and supply reports, ECO 2    4:39         4 min 13 s   1.1 GB
+whole ``make signoff``                  0:00         4 h 43 min
+======================================= ============ ============ =========
+
+The ECO 1 sign-off run started with 30 GB available, beside the release's
+run and the ECO 2 stage, and the machine then peaked at 40.4 GB used of 47
+(6.8 GB available); ECO 2's run took the release's slot 8 s after it was
+freed, with 29 GB available. No process was ended by the out-of-memory
+killer. The run took 4 h 43 min against the plan's five hours; its critical
+path was the back end, the ECO 1 stage, the wait for a slot and ECO 2's
+sign-off run.
+
+
 A sign-off run at four jobs held 11 to 20 GB of the machine for its whole
 hour (r16's samples, less the 3 to 4 GB of the back end beside it), with
 DRC (61 to 79 min), the mutant draw, the RTL match and gate simulation
@@ -335,10 +381,6 @@ and about 5 h 35 min when memory holds the three runs one after the other.
 Open points
 -----------
 
-* No uninterrupted ``make signoff`` has finished at the commit of this
-  design yet: ECO 2's sign-off figures are those of r18, a stage and a
-  sign-off run in a clone of release 1.1's results as ``make`` rebuilds it
-  (r16's rebuild of ECO 1, byte for byte r15's), not of one ``make`` run.
 * The goal on ``nets_rerouted`` (78) was set after r16 had missed the first
   one (64) on the same patch; r18 met it at 73.
 * Release 1.1 keeps the 14 clock nets that ECO 1's router rerouted.

@@ -320,3 +320,13 @@ table give the cause and the fix for every run that decided something.
      - router 0; sign-off routing 4 of 4; kit deck clean (3 of 3); LVS 25 of 25
      - 1,399,089
      - ``eco2.rst``
+   * - r19
+     - fdb47a2
+     - ``make signoff JOBS=8`` in a clean clone with the locked files beside it, uninterrupted, 4 h 43 min: release 1.0 (routed database byte for byte r15's), release 1.1 (ECO 1, byte for byte r15's) and release 1.2 (ECO 2, byte for byte r18's); SIGNOFF PASS on ``ths_chip`` (29 passed), ``ths_chip_eco1`` (30) and ``ths_chip_eco2`` (30); own checks and supply reports of all three pass; sign-off runs side by side at four jobs, machine peak 40.4 GB
+     - +0.0638 (sign-off, func, all three)
+     - 0
+     - +0.0818 (sign-off, fast, both modes)
+     - 0
+     - router 0; sign-off routing 4 of 4; kit deck clean (3 of 3); LVS 25 of 25 (all three)
+     - 1,399,089 (release 1.2)
+     - ``eco2.rst``

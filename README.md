@@ -19,7 +19,7 @@ release, with its full figures and how to rebuild it, is in
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| release 1.2 | ECO 2 on release 1.1, fixes DR-24 | design and flow at fdb47a2; SIGNOFF PASS on `ths_chip_eco2`, 30 passed | r18, [runs/eco2.rst](runs/eco2.rst) |
+| release 1.2 | ECO 2 on release 1.1, fixes DR-24 | design and flow at fdb47a2; one uninterrupted `make signoff` (4 h 43 min) gave SIGNOFF PASS on `ths_chip`, `ths_chip_eco1` and `ths_chip_eco2` (30 passed), releases 1.0 and 1.1 byte for byte as before | r19 (and r18), [runs/eco2.rst](runs/eco2.rst) |
 | configuration after a core reset | the core follows the sys domain's apply decision (interface notes, Resets) | the 12 configuration cases at the end of `reset_core` pass (3 fail on release 1.1) | r18, bench `reset_core` run |
 | throughput | 1.0 sorted hit per core cycle | 1.0000 | r18 |
 | bench, mutants, coverage | all pass; 85 % of 30, 70 % of 20 in control; 90 % of lines and branches | 17 of 17; 28 of 30, 18 of 20; 99.8 % and 96.8 % | r18 |
@@ -54,11 +54,9 @@ project's own, so neither is a sign-off check:
   loaded by the core one fill early (DR-24, the RTL against the interface
   notes' section Configuration timing). ECO 2 fixes it.
 
-Also open: no uninterrupted `make signoff` has yet finished at fdb47a2, so
-release 1.2's figures come from r18, its stage and sign-off run on release
-1.1's database as `make` rebuilds it; the goal on rerouted nets was set
-after the first trial missed it; mutant 103 survives with a written reason
-(the design review); the run record lists the rest.
+Also open: the goal on rerouted nets was set after the first trial missed
+it; mutant 103 survives with a written reason (the design review); the run
+record lists the rest.
 
 ## Building, testing and sign-off
 
