@@ -158,7 +158,9 @@ The receiver may hold ``daq_ready`` low for as long as it needs. The record
 FIFO then fills (512 records) and the chip starts to drop candidate records,
 keeping the trailers. Every fill ends with a trailer that counts the
 candidate records built in that fill, so the receiver can compare that count
-with the records it got, and ``record_drops`` gives the total lost.
+with the records it got, and ``record_drops`` gives the total lost. A fill
+that a core reset interrupts sends no trailer, and neither does one whose
+markers a sys reset clears from the stream buffers.
 
 After a sys reset the first records can still belong to the interrupted fill.
 They arrive ahead of that fill's trailer.

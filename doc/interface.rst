@@ -161,7 +161,8 @@ first of these counters that applies (8 bits each, saturating, per stream in
    the last word written on this stream in this fill. Equal times are
    accepted, and time markers are checked alike.
 #. ``overflow_drops`` when the stream buffer has fewer than two free entries. The
-   last entry is kept for the fill marker.
+   last entry is kept for the fill marker. With the merge stopped a stream
+   takes 259 words, 255 in its buffer and four in the merge.
 
 A written word gets the stream's offset (``CONFIG``, 0 to 4095 units) added to
 its time. A sum above 0x3FFFFF is held at 0x3FFFFF and counted in
@@ -172,7 +173,8 @@ A stream whose link shows no frame bit for ``dead_timeout`` ``clk_sys``
 cycles (0 means never) is dead until the next ``fill_sync``. Its words go to
 ``dead_drops``, the merge stops waiting for it, and its bit in
 ``STATUS_CORE.stream_dead`` is set. The timer restarts at every frame bit,
-also at one that cuts a word short.
+also at one that cuts a word short, and runs from the first fill after a
+reset.
 
 Fill boundary at the links
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -193,9 +195,10 @@ and its stream writes the marker after it. Counted in ``clk_sys`` edges, let
 edge 0 be the first edge at which the synchronizer's first flop samples
 ``fill_sync`` high. A word whose first nibble is sampled at edge 1 or earlier
 belongs to the old fill, and one whose first nibble is sampled at edge 2 or
-later to the new fill. Because the pin is asynchronous, edge 0 is the first or
-the second edge after the rise, which leaves an uncertainty window of one
-``clk_sys`` cycle at the pin.
+later to the new fill. The stream queues its marker at edge 4, or one edge
+after it has judged a word of the old fill still in flight. Because the pin
+is asynchronous, edge 0 is the first or the second edge after the rise, which
+leaves an uncertainty window of one ``clk_sys`` cycle at the pin.
 
 ================================================== ================================
 First nibble sampled at                            Fill of the word
@@ -210,7 +213,8 @@ the fourth edge after the rise or later            new
 ``fill_sync`` must stay high for at least two ``clk_sys`` cycles and then low
 for at least two before it rises again. A rise while the interfaces are
 closed is ignored, and so is a level that is already high when the sys domain
-leaves reset.
+leaves reset. After a reset a rise counts once ``cal_hold`` has fallen, and
+one up to four ``clk_sys`` cycles earlier may count.
 
 Calorimeter port
 ----------------
@@ -258,7 +262,7 @@ Crystal ID      Meaning                                          Receiver
                 earlier than its time)
 0x3FD           end of fill, sent after the last cluster of      becomes the boundary while a
                 every fill, [47:40] its fill number (not         ``fill_sync`` is pending, else
-                checked)                                         dropped, ``cal_ctrl_drops``
+                checked), [39:10] ignored                        dropped, ``cal_ctrl_drops``
 0x3FE           boundary, inserted by the chip only, [47:40]     dropped, ``cal_ctrl_drops``
                 the new fill's number
 other           reserved                                         dropped, ``cal_ctrl_drops``
@@ -288,6 +292,9 @@ the fourth edge after the rise                          either
 the fifth edge after the rise or later                  boundary
 ======================================================= ==================================
 
+Before the first boundary after a reset such a word counts in
+``cal_reset_drops`` instead.
+
 If a second ``fill_sync`` comes while the end-of-fill word is still awaited,
 the boundary of the first one is inserted at that pulse and counted in
 ``cal_eof_missing``, and the receiver then waits for the end-of-fill word of
@@ -296,11 +303,13 @@ the second fill.
 After any reset every calorimeter word is dropped and counted in
 ``cal_reset_drops``, time markers and control words included, until the
 first end-of-fill word after the next ``fill_sync``. That boundary starts the
-first fill.
+first fill. A boundary inserted at a second ``fill_sync`` also ends the reset
+drops and starts the first fill.
 
 When the matcher has stopped waiting for a boundary (after ``cal_timeout``,
 or at once while the calorimeter is marked silent), clusters and time markers
-that arrive before that boundary are discarded without a count.
+that arrive before that boundary are discarded without a count. Words
+discarded this way do not clear the silent mark.
 
 DAQ port
 --------
@@ -310,9 +319,10 @@ Beats
 
 A record leaves as six 12-bit beats on ``daq_data`` with ``daq_valid``. A beat
 is transferred at a ``clk_sys`` edge where ``daq_valid`` and ``daq_ready`` are
-both 1. ``daq_valid`` stays 1 and ``daq_data`` stays stable until the beat is
-taken. Bit 11 flags beat 0 of every record. Records follow one another
-without idle cycles while the record FIFO holds any.
+both 1. ``daq_valid`` stays 1 from beat 0 until beat 5 is taken, and
+``daq_data`` stays stable until its beat is taken. Bit 11 flags beat 0 of
+every record. Records follow one another without idle cycles while the record
+FIFO holds any.
 
 ====== ======== ==================================
 Beat   Bit 11   Bits [10:0]
@@ -369,7 +379,9 @@ Bits      Field
 Candidates leave in the order in which they close, which is the order of
 their last hit times. The trailer of a fill follows its last candidate. Every
 fill marker that ends a fill sends one, and the first marker after a core
-reset ends no fill and sends none.
+reset ends no fill and sends none. A fill whose markers a sys reset clears
+from the stream buffers sends no trailer, and the fill before it gets its
+trailer at the first marker after the reset.
 
 The record FIFO holds 512 records, and two more wait outside it, one read
 ahead into the serializer's capture register and one being sent. With
@@ -397,7 +409,8 @@ Scan", section 1.3), so a register changes only at Update-DR and as a whole.
 the bit now at the shifting end, and the host or the next device in the ring
 samples it at the following rising edge. The bit sequence is that of a
 falling-edge output, with no extra bit per device. Outside Shift-IR and Shift-DR ``ring_out`` is
-0.
+0. ``clk_ring`` may stop in Run-Test/Idle, and an update takes effect without
+further ``clk_ring`` edges.
 
 The instruction register has 4 bits. Capture-IR loads 0101, and
 Test-Logic-Reset selects BYPASS.
@@ -746,7 +759,9 @@ A soft reset runs in this order:
 #. An Update-DR of ``CONTROL`` sets the bit.
 #. Both domains close their side of every crossing between them (the eight
    stream buffers, the cluster FIFO and the record crossing). The other
-   domain returns its closed state through a synchronizer.
+   domain returns its closed state through a synchronizer. The interfaces
+   close within four ``clk_sys`` cycles of the Update-DR, and a ``fill_sync``
+   rise in that time may still take a fill number.
 #. Only then is the requested domain's reset asserted. It stays asserted
    while the bit is 1.
 #. A FIFO side clears its pointers only when it sees both sides closed, so no
@@ -755,7 +770,7 @@ A soft reset runs in this order:
    side opens first and the core side follows, once both domains run and
    neither reset is requested.
 #. Link words are dropped until the next ``fill_sync``, and calorimeter words
-   until the first end-of-fill word after it.
+   until the first fill boundary after it.
 
 With both bits set, both domains close and then both go into reset.
 ``rst_n`` clears both bits.
@@ -777,7 +792,8 @@ Port                                In reset or while the interfaces are closed
 ``ring_*``                          unaffected by the soft resets. ``rst_n`` holds the
                                     controller in Test-Logic-Reset and ``ring_out`` at 0,
                                     and the controller leaves reset at the second
-                                    ``clk_ring`` edge after ``rst_n`` rises
+                                    ``clk_ring`` edge after ``rst_n`` rises, so the third
+                                    edge is the first that moves it
 =================================== ==========================================================
 
 Test mode
@@ -861,13 +877,9 @@ follows.
        outstanding.
    * - Update-DR while a domain is in soft reset
      - A ``CONTROL`` update is accepted as usual, which is how a soft reset
-       ends. A ``CONFIG`` update follows the pending rule, but a domain in
-       reset reports as freshly reset, so ``config_pending`` reads 1 after an
-       odd number of accepted ``CONFIG`` updates since ``rst_n`` and the update
-       is refused. An accepted one is loaded by the domain in reset when it
-       leaves reset and applies from the first fill after the reset in both
-       domains. A core out of reset reports its copy as not applied until the
-       sys domain decides, so while the sys domain is still in reset
-       ``config_pending`` reads 1 whatever the count, unless that reset has
-       returned the apply toggle from 1 to 0, which the core takes for an
-       apply. The host should write ``CONFIG`` with both soft reset bits at 0.
+       ends. While a soft reset bit is 1, ``config_pending`` may read 0 or 1,
+       and it reads 1 after an odd number of accepted ``CONFIG`` updates since
+       ``rst_n``. A ``CONFIG`` update is accepted exactly when it reads 0. The
+       domain in reset loads an accepted one when it leaves reset, and the
+       update applies in both domains by the first fill after the reset. The
+       host should write ``CONFIG`` with both soft reset bits at 0.

@@ -357,7 +357,11 @@ buffer, so the merge always sees a clear before the marker behind it. The
 rise comes ``dead_timeout`` cycles after the link's last frame bit. That is
 after the link's last word reached the merge only when ``dead_timeout`` is
 longer than a word plus the buffer's crossing (about ten ``clk_sys`` cycles).
-A host must therefore set ``dead_timeout`` to 0 or to at least 16.
+A host must therefore set ``dead_timeout`` to 0 or to at least 16. The merge
+waits about that long for a link that falls silent, while every other stream
+fills its buffer and its merge entries (259 words) at up to a word every
+eight cycles, in about 2,070 cycles. Above that, a link that falls silent
+while the others send at full rate costs overflow drops.
 
 Clocks, resets and modes
 ------------------------
@@ -632,8 +636,8 @@ rails. The measured workload power will set the real figure.
 Clock trees
 -----------
 
-``clk_core`` enters at the south pad and runs as a trunk of ``sg13g2_buf_8``
-every 400 um, at twice the default width and spacing, to the centroid of its
+``clk_core`` enters at the south pad and runs as a trunk of ``sg13g2_buf_16``
+every 1,500 um, at twice the default width and spacing, to the centroid of its
 sinks where the merge and the window sit. The tree builder starts from that
 one tap. ``clk_sys`` enters at the east pad and runs the same way to the die
 centre, then branches to four taps at the west ingress, the north ingress,
@@ -647,8 +651,9 @@ outputs and ``daq_ready``) are balanced within 300 ps of their mean arrival.
 Clock gates with a test enable (``ths_clock_gate``) serve every register
 group of about eight flops or more with a common enable: window entries,
 candidate slots, prefetch entries, configuration copies, status snapshots and
-the record builder. Each gate is copied so that every copy drives at most
-eight registers and stands among them.
+the record builder. Because the kit's clock gates come in size 1 only, each
+gate is copied so that every copy drives at most four registers within
+100 um and stands among them.
 
 Timing budgets
 --------------
