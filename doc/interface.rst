@@ -308,8 +308,10 @@ drops and starts the first fill.
 
 When the matcher has stopped waiting for a boundary (after ``cal_timeout``,
 or at once while the calorimeter is marked silent), clusters and time markers
-that arrive before that boundary are discarded without a count. Words
-discarded this way do not clear the silent mark.
+that arrive before the next boundary are discarded without a count. Words
+discarded this way do not clear the silent mark. A boundary of a later fill
+ends a fill marker's wait at once, as after a sys reset, when the awaited
+boundary never comes.
 
 DAQ port
 --------
@@ -839,8 +841,9 @@ follows.
        its register, and the cluster FIFO and ``cal_hold`` hold back the rest,
        so no cluster is lost.
    * - Record FIFO read and write in one cycle
-     - The read ahead for the DAQ port goes first, and the record waits one
-       cycle in the crossing.
+     - The read ahead for the DAQ port goes first, and a record that has room
+       waits one cycle in the crossing. A record without room is dropped and
+       counted in the same cycle, since a drop needs no port.
    * - Record FIFO full
      - A candidate record is dropped when fewer than two entries are free, a
        trailer only when none is free. Both count in ``record_drops``.
@@ -872,9 +875,11 @@ follows.
        triggers are at least four ``clk_ring`` cycles apart, longer than a
        domain takes to see one, so none is lost.
    * - Snapshot trigger while a domain is in reset
-     - That domain's held copy reads 0. It takes a fresh copy at the next
-       trigger, or in its first cycles after the reset when a trigger is
-       outstanding.
+     - That domain's held copy and its ``snapshot_done`` read 0, since a domain
+       in reset acknowledges nothing. It takes a fresh copy at the next
+       trigger, or in its first cycle after the reset when a trigger came
+       while it was in reset. With no trigger outstanding, ``snapshot_done``
+       reads 0 after the reset until the next trigger is acknowledged.
    * - Update-DR while a domain is in soft reset
      - A ``CONTROL`` update is accepted as usual, which is how a soft reset
        ends. While a soft reset bit is 1, ``config_pending`` may read 0 or 1,

@@ -271,7 +271,8 @@ candidates.
 
 With no cluster left in the buffer the matcher waits until the calorimeter
 time passes L + ``cal_post`` (unmatched), a cluster arrives, the fill's
-boundary arrives (end of time, unmatched), or ``cal_timeout`` cycles pass. A
+boundary or a later fill's arrives (end of time, unmatched), or
+``cal_timeout`` cycles pass. A
 wait that ends by the timeout marks the calorimeter silent. While it is
 silent, a candidate that would wait leaves unmatched at once, so a quiet
 calorimeter costs one timeout and not one per candidate. The silent mark
@@ -284,8 +285,13 @@ cluster FIFO and ``cal_hold`` hold the rest.
 A fill marker from the queue frees the buffer through the boundary of the new
 fill (waiting for it, for ``cal_timeout``, or not at all while silent), sends
 the fill trailer and then switches the configuration if its apply flag is
-set. Records leave on a 64-bit valid and ready interface to the readout and
-are never dropped in the core.
+set. A boundary of a later fill also ends the marker's wait, since the
+awaited one can then never come (after a sys reset the receiver restarts with
+the next fill's number). The marker frees the buffer up to that boundary and
+leaves it for the later fill's marker, with no timeout and no discard. Fill
+numbers are 8 bits and wrap, so a boundary 1 to 127 fills ahead counts as
+later and an older one is freed. Records leave on a 64-bit valid and ready
+interface to the readout and are never dropped in the core.
 
 Readout
 -------
@@ -296,7 +302,10 @@ entries are free and a trailer only when none is free, so the trailer of a
 fill survives its candidates. The serializer reads the next record ahead into
 a capture register at the macro pins and sends six beats without an idle
 cycle between records. The read ahead takes the SRAM port first, and a record
-from the crossing waits one cycle.
+from the crossing that has room waits one cycle. A record without room needs
+no port, so it is dropped as it reaches the head of the crossing, and the
+crossing drains one record every ``clk_sys`` cycle while the FIFO is full.
+Room is judged on the entries in use before the read ahead frees one.
 
 The record FIFO sits on ``clk_sys`` because the 512x64 macro's clock to output
 is 6.42 ns at the slow corner, which leaves too little of the 8.33 ns core
@@ -723,7 +732,9 @@ watchdog, and ends each with ``BENCH PASS``.
      - What it shows
    * - ``fill_start``
      - all links and the calorimeter at full rate from a ``fill_sync``, every
-       record against the model, and the activity for the power figure
+       record against the model, and the activity for the power figure, with
+       ``FIGURE full_rate_from_ns`` and ``FIGURE full_rate_to_ns`` giving the
+       start of the first full-rate frame and the end of the last
    * - ``saturate``
      - buffers filled with ``sort_run`` at 0, then sorting on, and two
        snapshots of ``merged_hits`` and ``core_cycles`` give
@@ -759,7 +770,11 @@ watchdog, and ends each with ``BENCH PASS``.
        updates in the first cycle the ring allows after each reset
    * - ``reset_sys``
      - a sys reset at every beat position of the calorimeter and DAQ ports,
-       just after ``fill_sync``, first-cycle accesses
+       just after ``fill_sync``, first-cycle accesses; in ECO 3's bench also
+       a sys reset while fill 2's marker waits for its boundary with
+       ``cal_timeout`` 0, in the matcher and queued behind a waiting candidate
+       (``matcher_after_sys_reset``), and ``snapshot_done`` in four status
+       reads with a domain held in soft reset (``snapshot_in_reset``)
    * - ``reset_all``
      - ``rst_n`` at its minimum from a random start, all resets together, a
        ring reset mid-scan, ``rst_n`` swept across buffer and record crossings
@@ -771,13 +786,17 @@ watchdog, and ends each with ``BENCH PASS``.
        full with sorting stopped, fill markers owed while a buffer is full,
        a missed end-of-fill word, back-to-back link words across
        ``fill_sync``, and the record FIFO filled with ``daq_ready`` low while
-       all links send (``record_full``, also run alone)
+       all links send (``record_full``, also run alone); in ECO 3's bench also
+       16,000 one-hit candidates at 25 Mhit/s against a full record FIFO with
+       ``daq_ready`` high (``record_overload``), with no overflow drop
 
 Some cases can also be named alone (``+test=NAME``): ``ring_map`` (inside
 ``config``), ``record_full`` (inside ``limits``), ``expiry`` (inside ECO 1's
-``window``), and ``config_after_core_reset`` (inside ECO 2's ``reset_core``,
-alone only on releases 1.0 and 1.1, whose RTL fails it, DR-24). A failed run
-exits with a non-zero status.
+``window``), ``config_after_core_reset`` (inside ECO 2's ``reset_core``,
+alone only on releases 1.0 and 1.1, whose RTL fails it, DR-24), and
+``record_overload``, ``matcher_after_sys_reset`` and ``snapshot_in_reset``
+(inside ECO 3's ``limits`` and ``reset_sys``). A failed run exits with a
+non-zero status.
 
 A unit bench on ``ths_merge`` and ``ths_window`` (``tests/unit``) measures the
 merge latency of six cycles. The project's own scripts (``scripts/``) check
@@ -785,7 +804,7 @@ what sign-off does not measure: the EM margin, the trunk rules, the
 ``clk_sys`` insertion, TopMetal2 spacing, utilization, a scan flush through
 every chain, the floorplan and scan targets, and a four-state simulation in
 which no control output is unknown after reset. Sign-off is the ``signoff``
-command with ``signoff/ths_chip.toml``.
+command with ``signoff/ths_chip_eco3.toml`` for release 1.3.
 
 Murphi models
 -------------

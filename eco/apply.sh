@@ -2,8 +2,10 @@
 # Copies the released sources into an ECO folder and applies the ECO's patches:
 #   eco/apply.sh [OUT]                ECO 1: eco/*.patch (default OUT build/eco1)
 #   eco/apply.sh --eco2 [OUT]         ECO 2: eco/*.patch, then eco/eco2/*.patch (default OUT build/eco2)
+#   eco/apply.sh --eco3 [OUT]         ECO 3: ECO 2's patches, then eco/eco3/*.patch (default OUT build/eco3)
 # With --tests-only, the last ECO's RTL patches are left out: ECO 1 applies eco/tb_*.patch alone,
-# ECO 2 applies all of ECO 1's and then eco/eco2/tb_*.patch (its cases on release 1.1's RTL).
+# ECO 2 applies all of ECO 1's and then eco/eco2/tb_*.patch (its cases on release 1.1's RTL),
+# ECO 3 all of ECO 2's and then eco/eco3/tb_*.patch (its cases on release 1.2's RTL).
 set -euo pipefail
 cd "$(dirname "$0")/.."
 eco=1
@@ -13,6 +15,7 @@ for arg in "$@"; do
   case $arg in
     --tests-only) tests_only=1 ;;
     --eco2) eco=2 ;;
+    --eco3) eco=3 ;;
     *) out=$arg ;;
   esac
 done
@@ -20,9 +23,16 @@ done
 if [ $eco = 1 ]; then
   out=${out:-build/eco1}
   if [ $tests_only = 1 ]; then patches=(eco/tb_*.patch); else patches=(eco/*.patch); fi
-else
+elif [ $eco = 2 ]; then
   out=${out:-build/eco2}
   if [ $tests_only = 1 ]; then patches=(eco/*.patch eco/eco2/tb_*.patch); else patches=(eco/*.patch eco/eco2/*.patch); fi
+else
+  out=${out:-build/eco3}
+  if [ $tests_only = 1 ]; then
+    patches=(eco/*.patch eco/eco2/*.patch eco/eco3/tb_*.patch)
+  else
+    patches=(eco/*.patch eco/eco2/*.patch eco/eco3/*.patch)
+  fi
 fi
 
 rm -rf "$out"
