@@ -1,10 +1,10 @@
 # Monsaraz-THS build and checks. Results go to build/, which may be a link.
 
 SHELL := /bin/bash
-CONFIG := signoff/ths_chip.toml
+CONFIG := signoff/ths_chip_eco3.toml
 JOBS ?= 8
 
-.PHONY: all ci print-ci-steps cases model model-eco1 model-test selftest bench latency function function-eco1 function-eco2 early floorplan-check own-checks own-checks-eco1 own-checks-eco2 signoff signoff-parallel em-ir-report em-ir-report-eco1 em-ir-report-eco2 views views-eco1 views-eco2 clean
+.PHONY: all ci print-ci-steps cases model model-eco1 model-test selftest bench latency sources function function-eco1 function-eco2 early floorplan-check own-checks own-checks-eco1 own-checks-eco2 signoff em-ir-report em-ir-report-eco1 em-ir-report-eco2 views views-eco1 views-eco2 clean
 
 all: ci
 
@@ -27,14 +27,14 @@ model-eco1:
 bench:
 	bash scripts/run_bench.sh
 
-latency:
-	bash scripts/merge_latency.sh
-
-# Sign-off of the sources: lock, design and bench (mutants from the first passing bench)
-function:
-	signoff run $(CONFIG) -j $(JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/function
+latency: sources
+	SRC=$(FLOW_SOURCES) bash scripts/merge_latency.sh
 
 include flow/flow.mk
+
+# Sign-off of the release's sources: lock, design, bench, coverage and mutants
+function: sources
+	signoff run $(CONFIG) -j $(JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 # Constraints and taps on the placed database
 early: place
@@ -48,6 +48,9 @@ selftest:
 	bash tests/own_checks/run_selftest.sh
 	python3 doc/pinout.py --check
 
+# Releases 1.1 and 1.2 (ECO 1 and ECO 2 on the routed databases of the
+# releases before them) build at commit ef1c266, with the targets below and
+# flow/eco1, flow/eco2; they are outside the build and CI from release 1.3 on.
 # ECO 1 on release 1.0: the patched sources' lock, design and bench
 ECO1_CONFIG := signoff/ths_chip_eco1.toml
 function-eco1:
@@ -61,7 +64,7 @@ function-eco2:
 	signoff run $(ECO2_CONFIG) -j $(JOBS) --only lock,design,bench --out build/signoff/function_eco2
 
 # What CI runs on every landing
-CI_STEPS := model-test selftest latency function function-eco1 function-eco2 early floorplan-check
+CI_STEPS := model-test selftest latency function early floorplan-check
 ci: $(CI_STEPS)
 
 print-ci-steps:
@@ -72,9 +75,9 @@ print-ci-steps:
 # stage's third pass (flow/backend/eco.tcl), each pass taking its targets
 # from its input database's own extraction and timing.
 FINAL = build/flow_backend/results/ihp-sg13g2/ths_chip/base_eco3
-OWN_RUN = build/signoff/ths_chip
-OWN_RTL =
-own-checks:
+OWN_RUN = build/signoff/ths_chip_eco3
+OWN_RTL = $(FLOW_SOURCES)/rtl/ths_pkg.sv $$(ls $(FLOW_SOURCES)/rtl/*.sv | grep -v '/ths_pkg.sv$$' | tr '\n' ' ')
+own-checks: sources
 	python3 scripts/check_em.py --run $(OWN_RUN)
 	python3 scripts/check_trunks.py $(FINAL)/6_final.odb
 	python3 scripts/check_signal_layers.py $(FINAL)/6_final.odb
@@ -97,56 +100,33 @@ own-checks-eco2:
 	$(MAKE) own-checks FINAL=$(ECO2_FINAL) OWN_RUN=build/signoff/ths_chip_eco2 \
 	  OWN_RTL="build/eco2/rtl/ths_pkg.sv $$(ls build/eco2/rtl/*.sv | grep -v '/ths_pkg.sv$$' | tr '\n' ' ')"
 
-# Release 1.0, release 1.1 (ECO 1 on 1.0's routed database) and release 1.2
-# (ECO 2 on 1.1's). Each ECO stage starts once its input database exists, and
-# each sign-off run once its layout exists, a slot of two is free and enough
-# memory is available (scripts/signoff_slot.sh); every stage and run is timed
-# into build/stamps/times.log, and memory is sampled into build/stamps/memory.log.
+# Release 1.3 from the RTL and every ECO's patches to GDS, its sign-off run
+# with the figures recorded, its own checks and its supply reports. Every
+# step is timed into build/stamps/times.log, and memory is sampled into
+# build/stamps/memory.log.
 SIGNOFF_JOBS ?= 4
 STAMPS = build/stamps
-ECO_MAKE = $(MAKE) -j1 -f Makefile -f flow/backend.mk -f flow/eco1/eco1.mk -f flow/eco2/eco2.mk
 TIMED = bash scripts/timed.sh $(STAMPS)/times.log
-SLOT = bash scripts/signoff_slot.sh $(STAMPS)
 
+# The sign-off run, own checks, supply reports and latency bench each run
+# even when one before them fails, and make fails if any of them did.
 signoff:
-	@mkdir -p $(STAMPS) && rm -f $(STAMPS)/*.done $(STAMPS)/signoff_last_start
+	@mkdir -p $(STAMPS)
 	bash scripts/memory_log.sh $(STAMPS)/memory.log $(STAMPS)/memory.pid
-	$(TIMED) place $(MAKE) -j1 place
-	$(TIMED) release-1.0 $(MAKE) -j1 -f Makefile -f flow/backend.mk eco
-	$(MAKE) -j4 signoff-parallel; status=$$?; kill $$(cat $(STAMPS)/memory.pid) 2>/dev/null; exit $$status
-
-signoff-parallel: $(STAMPS)/signoff_ths_chip.done $(STAMPS)/signoff_ths_chip_eco1.done $(STAMPS)/signoff_ths_chip_eco2.done
-
-$(STAMPS)/eco1.done:
-	$(TIMED) eco1-stage $(ECO_MAKE) eco1
-	@touch $@
-
-$(STAMPS)/eco2.done: $(STAMPS)/eco1.done
-	$(TIMED) eco2-stage $(ECO_MAKE) eco2
-	@touch $@
-
-$(STAMPS)/signoff_ths_chip.done:
-	$(SLOT) $(TIMED) signoff-ths_chip signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --record --out build/signoff/ths_chip
-	$(TIMED) own-checks-ths_chip $(MAKE) -j1 own-checks
-	$(TIMED) em-ir-ths_chip $(MAKE) -j1 em-ir-report
-	@touch $@
-
-$(STAMPS)/signoff_ths_chip_eco1.done: $(STAMPS)/eco1.done
-	$(SLOT) $(TIMED) signoff-ths_chip_eco1 signoff run $(ECO1_CONFIG) -j $(SIGNOFF_JOBS) --record --out build/signoff/ths_chip_eco1
-	$(TIMED) own-checks-ths_chip_eco1 $(MAKE) -j1 own-checks-eco1
-	$(TIMED) em-ir-ths_chip_eco1 $(MAKE) -j1 em-ir-report-eco1
-	@touch $@
-
-$(STAMPS)/signoff_ths_chip_eco2.done: $(STAMPS)/eco2.done
-	$(SLOT) $(TIMED) signoff-ths_chip_eco2 signoff run $(ECO2_CONFIG) -j $(SIGNOFF_JOBS) --record --out build/signoff/ths_chip_eco2
-	$(TIMED) own-checks-ths_chip_eco2 $(MAKE) -j1 own-checks-eco2
-	$(TIMED) em-ir-ths_chip_eco2 $(MAKE) -j1 em-ir-report-eco2
-	@touch $@
+	$(TIMED) place $(MAKE) -j1 place && $(TIMED) back-end $(MAKE) -j1 -f Makefile -f flow/backend.mk eco \
+	  || { kill $$(cat $(STAMPS)/memory.pid); exit 1; }
+	failed=0; \
+	$(TIMED) signoff-ths_chip_eco3 signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --record --out build/signoff/ths_chip_eco3 || failed=1; \
+	$(TIMED) own-checks $(MAKE) -j1 own-checks || failed=1; \
+	$(TIMED) em-ir $(MAKE) -j1 em-ir-report || failed=1; \
+	$(TIMED) latency $(MAKE) -j1 latency || failed=1; \
+	kill $$(cat $(STAMPS)/memory.pid) 2>/dev/null; exit $$failed
 
 # Supply reports per rail from the whole sign-off run, for the hand-off
 RUN_LABEL ?= final
 em-ir-report:
-	python3 scripts/power_report.py --run build/signoff/ths_chip --label $(RUN_LABEL) --out runs/em_ir
+	python3 scripts/power_report.py --run build/signoff/ths_chip_eco3 --config $(CONFIG) \
+	  --label $(RUN_LABEL) --out runs/em_ir_eco3
 
 ECO1_LABEL ?= final
 em-ir-report-eco1:
@@ -160,8 +140,8 @@ em-ir-report-eco2:
 
 include flow/views.mk
 
-# Hand-off views of the ECOs' layouts
-views: views-eco1 views-eco2
+# Hand-off views of release 1.3, and of the ECOs' layouts at ef1c266
+views: build/views/readback.log
 views-eco1:
 	$(MAKE) build/views_eco1/readback.log VIEWS=build/views_eco1 VIEWS_FINAL=$(ECO1_FINAL) \
 	  VIEWS_SIGNOFF=build/signoff/ths_chip_eco1

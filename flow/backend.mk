@@ -62,7 +62,9 @@ BACKEND_RESULTS = $(BACKEND_WORK)/results/ihp-sg13g2/ths_chip/$(BACKEND_VARIANT)
 BACKEND_REPORTS = $(BACKEND_WORK)/reports/ihp-sg13g2/ths_chip/$(BACKEND_VARIANT)
 BACKEND_LOGS = $(BACKEND_WORK)/logs/ihp-sg13g2/ths_chip/$(BACKEND_VARIANT)
 BACKEND_CONFIG = $(BACKEND_WORK)/config.mk
-BACKEND_CORES ?= 8
+# The databases repeat exactly only at the same thread count: releases 1.0 to
+# 1.2 were built at 8, release 1.3 at 12
+BACKEND_CORES ?= 12
 ECO_VARIANT ?= $(BACKEND_VARIANT)_eco
 KIT_SCRIPTS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
 

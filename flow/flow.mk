@@ -10,9 +10,14 @@ FLOW_REPORTS = $(FLOW_WORK)/reports/ihp-sg13g2/ths_chip/$(FLOW_VARIANT)
 FLOW_SDC = $(FLOW_DIR)/sdc/ths_chip_func.sdc
 PLACED_ODB = $(FLOW_RESULTS)/3_6_place_repair_timing.odb
 
+# The release's sources: the RTL with every ECO's patches applied (eco/apply.sh)
+FLOW_SOURCES ?= build/eco3
+FLOW_SOURCE_FILES = $$(ls $(abspath $(FLOW_SOURCES))/rtl/*.sv | sort | tr '\n' ' ')
+
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
        DESIGN_CONFIG=$(abspath $(FLOW_DIR)/config.mk) \
-       WORK_HOME=$(abspath $(FLOW_WORK)) FLOW_VARIANT=$(FLOW_VARIANT)
+       WORK_HOME=$(abspath $(FLOW_WORK)) FLOW_VARIANT=$(FLOW_VARIANT) \
+       VERILOG_FILES="$(FLOW_SOURCE_FILES)"
 
 # The flow tracks its own inputs but not the hook scripts: a database older
 # than one of its hooks is removed, and the flow rebuilds it and what follows.
@@ -38,17 +43,25 @@ PLACE_REPORT = PLACED_ODB=$(PLACED_ODB) PLACE_REPORTS=$(FLOW_REPORTS) \
   openroad -no_init -no_splash -threads 4 -exit $(FLOW_DIR)/place_report.tcl \
   > $(FLOW_REPORTS)/place_report.log 2>&1 || (tail -20 $(FLOW_REPORTS)/place_report.log; exit 1)
 
-.PHONY: synth floorplan place place-report flow-clean
+.PHONY: sources synth floorplan place place-report flow-clean
 
-synth:
+# The copy is written again only when a source or patch changes, so that the
+# flow keeps its synthesis otherwise
+$(FLOW_SOURCES)/design.json: eco/apply.sh $(wildcard eco/*.patch eco/eco2/*.patch eco/eco3/*.patch) \
+  $(wildcard rtl/*.sv tb/*.sv tb/*.svh model/murphi/*) design.json
+	bash eco/apply.sh --eco3 $(FLOW_SOURCES)
+
+sources: $(FLOW_SOURCES)/design.json
+
+synth: $(FLOW_SOURCES)/design.json
 	$(ORFS) synth
 
-floorplan:
+floorplan: $(FLOW_SOURCES)/design.json
 	$(fresh_sdc)
 	$(call stale,2_1_floorplan.odb,$(FLOW_DIR)/config.mk $(FLOW_DIR)/floorplan.json $(FLOW_DIR)/core_area.tcl $(FLOW_DIR)/tracks.tcl $(FLOW_DIR)/fastroute.tcl $(FLOW_DIR)/scan.tcl)
 	$(call stale,2_2_floorplan_macro.odb,$(FLOW_DIR)/floorplan.json)
 	$(call stale,2_3_floorplan_tapcell.odb,$(FLOW_DIR)/rows.tcl)
-	$(call stale,2_4_floorplan_pdn.odb,$(FLOW_DIR)/pad_straps.tcl)
+	$(call stale,2_4_floorplan_pdn.odb,$(FLOW_DIR)/pdn.tcl $(FLOW_DIR)/pad_straps.tcl)
 	$(ORFS) floorplan
 
 # Placement, then setup repair on the placed database: the flow itself repairs

@@ -14,14 +14,22 @@
 # wide. Its corners hold 8 x 8 TopVia2 cuts (224 mA). The pad entries are
 # 20 um straps, added after the grid (pad_straps.tcl).
 #
-# Mesh. TopMetal1 and TopMetal2 straps 4 um wide repeat every 100 um for each
-# rail. A strap feeds the cells of its 100 um band, at most 6 mA over a 2.2 mm
-# core (9 mA at 250 mW), against 21 mA that it may carry. A TopVia2 crossing
-# holds 2 x 2 cuts (14 mA).
+# Mesh. TopMetal1 straps 2 um wide repeat every 50 um for each rail, and
+# TopMetal2 straps 4 um wide every 100 um. A TopMetal1 strap feeds the cells of
+# its 50 um band, at most 3 mA over a 2.2 mm core (4.5 mA at 250 mW), against
+# 10.5 mA that it may carry, and it meets a TopMetal2 strap of its net every
+# 100 um. A TopVia2 crossing holds two cuts (7 mA).
 #
-# Rails. Metal1 followpins of 0.44 um carry 0.15 mA. Between two straps of its
-# net a rail feeds 50 um of cells on each side, about 14 uA at the mean
-# density, and each stack to TopMetal1 holds seven cuts or more a level (1 mA).
+# Rails. Metal1 followpins of 0.44 um carry 0.15 mA, and they bind the grid.
+# Between two straps of its net a rail feeds 25 um of cells on each side,
+# about 7 uA at the mean density, but many times that next to the clock
+# buffers and where a macro's halo cuts a rail so that one stack feeds it.
+# With straps every 100 um the worst rail at the full-rate workload is
+# estimated at 87 % of the derated limit (release 1.2's 51.5 % scaled to the
+# full-rate power), which is why they stand 50 um apart. At
+# 2 um the straps' via stacks take as many Metal2 to Metal5 tracks as 4 um
+# straps every 100 um would. Each stack to TopMetal1 holds five cuts a level
+# up to Via4 and one TopVia1 cut (0.49 mA).
 #
 # Memories. A stream buffer that reads in every core cycle draws 26 pJ at
 # 120 MHz, 3.1 mW or 2.6 mA, the most of the three kinds. Every memory stands
@@ -53,7 +61,7 @@ define_pdn_grid -name core -voltage_domains CORE -pins {TopMetal1 TopMetal2}
 add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths 16.0 -spacings 5.0 \
   -core_offsets 5.0
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
-add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -pitch 100.0 -spacing 46.0 -offset 20.0 \
+add_pdn_stripe -grid core -layer TopMetal1 -width 2.0 -pitch 50.0 -spacing 23.0 -offset 20.0 \
   -extend_to_core_ring
 add_pdn_stripe -grid core -layer TopMetal2 -width 4.0 -pitch 100.0 -spacing 46.0 -offset 20.0 \
   -extend_to_core_ring

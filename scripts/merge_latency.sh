@@ -3,6 +3,8 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
+# Sources from SRC (default the checkout), such as the folder that eco/apply.sh writes
+src=${SRC:-.}
 limit=6
 out=build/merge_latency
 kit=${PDK_ROOT:?PDK_ROOT is not set}/ihp-sg13g2/libs.ref
@@ -18,8 +20,8 @@ mkdir -p "$out"
 verilator --binary --timing --timescale 1ns/1ps --assert -j 4 -Wno-fatal -Wno-lint -Wno-style \
   +define+FUNCTIONAL \
   --top-module merge_latency_tb -Mdir "$out/obj" -o merge_latency_tb \
-  rtl/ths_pkg.sv rtl/ths_sync.sv rtl/ths_clock_gate.sv rtl/ths_sram_2p_256x32.sv \
-  rtl/ths_stream_buffer.sv rtl/ths_merge.sv rtl/ths_window_pick.sv rtl/ths_window.sv \
+  "$src"/rtl/ths_pkg.sv "$src"/rtl/ths_sync.sv "$src"/rtl/ths_clock_gate.sv "$src"/rtl/ths_sram_2p_256x32.sv \
+  "$src"/rtl/ths_stream_buffer.sv "$src"/rtl/ths_merge.sv "$src"/rtl/ths_window_pick.sv "$src"/rtl/ths_window.sv \
   tests/unit/merge_latency_tb.sv \
   "$kit/sg13g2_stdcell/verilog/sg13g2_udp.v" "$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v" \
   "$kit/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" \

@@ -359,14 +359,9 @@ proc trunk::build {} {
     lappend taps $tap
   }
 
-  # clk_ring: a stock tree from one tap at its registers. The inverter of
-  # the falling-edge ring_out register stays on the pad's net, so that the
-  # output leaves early in the half period that the port allows it.
+  # clk_ring: a stock tree from one tap at its registers
   set root [dict get $roots clk_ring]
-  set moved {}
-  foreach iterm [sinks $root] {
-    if {![regexp {_inv_} [[[$iterm getInst] getMaster] getName]]} { lappend moved $iterm }
-  }
+  set moved [sinks $root]
   set ring_tap [run clk_ring_tap $root [free_point [centroid $moved]]]
   move_sinks $moved $ring_tap
   lappend taps $ring_tap
