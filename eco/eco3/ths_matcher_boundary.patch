@@ -12,7 +12,15 @@
  module ths_matcher
    import ths_pkg::*;
  (
-@@ -137,7 +138,9 @@
+@@ -62,6 +63,7 @@
+ 
+   // Active configuration
+   logic        cfg_load;
++  logic        fill_apply;
+   logic [11:0] cfg_active_pre;
+   logic [11:0] cfg_active_post;
+   logic [15:0] cfg_active_timeout;
+@@ -137,7 +139,9 @@
    logic                    head_early;
    logic                    head_inside;
    logic                    head_own_boundary;
@@ -22,7 +30,7 @@
  
    // Calorimeter time and fill state
    logic                    cal_time_load;
-@@ -165,6 +168,7 @@
+@@ -165,6 +169,7 @@
    logic                    candidate_timeout;
    logic                    fill_active;
    logic                    fill_found;
@@ -30,7 +38,31 @@
    logic                    fill_lost;
    logic                    fill_done;
    logic                    fill_free;
-@@ -417,6 +421,12 @@
+@@ -185,8 +190,12 @@
+   logic [9:0]              crystal_field;
+ 
+   // Active configuration. cfg_applied reports apply-flagged markers only, and the
+-  // configuration copy reports its own applies at once.
+-  assign cfg_load = cfg_apply_now || (fill_done && item_apply);
++  // configuration copy reports its own applies at once. A marker that a later
++  // boundary ends was queued before a sys reset, whose end applied the update
++  // at once, so its apply flag is stale and a newer update must wait for its
++  // own marker.
++  assign fill_apply = fill_done && item_apply && !fill_passed;
++  assign cfg_load = cfg_apply_now || fill_apply;
+ 
+   // Flops with a reset value stay on the free clock. A reset that is already
+   // low at time zero has no edge, so a flop behind a closed gate would miss it
+@@ -203,7 +212,7 @@
+         cfg_active_post <= cfg_next.cal_post;
+         cfg_active_timeout <= cfg_next.cal_timeout;
+       end
+-      cfg_applied <= fill_done && item_apply;
++      cfg_applied <= fill_apply;
+     end
+   end
+ 
+@@ -417,6 +426,12 @@
    assign head_inside = !head_boundary && ({1'b0, head_time} <= item_high);
    assign head_own_boundary = head_boundary && (head_word[47:40] == expected_fill);
  
@@ -43,7 +75,7 @@
    // Waiting on an empty buffer
    assign buffer_waiting = buffer_empty && !write_issue;
    assign cal_passed = {1'b0, cal_time} > item_high;
-@@ -448,9 +458,10 @@
+@@ -448,9 +463,10 @@
    // Fill marker outcomes
    assign fill_active = item_valid && item_is_fill;
    assign fill_found = fill_active && head_loaded && head_own_boundary;
@@ -56,7 +88,7 @@
    assign fill_timeout = fill_done && fill_lost && !cal_silent;
  
    assign free = candidate_free || fill_free;
-@@ -460,7 +471,7 @@
+@@ -460,7 +476,7 @@
    always_comb begin
      cal_time_load = 1'b1;
      cal_time_next = inbound_time;
@@ -65,7 +97,7 @@
        cal_time_next = '0;
      end else if (write_issue && inbound_boundary) begin
        cal_time_next = '0;
-@@ -491,7 +502,7 @@
+@@ -491,7 +507,7 @@
          cal_silent <= 1'b1;
        end
        if (fill_done) begin
