@@ -4,7 +4,7 @@ SHELL := /bin/bash
 CONFIG := signoff/ths_chip_eco3.toml
 JOBS ?= 8
 
-.PHONY: all ci print-ci-steps cases model model-eco1 model-test selftest bench latency sources function function-eco1 function-eco2 early floorplan-check own-checks own-checks-eco1 own-checks-eco2 signoff em-ir-report em-ir-report-eco1 em-ir-report-eco2 views views-eco1 views-eco2 clean
+.PHONY: all ci print-ci-steps cases model model-eco1 model-test selftest bench latency sources function function-eco1 function-eco2 early floorplan-check own-checks own-checks-eco1 own-checks-eco2 signoff pictures em-ir-report em-ir-report-eco1 em-ir-report-eco2 views views-eco1 views-eco2 clean
 
 all: ci
 
@@ -120,7 +120,14 @@ signoff:
 	$(TIMED) own-checks $(MAKE) -j1 own-checks || failed=1; \
 	$(TIMED) em-ir $(MAKE) -j1 em-ir-report || failed=1; \
 	$(TIMED) latency $(MAKE) -j1 latency || failed=1; \
+	$(TIMED) pictures $(MAKE) -j1 pictures || failed=1; \
 	kill $$(cat $(STAMPS)/memory.pid) 2>/dev/null; exit $$failed
+
+# Layout pictures of the routed chip for the run record
+pictures:
+	PICTURE_ODB=$(FINAL)/6_final.odb PICTURE_DIR=runs PICTURE_PREFIX=eco3 QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -exit flow/backend/picture.tcl > build/picture.log 2>&1 \
+	  || { tail -20 build/picture.log; exit 1; }
 
 # Supply reports per rail from the whole sign-off run, for the hand-off
 RUN_LABEL ?= final

@@ -7,9 +7,10 @@ limits and mode changes, and budgets) and found DR-01 to DR-12. A second
 review worked concrete cases through the revised plan and found DR-13 to
 DR-18. DR-19 concerns the check field that the fix of DR-13 brought in, and
 DR-20 to DR-22 were found by probes and runs after the RTL was written, and
-DR-23 and DR-24 after release 1.0, whose RTL stays frozen; ECO 1 fixes
-DR-23 and ECO 2 fixes DR-24. The fixes are part of the design that the
-interface notes and the specification describe.
+DR-23 to DR-28 after release 1.0, whose RTL stays frozen; ECO 1 fixes
+DR-23, ECO 2 fixes DR-24, and ECO 3 with release 1.3's new layout fixes DR-25
+to DR-28. The fixes are part of the design that the interface notes and the
+specification describe.
 
 The first review also recomputed and found sound the pad count and sides (93
 pads, 22, 22, 21 and 28), the macro area of 0.99 mm2, the link, merge and DAQ
@@ -311,6 +312,56 @@ Findings
      - open in releases 1.0 and 1.1 (the ``reset_core`` run of ECO 2's bench
        fails there with five lines); closed in ECO 2, whose sign-off runs r18
        and r19 passed the bench, 17 of 17 (runs/eco2.rst)
+   * - DR-25
+     - Records at a full record FIFO with ``daq_ready`` high: 16,000 one-hit
+       candidates at 25 Mhit/s. A record that is to be dropped waits for the
+       cycle in which the read ahead takes the SRAM port, so the crossing
+       drains five records in six ``clk_sys`` cycles, the backlog stops the
+       matcher and the merge, and 590 hits are lost in ``overflow_drops``
+       (specification, Rates; interface notes, Records).
+     - high
+     - ECO 3 (``eco/eco3/ths_readout_drop.patch``): a record without room is
+       taken from the crossing in any cycle, since a drop needs no port.
+     - ECO 3's bench, ``record_overload`` at the end of the ``limits`` run
+     - open in releases 1.0 to 1.2; closed in release 1.3
+   * - DR-26
+     - A sys reset while fill 2's marker waits for its boundary, with
+       ``cal_timeout`` 0. The receiver restarts and the next boundary carries
+       fill 3's number, so the marker waits for ever, the matcher frees every
+       later boundary, no record leaves and hits are lost once the queue is
+       full (interface notes, Resets and Calorimeter port).
+     - high
+     - ECO 3 (``eco/eco3/ths_matcher_boundary.patch``): a boundary 1 to 127
+       fills later ends a marker's wait without being freed and without the
+       discard state, and such a marker neither loads nor reports the
+       configuration, which the reset's end has applied.
+     - ECO 3's bench, ``matcher_after_sys_reset`` in the ``reset_sys`` run
+     - open in releases 1.0 to 1.2; closed in release 1.3
+   * - DR-27
+     - Four status reads with a domain held in soft reset. ``snapshot_done``
+       compares the acknowledge, cleared by the domain's reset, with a request
+       toggle that no soft reset clears, so it reads 1 in the read after an
+       even number of triggers, with every counter 0 (interface notes, Where
+       requests meet).
+     - medium
+     - ECO 3 (``eco/eco3/ths_snapshot_done.patch``): request and acknowledge
+       follow the pad reset; in reset the acknowledge is held unequal to the
+       request, and a trigger in reset is owed a copy, taken in the first
+       cycle after it.
+     - ECO 3's bench, ``snapshot_in_reset`` at the end of the ``reset_sys`` run
+     - open in releases 1.0 to 1.2; closed in release 1.3
+   * - DR-28
+     - The supply EM check at the ``fill_start`` run's average: 19 full-rate
+       frames of about 30 us in a 147 us run, so release 1.2's worst Metal1
+       rail (51.5 % of the derated limit) comes to about 87 % scaled to the
+       full-rate power (requirements, peak workload).
+     - high
+     - Power, drop and grid currents over the full-rate frames only, between
+       the two times that ``fill_start`` prints; TopMetal1 straps every 50 um,
+       so a rail feeds 25 um of cells on each side; release 1.3 is laid out
+       anew for it.
+     - release 1.3's sign-off run and ``scripts/check_em.py``
+     - open in releases 1.0 to 1.2; see release 1.3's run record
 
 Runs behind the table
 ---------------------

@@ -288,7 +288,9 @@ the fill trailer and then switches the configuration if its apply flag is
 set. A boundary of a later fill also ends the marker's wait, since the
 awaited one can then never come (after a sys reset the receiver restarts with
 the next fill's number). The marker frees the buffer up to that boundary and
-leaves it for the later fill's marker, with no timeout and no discard. Fill
+leaves it for the later fill's marker, with no timeout and no discard, and
+it neither loads nor reports the configuration, which the reset's end has
+applied. Fill
 numbers are 8 bits and wrap, so a boundary 1 to 127 fills ahead counts as
 later and an older one is freed. Records leave on a 64-bit valid and ready
 interface to the readout and are never dropped in the core.

@@ -215,7 +215,7 @@ diff -ruN a/tb/ths_tb_overload.svh b/tb/ths_tb_overload.svh
 diff -ruN a/tb/ths_tb_soft_reset.svh b/tb/ths_tb_soft_reset.svh
 --- a/tb/ths_tb_soft_reset.svh
 +++ b/tb/ths_tb_soft_reset.svh
-@@ -0,0 +1,160 @@
+@@ -0,0 +1,281 @@
 +// Matcher and status snapshots across soft resets
 +
 +localparam int HANG_FILLS = 4;
@@ -318,10 +318,131 @@ diff -ruN a/tb/ths_tb_soft_reset.svh b/tb/ths_tb_soft_reset.svh
 +  expect_records({step, ", from fill 2's fill_sync on"}, first, expected, 10000.0);
 +endtask
 +
++// update_rejected and config_pending come from Capture-DR, so the read does not wait for the
++// snapshot. A value of -1 is not checked.
++task automatic expect_update_flags(input string step, input int rejected, input int pending);
++  scan_t flags;
++  ring_read(IR_STATUS_CORE, 0, 3, flags);
++  if (rejected >= 0 && flags[1] !== 1'(rejected))
++    fail($sformatf("%s: update_rejected is %b, expected %0d", step, flags[1], rejected));
++  if (pending >= 0 && flags[2] !== 1'(pending))
++    fail($sformatf("%s: config_pending is %b, expected %0d", step, flags[2], pending));
++endtask
++
++// The end-of-fill word that cal_skip_eof held back at the last fill_sync
++task automatic late_end_of_fill();
++  cal_push({8'(fills[fill_index - 1].chip_number), 14'h0, 16'h0, 10'h3FD});
++endtask
++
++// One configuration per fill across a sys reset. An update of cal_post to 300 is pending when
++// fill 2's apply-flagged marker stops in the matcher, and the end of the reset applies it at once.
++// The next update (cal_post 50) is written after fill 3's fill_sync, before fill 3's boundary ends
++// the old marker's wait. That marker must neither load it nor report it applied, so fill 3 keeps
++// cal_post 300 and the update stays pending until the matcher has finished fill 4's marker.
++task automatic matcher_sys_reset_update();
++  bench_config_t value;
++  bench_config_t across;
++  bench_config_t later;
++  bench_config_t refused;
++  logic [188:0] word;
++  logic [63:0] expected [$];
++  string step;
++  int first;
++  step = "matcher_after_sys_reset, update after the reset";
++  value = default_config();
++  value.min_size = 5'd1;
++  value.assoc_window = 12'd20;
++  value.straw_distance = 4'd0;
++  value.dead_timeout = 16'd0;
++  value.cal_timeout = 16'd0;
++  value.cal_post = 12'd200;
++  start_directed(value, 1'b1);
++  check_directed = 1'b0;
++  cal_far_marker = 1'b1;
++  first = record_log.size();
++  next_fill();
++  hang_hits(1000);
++  wait_ns(10000.0);
++  hang_expect(expected, 1000);
++  expect_records({step, ", fill 1"}, first, expected, 0.0);
++
++  // cal_post 300 pending at fill 2's fill_sync, then the reset while fill 2's marker waits
++  across = value;
++  across.cal_post = 12'd300;
++  write_config(across);
++  expect_update_flags({step, ", cal_post 300 written in fill 1"}, 0, 1);
++  first = record_log.size();
++  cal_skip_eof = 1'b1;
++  next_fill();
++  cal_skip_eof = 1'b0;
++  while (sys_cycle < fills[fill_index].start_cycle + 30)
++    @(posedge clk_sys);
++  soft_reset_set(1'b0, 1'b1);
++  soft_reset_clear();
++  wait (cal_hold === 1'b0);
++  wait_until(last_reset_end + RESET_TAIL_NS);
++  expect_update_flags({step, ", after the reset"}, 0, 0);
++
++  // cal_post 50 after fill 3's fill_sync, with fill 3's boundary held back until it is accepted
++  cal_skip_eof = 1'b1;
++  next_fill();
++  cal_skip_eof = 1'b0;
++  later = across;
++  later.cal_post = 12'd50;
++  write_config(later);
++  expect_update_flags({step, ", cal_post 50 written in fill 3"}, 0, 1);
++
++  // With cal_post 300 the window of the candidate ending at 2001 reaches 2301, so the cluster at
++  // 2101 matches it
++  late_end_of_fill();
++  cal_push(cluster_word(2101, 'h123, 5));
++  cal_push(CAL_FAR_MARKER);
++  hang_hits(2000);
++  expected.delete();
++  expected.push_back(trailer_word(1, 3, 2, 0));
++  expected.push_back(trailer_word(2, 0, 0, 0));
++  expected.push_back(candidate_word(1'b1, 2, 2001, 1, 'h123, 5));
++  expected.push_back(candidate_word(1'b0, 1, 2500, 0, 0, 0));
++  expect_records({step, ", fill 3"}, first, expected, 10000.0);
++
++  // Fill 4's marker waits for its boundary, so cal_post 50 is still pending and cal_post 10 refused
++  first = record_log.size();
++  cal_skip_eof = 1'b1;
++  next_fill();
++  cal_skip_eof = 1'b0;
++  wait_ns(2000.0);
++  expect_update_flags({step, ", fill 4's marker waiting"}, 0, 1);
++  refused = later;
++  refused.cal_post = 12'd10;
++  write_config(refused);
++  expect_update_flags({step, ", cal_post 10 written in fill 4"}, 1, 1);
++  read_config(word);
++  if (word !== config_word(later))
++    fail($sformatf("%s, fill 4: CONFIG reads back %h, expected the cal_post 50 word %h", step, word, config_word(later)));
++
++  // With cal_post 50 the cluster at 2101 is later than the first candidate's window [1961, 2051].
++  // The one at 2520 is inside the second's [2460, 2550], but not inside it with cal_post 10.
++  late_end_of_fill();
++  cal_push(cluster_word(2101, 'h124, 6));
++  cal_push(cluster_word(2520, 'h125, 7));
++  cal_push(CAL_FAR_MARKER);
++  hang_hits(2000);
++  wait_ns(2000.0);
++  expect_update_flags({step, ", fill 4's marker finished"}, -1, 0);
++  next_fill();
++  expected.delete();
++  expected.push_back(trailer_word(3, 3, 2, 0));
++  expected.push_back(candidate_word(1'b0, 2, 2001, 1, 0, 0));
++  expected.push_back(candidate_word(1'b1, 1, 2500, 0, 'h125, 7));
++  expected.push_back(trailer_word(4, 3, 2, 0));
++  expect_records({step, ", fills 4 and 5"}, first, expected, 10000.0);
++endtask
++
 +task automatic test_matcher_after_sys_reset();
 +  stop_on_error = 1'b0;
 +  matcher_sys_reset(1'b0);
 +  matcher_sys_reset(1'b1);
++  matcher_sys_reset_update();
 +endtask
 +
 +// A typical read of a domain's status while that domain is held in reset. The held copy and
