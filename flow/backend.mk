@@ -47,6 +47,7 @@ export ANTENNA_RATIO_MARGIN = 30
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 # The flow passes FILL_CELLS to its route stage only; the hooks read this copy
 export BACKEND_FILL_CELLS = $(FILL_CELLS)
+export PRE_DETAIL_ROUTE_TCL = $(BACKEND_SCRIPTS)/pre_detail_route.tcl
 export POST_DETAIL_ROUTE_TCL = $(BACKEND_SCRIPTS)/post_detail_route.tcl
 
 # Final stage: fill and seal ring are added to the GDS, not the database
@@ -74,7 +75,7 @@ BACKEND_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 CTS_INPUTS = $(BACKEND_MK) $(BACKEND_SDC_SOURCE) $(addprefix $(BACKEND_FLOW)/backend/,scan_stitch.tcl cts.tcl post_cts.tcl report.tcl set_rc.tcl)
 ROUTE_INPUTS = $(BACKEND_FLOW)/backend/post_global_route.tcl $(BACKEND_FLOW)/backend/set_rc.tcl $(BACKEND_FLOW)/fastroute.tcl
-DETAIL_INPUTS = $(BACKEND_FLOW)/backend/post_detail_route.tcl
+DETAIL_INPUTS = $(BACKEND_FLOW)/backend/pre_detail_route.tcl $(BACKEND_FLOW)/backend/post_detail_route.tcl
 GDS_INPUTS = $(BACKEND_FLOW)/backend/finish_gds.py
 BACKEND_SDC_SOURCE = $(BACKEND_FLOW)/sdc/ths_chip_func.sdc
 

@@ -80,8 +80,10 @@ def trace(block, start):
         if net in trunk or len(trunk) == DEPTH:
             raise CheckError(f"the trace from {start} does not end")
         trunk.append(net)
+        # An antenna diode on a trunk wire is no branch
         loads = [iterm for iterm in net.getITerms()
-                 if iterm.getIoType() == "INPUT" and iterm.getSigType() not in ("POWER", "GROUND")]
+                 if iterm.getIoType() == "INPUT" and iterm.getSigType() not in ("POWER", "GROUND")
+                 and iterm.getInst().getMaster().getType() != "CORE_ANTENNACELL"]
         if len(loads) != 1 or not is_buffer(loads[0].getInst()):
             return trunk
         output = signal_terms(loads[0].getInst().getMaster(), "OUTPUT")[0]

@@ -1,5 +1,10 @@
 # Router violations and antennas after detailed routing
 
+# Trunk nets dont_touch again (pre_detail_route.tcl)
+foreach name $::released_trunk_nets {
+  [[ord::get_db_block] findNet $name] setDoNotTouch 1
+}
+
 source $::env(BACKEND_SCRIPTS)/report.tcl
 set channel [open $::env(REPORTS_DIR)/5_2_route_backend.rpt w]
 
