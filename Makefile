@@ -24,8 +24,8 @@ model-eco1:
 	SRC=build/eco1 MURPHI_BUILD=build/murphi_eco1 bash model/murphi/run.sh
 
 # Bench and unit benches
-bench:
-	bash scripts/run_bench.sh
+bench: sources
+	SRC=$(FLOW_SOURCES) BENCH_BUILD=build/bench bash scripts/run_bench.sh
 
 latency: sources
 	SRC=$(FLOW_SOURCES) bash scripts/merge_latency.sh
@@ -72,9 +72,9 @@ print-ci-steps:
 
 # Whole chip to GDS, the sign-off run with its figures recorded, and the own
 # checks of the layout (hours; outside CI). The layout judged is the ECO
-# stage's third pass (flow/backend/eco.tcl), each pass taking its targets
+# stage's fourth pass (flow/backend/eco.tcl), each pass taking its targets
 # from its input database's own extraction and timing.
-FINAL = build/flow_backend/results/ihp-sg13g2/ths_chip/base_eco3
+FINAL = build/flow_backend/results/ihp-sg13g2/ths_chip/base_eco4
 OWN_RUN = build/signoff/ths_chip_eco3
 OWN_RTL = $(FLOW_SOURCES)/rtl/ths_pkg.sv $$(ls $(FLOW_SOURCES)/rtl/*.sv | grep -v '/ths_pkg.sv$$' | tr '\n' ' ')
 own-checks: sources

@@ -236,7 +236,36 @@ $(ECO3_RESULTS)/6_final.odb $(ECO3_RESULTS)/6_1_merged.gds: $(ECO3_RESULTS)/6_1_
 $(ECO3_RESULTS)/6_final.gds: $(ECO3_RESULTS)/6_1_merged.gds $(GDS_INPUTS)
 	$(call finish_gds,$<,$@,$(ECO3_LOGS))
 
-eco: $(ECO3_RESULTS)/6_final.gds
+# Fourth pass, alike, on the third's result, with the slew step (3d) as well:
+# r21's third pass left a gate into 203 fF whose slew broke two pins' limits
+# at the slow corner, on paths with 30 ns of setup slack. Cells of this pass
+# are named eco4_*.
+ECO4_VARIANT ?= $(ECO_VARIANT)4
+ECO4_RESULTS = $(BACKEND_WORK)/results/ihp-sg13g2/ths_chip/$(ECO4_VARIANT)
+ECO4_LOGS = $(BACKEND_WORK)/logs/ihp-sg13g2/ths_chip/$(ECO4_VARIANT)
+ECO4_TARGETS = $(BACKEND_WORK)/reports/ihp-sg13g2/ths_chip/$(ECO3_VARIANT)/eco_targets
+ECO4_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(abspath $(BACKEND_CONFIG)) WORK_HOME=$(abspath $(BACKEND_WORK)) \
+  FLOW_VARIANT=$(ECO4_VARIANT) NUM_CORES=$(BACKEND_CORES)
+
+$(ECO4_TARGETS)/done: $(ECO3_RESULTS)/6_final.odb $(BACKEND_FLOW)/backend/routed_timing.tcl
+	@rm -f $@
+	$(call routed_timing,$(abspath $<),$(ECO4_TARGETS))
+	@touch $@
+
+$(ECO4_RESULTS)/6_1_fill.odb: $(ECO3_RESULTS)/6_final.odb $(ECO4_TARGETS)/done $(BACKEND_FLOW)/backend/eco.tcl
+	@mkdir -p $(dir $@) $(ECO_OBJECTS)/$(ECO4_VARIANT)
+	cp -r $(ECO_OBJECTS)/$(BACKEND_VARIANT)/. $(ECO_OBJECTS)/$(ECO4_VARIANT)/
+	ECO_SOURCE=$(abspath $(ECO3_RESULTS)/6_final.odb) ECO_TARGETS=$(abspath $(ECO4_TARGETS)) ECO_PREFIX=eco4 ECO_SKEW_ROUTED=1 ECO_GATE_REPEATERS=1 ECO_SLEW_REPAIR=1 \
+	  $(ECO4_ORFS) run RUN_SCRIPT=$(abspath $(BACKEND_FLOW)/backend/eco.tcl) RUN_LOG_NAME_STEM=6_0_eco
+
+$(ECO4_RESULTS)/6_final.odb $(ECO4_RESULTS)/6_1_merged.gds: $(ECO4_RESULTS)/6_1_fill.odb
+	$(ECO4_ORFS) do-6_report do-gds
+
+$(ECO4_RESULTS)/6_final.gds: $(ECO4_RESULTS)/6_1_merged.gds $(GDS_INPUTS)
+	$(call finish_gds,$<,$@,$(ECO4_LOGS))
+
+eco: $(ECO4_RESULTS)/6_final.gds
 
 # Timing of a routed database on its own extraction, at sign-off's corners,
 # modes and derates, one session each. The database is taken as it stands,

@@ -4,9 +4,9 @@ patience = 4
 
 # Release 1.3: the RTL with the patches of ECO 1, ECO 2 and ECO 3 applied
 # (eco/apply.sh --eco3), laid out anew by the flow; the layout judged is the
-# ECO stage's third pass (variant base_eco3)
+# ECO stage's fourth pass (variant base_eco4)
 [vars]
-variant = "base_eco3"
+variant = "base_eco4"
 
 [files]
 synth = "build/flow/results/ihp-sg13g2/ths_chip/base/1_2_yosys.v"

@@ -34,6 +34,8 @@ namespace eval eco {
   # With ECO_DRY_RUN=1 the edits are made and their estimated effect is
   # reported, but nothing is legalized, routed or written
   variable dry_run [setting ECO_DRY_RUN 0]
+  # Nets whose slew breaks a load pin's limit at the slow corner get a buffer
+  variable slew_repair [setting ECO_SLEW_REPAIR 0]
   # Names of the cells a round adds start with this
   variable prefix [setting ECO_PREFIX eco]
   variable channel ""
@@ -442,6 +444,70 @@ dict for {endpoint slack} $failing {
 }
 eco::line "ECO 3b: $split slow stages given a buffer"
 eco::summary "after 3b (slow stages)"
+
+# ---------------------------------------------------------------------------
+# 3d. With ECO_SLEW_REPAIR: a net whose slew at the slow corner breaks a load
+# pin's limit, off every failing path. Run r21's third pass left
+# sg13g2_xnor2_1 into 203 fF of wire (2.58 ns, limit 2.51), and the
+# sg13g2_a21oi_1 behind it passed 0.69 ns on to an SRAM data input (limit
+# 0.60); setup had 30 ns to spare there, so no step above saw it. A buffer
+# beside the driver takes the net's loads, as in step 3b; a net into a macro
+# gets a larger size of its driver instead. Pad pins face the board and
+# clock nets are left to step 5.
+
+proc eco::slew_violators {} {
+  set pins {}
+  foreach text [split [report::capture report_check_types -max_slew -violators] "\n"] {
+    if {[regexp {^(\S+)\s+[-0-9.e]+\s+[-0-9.e]+\s+(-[0-9.e]+) \(VIOLATED\)} $text -> pin slack]} {
+      if {[string match u_pad_* $pin] || [lsearch -exact $pins $pin] >= 0} continue
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+set slew_fixed 0
+if {$eco::slew_repair} {
+  set drivers {}
+  foreach pin [eco::slew_violators] {
+    set net [get_nets -of_objects [get_pins $pin]]
+    if {[dict exists $trunk_nets [get_full_name $net]] || [[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} continue
+    foreach driver [get_pins -of_objects $net -filter "direction==output"] {
+      set name [get_full_name $driver]
+      if {[lsearch -exact $drivers $name] < 0} { lappend drivers $name }
+    }
+  }
+  foreach driver $drivers {
+    set master [eco::master_of $driver]
+    if {![string match sg13g2_* $master]} continue
+    set net [get_nets -of_objects [get_pins $driver]]
+    set cap [expr {[$net capacitance $slow max] * 1e15}]
+    set loads {}
+    set macro 0
+    foreach load [get_pins -of_objects $net -filter "direction==input"] {
+      lappend loads [get_full_name $load]
+      if {[string match RM_* [eco::master_of [get_full_name $load]]]} { set macro 1 }
+    }
+    if {[llength $loads] == 0} continue
+    if {$macro} {
+      set larger [regsub {_[0-9]+$} $master {_2}]
+      set cell [[ord::get_db] findMaster $larger]
+      if {$larger eq $master || $cell == "NULL"} {
+        eco::line [format "ECO 3d: %s (%s, %.1f fF) into a macro: no larger size" $driver $master $cap]
+        continue
+      }
+      [sta::sta_to_db_inst [get_cells -of_objects [get_pins $driver]]] swapMaster $cell
+      eco::line [format "ECO 3d: %s (%s, %.1f fF) into a macro: sized to %s" $driver $master $cap $larger]
+    } else {
+      lassign [eco::pin_point $driver] x y
+      set buffer [eco::buffer_loads sg13g2_buf_8 $loads $x $y ${eco::prefix}_slew_$slew_fixed]
+      eco::line [format "ECO 3d: %s (%s, %.1f fF, %d loads): %s" $driver $master $cap [llength $loads] [$buffer getName]]
+    }
+    incr slew_fixed
+  }
+  eco::line "ECO 3d: [llength [eco::slew_violators]] load pins over their slew limit after $slew_fixed repairs (estimate)"
+}
+eco::line "ECO 3d: $slew_fixed nets repaired for slew"
 
 # ---------------------------------------------------------------------------
 # 3c. Useful skew at registers under the setup target: sg13g2_buf_1 cells in
