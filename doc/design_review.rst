@@ -323,7 +323,8 @@ Findings
      - ECO 3 (``eco/eco3/ths_readout_drop.patch``): a record without room is
        taken from the crossing in any cycle, since a drop needs no port.
      - ECO 3's bench, ``record_overload`` at the end of the ``limits`` run
-     - open in releases 1.0 to 1.2; closed in release 1.3
+     - open in releases 1.0 to 1.2; closed in release 1.3 (r23, bench 17
+       of 17)
    * - DR-26
      - A sys reset while fill 2's marker waits for its boundary, with
        ``cal_timeout`` 0. The receiver restarts and the next boundary carries
@@ -336,7 +337,8 @@ Findings
        discard state, and such a marker neither loads nor reports the
        configuration, which the reset's end has applied.
      - ECO 3's bench, ``matcher_after_sys_reset`` in the ``reset_sys`` run
-     - open in releases 1.0 to 1.2; closed in release 1.3
+     - open in releases 1.0 to 1.2; closed in release 1.3 (r23, bench 17
+       of 17)
    * - DR-27
      - Four status reads with a domain held in soft reset. ``snapshot_done``
        compares the acknowledge, cleared by the domain's reset, with a request
@@ -349,7 +351,8 @@ Findings
        request, and a trigger in reset is owed a copy, taken in the first
        cycle after it.
      - ECO 3's bench, ``snapshot_in_reset`` at the end of the ``reset_sys`` run
-     - open in releases 1.0 to 1.2; closed in release 1.3
+     - open in releases 1.0 to 1.2; closed in release 1.3 (r23, bench 17
+       of 17)
    * - DR-28
      - The supply EM check at the ``fill_start`` run's average: 19 full-rate
        frames of about 30 us in a 147 us run, so release 1.2's worst Metal1
@@ -361,7 +364,9 @@ Findings
        so a rail feeds 25 um of cells on each side; release 1.3 is laid out
        anew for it.
      - release 1.3's sign-off run and ``scripts/check_em.py``
-     - open in releases 1.0 to 1.2; see release 1.3's run record
+     - open in releases 1.0 to 1.2; closed in release 1.3, whose sign-off
+       run r23 read 55.9 % of the derated limit at the full-rate frames
+       (runs/eco3.rst)
 
 Runs behind the table
 ---------------------
@@ -544,3 +549,43 @@ always follows the core's, and the earlier sys report shows nowhere at the
 pins. In release 1.1 the core reported its first copy at once after a core
 reset, and there the sys report decided. No test from the interface notes
 can tell the mutant apart, and none was added.
+
+ECO 3 and release 1.3
+---------------------
+
+DR-25 to DR-27 are fixed by ECO 3's patches (``eco/eco3/``), and release 1.3
+lays the patched design out anew with the grid that DR-28 asks for. The
+patches were read once more against the specification and the interface
+notes, independently of their design, cycle by cycle and with throw-away
+simulations. That reading found that the first version of DR-26's mend let a
+marker ended by a later boundary load the configuration. The marker was
+queued before the sys reset, whose end had already applied the update at
+once, so an update written in the first fill after the reset switched the
+matcher inside that fill and ``config_pending`` cleared a fill early. Such a
+marker now neither loads nor reports the configuration, and the bench case
+``matcher_after_sys_reset`` checks one configuration per fill across the
+reset. The reading found nothing in the other two patches. Points it could
+not settle, and weaknesses it found outside the defects, are these:
+
+* A marker queued before a sys reset that ends by ``cal_timeout`` (above 0)
+  or finds its own boundary after the reset still applies its stale apply
+  flag, so an update accepted in the first fill after the reset can switch
+  the matcher one fill early. This is as in releases 1.0 to 1.2 and needs a
+  marker that knows which update it carries. It is not fixed.
+* After a trigger that arrives while a domain is in soft reset, and at the
+  first trigger after a reset with no copy owed, the ring can read
+  ``snapshot_done`` 1 for two to four ``clk_ring`` edges before the
+  domain's copy is taken. This lies inside the 8-cycle wait that the
+  interface notes require before Capture-DR (a read without it can see it),
+  as in release 1.2.
+* A candidate ends unmatched at any boundary whose number differs from its
+  fill's, stale ones included. A stale boundary could reach a candidate only
+  when its fill's marker ended by ``cal_timeout`` or silence before an older
+  boundary came. It was not simulated.
+* ``record_drops`` is checked against the records built less the records
+  received, not against the reference model, which does not model the record
+  FIFO.
+
+The mutant check on release 1.3's sources passed 28 of 30 and 18 of 20 in
+control logic, with the survivors of release 1.2 (19, 23, 94 and 103) and
+their reasons above.

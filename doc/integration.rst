@@ -281,9 +281,31 @@ off again with the same figures.
      - 59.6 %
      - 59.6 %
 
+Release 1.3 is a new layout of the RTL with the patches of ECO 1, ECO 2 and
+ECO 3, with TopMetal1 straps every 50 um, and its power, drop and grid
+currents come from the ``fill_start`` run's full-rate frames only (30.763 to
+61.444 us), where releases 1.0 to 1.2 took the whole run. Its figures are
+from run r23 (SIGNOFF PASS on ``ths_chip_eco3``, recorded in
+``runs/signoff.csv``):
+
+=========================================== ========================= ===============================
+Figure                                      Specification             release 1.3 (r23)
+=========================================== ========================= ===============================
+``clk_core`` setup, slow corner             met at 8.333 ns           met, worst +0.061 ns
+hold, every corner, both modes              met                       met, worst +0.097 ns (fast)
+``clk_sys`` insertion, pad to register      at most 3.5 ns            3.094 ns slow, 2.079 typical,
+                                                                      1.482 fast
+power at the full-rate frames, typical      -                         46.79 mW
+static IR drop                              1.6 %                     0.322 % on VDD (3.87 mV),
+                                                                      0.304 % on VSS
+supply EM, worst segment                    35 % of the LEF DC limit  27.93 % on a VSS Metal1 rail
+core utilization                            45 to 60 %                59.7 %
+=========================================== ========================= ===============================
+
 The supply reports per rail, with the workload, the drop map and the worst
-segments per layer, are in ``runs/em_ir/`` (release 1.0) and
-``runs/em_ir_eco1/`` (release 1.1) and ``runs/em_ir_eco2/`` (release 1.2).
+segments per layer, are in ``runs/em_ir/`` (release 1.0),
+``runs/em_ir_eco1/`` (release 1.1), ``runs/em_ir_eco2/`` (release 1.2) and
+``runs/em_ir_eco3/`` (release 1.3).
 The SRAM power in them rests on
 the kit's typical Liberty energies and is an estimate.
 
@@ -297,9 +319,10 @@ with the latency and slack of each, is in ``runs/r12_floorplan.rst``.
 Known limitations
 -----------------
 
-* Setup at the slow corner holds with 0.064 ns to spare, so the core clock
-  has little margin over the full slow corner at 120 MHz. At the typical
-  corner setup holds with 3.17 ns to spare.
+* Setup at the slow corner holds with 0.061 ns to spare in release 1.3
+  (0.064 ns in releases 1.0 to 1.2), so the core clock has little margin
+  over the full slow corner at 120 MHz. At the typical corner setup holds
+  with 3.35 ns to spare.
 * In release 1.0 only, a time marker that arrives in the cycle right after
   a hit does not expire that hit's window entry, so its candidate closes at
   the next marker instead. No hit is lost or reordered, but a candidate can
@@ -317,6 +340,20 @@ Known limitations
   checks passed on the result).
   ECO 2 holds the clock nets near its patch aside, so release 1.2 keeps
   release 1.1's clock wires.
+* In releases 1.0 to 1.2 only, a record that is to be dropped at a full
+  record FIFO waits for the read ahead's SRAM cycle, so with ``daq_ready``
+  high a sustained overload holds up the sort and costs overflow drops; a
+  sys reset while a fill marker waits for its boundary with ``cal_timeout``
+  0 hangs the matcher until a core or pad reset; and ``snapshot_done`` can
+  read 1 while its domain is held in soft reset. Release 1.3 (ECO 3) fixes
+  all three (DR-25 to DR-27).
+* In every release, a fill marker queued before a sys reset that ends its
+  wait by ``cal_timeout`` (above 0) still applies its apply flag, which the
+  reset's end has already served, so an update accepted in the first fill
+  after the reset can switch the matcher one fill early. A host that writes
+  no update after a sys reset until it has received the first trailer after
+  the reset, which that marker sends, stays clear of it; this follows from
+  the RTL and was not run in the bench.
 * The SRAMs' built-in self test is not used, and scan does not cover the
   SRAM contents.
 

@@ -1,23 +1,95 @@
 Monsaraz-THS releases
 =====================
 
-Monsaraz-THS is released as one routed chip and functional ECOs on it. The
-RTL of release 1.0 is frozen and locked, so ``make`` rebuilds its routed
-database unchanged. Each later release is an ECO on the previous release's
-routed database: a scripted stage under ``flow/`` with its RTL, bench and
-model changes as patches in ``eco/`` that ``eco/apply.sh`` applies to a copy,
-and a sign-off configuration of its own with the chip's limits, a
-``[frozen]`` table and its own targets. ``make signoff`` rebuilds every
-release in turn from a clean checkout. The run table (``runs/runs.rst``) and
-the run records beside it give the cause and fix behind each figure below.
+Monsaraz-THS was released first as one routed chip (release 1.0) and then as
+functional ECOs on it. The RTL of release 1.0 is frozen and locked, and each
+ECO's RTL, bench and model changes are patches in ``eco/`` that
+``eco/apply.sh`` applies to a copy. Releases 1.1 and 1.2 are ECOs on the
+previous release's routed database, each a scripted stage under ``flow/``
+with a sign-off configuration of its own (the chip's limits, a ``[frozen]``
+table and its own targets). Release 1.3 is laid out anew from the RTL with
+the patches of ECO 1, ECO 2 and ECO 3 applied, because its power grid had to
+change. ``make signoff`` builds and signs off release 1.3 from a clean
+checkout. Releases 1.0 to 1.2 build with ``make signoff`` at commit ef1c266,
+where their stages and configurations run as described below; their scripts,
+patches and configurations stay in the tree, outside the build and CI. The run
+table (``runs/runs.rst``) and the run records beside it give the cause and fix
+behind each figure below.
 
-=======  =========================  =========  ============  ===========
-release  change                     commit     sign-off run  state
-=======  =========================  =========  ============  ===========
-1.2      ECO 2 on 1.1, fixes DR-24  fdb47a2    r19, r18      signed off
-1.1      ECO 1 on 1.0, fixes DR-23  1f03ae3    r15           signed off
-1.0      first release              f4437d1    r13           signed off
-=======  =========================  =========  ============  ===========
+=======  ==================================  =========  ============  ===========
+release  change                              commit     sign-off run  state
+=======  ==================================  =========  ============  ===========
+1.3      new layout, ECO 3, DR-25 to DR-28   f77d023    r23, r21      signed off
+1.2      ECO 2 on 1.1, fixes DR-24           fdb47a2    r19, r18      signed off
+1.1      ECO 1 on 1.0, fixes DR-23           1f03ae3    r15           signed off
+1.0      first release                       f4437d1    r13           signed off
+=======  ==================================  =========  ============  ===========
+
+Release 1.3: ECO 3 and a new layout
+-----------------------------------
+
+Release 1.3 is the RTL with the patches of ECO 1, ECO 2 and ECO 3 applied
+(``eco/apply.sh --eco3``, into ``build/eco3/``), laid out anew by the flow
+that built release 1.0, with a denser power grid. ECO 3 fixes DR-25 (a record
+dropped at a full record FIFO no longer waits for the SRAM port, so the
+record path never holds up the sort), DR-26 (a fill marker's wait also ends
+on a later fill's boundary, so a sys reset no longer hangs the matcher with
+``cal_timeout`` 0) and DR-27 (``snapshot_done`` reads 0 while its domain is
+in soft reset). The grid's TopMetal1 straps are 2 um wide and stand 50 um
+apart for each rail, so that the supply EM check passes at the peak
+workload's full-rate frames (DR-28), between the two times that the
+``fill_start`` run prints. Its sign-off configuration is
+``signoff/ths_chip_eco3.toml`` with the locked limits
+``signoff/ths_chip_eco3.limits.toml``. It has no ``[frozen]`` table, since
+the layout is new. The back end runs at twelve threads.
+
+It is design and flow as at commit f77d023, signed off in run r23. Run r21,
+``make signoff`` in a clean clone with the locked files beside it, built the
+layout from the RTL at twelve back-end threads. Its detailed routing stopped
+once in the flow's antenna repair on a clock trunk net and went on from the
+global route after the fix, and its sign-off of the third ECO pass failed only
+on slew at the slow corner, two pins behind one weak gate. The ECO stage then
+gained a slew step and a fourth pass, and r23 ran ``make signoff`` at
+f77d023 in a copy of r21's clone, from its third pass (the earlier databases'
+dates renewed), to SIGNOFF PASS. The layout judged is the fourth pass
+(variant ``base_eco4``). No uninterrupted ``make signoff`` of release 1.3
+has run; a clean clone (r22) rebuilt its synthesis and placement byte for
+byte.
+
+.. image:: ../runs/eco3_chip.png
+   :alt: Release 1.3, the routed chip
+
+=========================================== ================================ ======
+figure                                      measured                         run
+=========================================== ================================ ======
+sign-off                                    SIGNOFF PASS, 29 passed          r23
+bench; mutants; control                     17 of 17; 28 of 30; 18 of 20     r23
+coverage, lines and branches                99.8 %, 96.9 %                   r23
+setup WNS, slow                             +0.0611 ns                       r23
+hold WNS, fast                              +0.0975 ns                       r23
+power at the full-rate frames, typical      46.79 mW                         r23
+static IR drop                              0.322 % VDD, 0.304 % VSS         r23
+supply EM, worst segment                    55.9 % of the derated limit      r23
+                                            (VSS Metal1)
+``clk_sys`` insertion, slow, typical, fast  3.094, 2.079, 1.482 ns           r23
+utilization                                 59.7 %                           r23
+cells placed                                73,571                           r23
+DRC, LVS                                    clean (3 of 3), 25 of 25         r23
+merge latency; throughput                   6 cycles; 1.0000                 r23
+=========================================== ================================ ======
+
+The run record is ``runs/eco3.rst``, and the supply reports are in
+``runs/em_ir_eco3/``. ``make signoff`` runs these steps:
+
+.. code-block:: sh
+
+   make place
+   make -f Makefile -f flow/backend.mk eco     # four ECO passes, the last with the slew step
+   signoff run signoff/ths_chip_eco3.toml --record --out build/signoff/ths_chip_eco3
+   make own-checks
+   make em-ir-report
+   make latency
+   make pictures
 
 Release 1.2: ECO 2
 ------------------
@@ -64,7 +136,8 @@ DRC, LVS                                    clean (3 of 3), 25 of 25         r18
 The run record is ``runs/eco2.rst``, and the supply reports are in
 ``runs/em_ir_eco2/``.
 
-``make signoff`` runs these steps for it once release 1.1's stage has ended:
+At commit ef1c266, ``make signoff`` runs these steps for it once release 1.1's
+stage has ended:
 
 .. code-block:: sh
 
@@ -212,8 +285,8 @@ models of 81 pins each, the abstract of 81 pins, the netlists with 31 ports
 and 73,488 cells, the GDS with 396 cells. They are written to
 ``build/views_eco1/``.
 
-To rebuild release 1.1, ``make signoff`` runs ECO 1 on the routed database
-of release 1.0 that it has just built:
+To rebuild release 1.1, ``make signoff`` at commit ef1c266 runs ECO 1 on the
+routed database of release 1.0 that it has just built:
 
 .. code-block:: sh
 
@@ -235,7 +308,8 @@ Release 1.0
 -----------
 
 Release 1.0 is design and flow as at commit f4437d1, signed off in run r13
-and rebuilt unchanged by every ``make signoff``. The flow runs from the RTL
+and rebuilt unchanged by every ``make signoff`` up to commit ef1c266. The flow
+runs from the RTL
 to a GDS with seal ring and fill: scan stitching, clock trunks and tree,
 global and detailed routing with no overflow and no router violation, and a
 scripted ECO stage on the routed database (``flow/backend/eco.tcl``) in
@@ -395,14 +469,15 @@ core reset, a configuration update accepted between the next ``fill_sync``
 and that fill's marker is loaded by the core one fill early (DR-24, the RTL
 against the interface notes' section Configuration timing). The bench run
 ``config_after_core_reset``, run alone and not among the sign-off's twelve,
-fails on releases 1.0 and 1.1. ECO 2 (release 1.2) is being built to fix it.
+fails on releases 1.0 and 1.1. ECO 2 (release 1.2) fixes it.
 
 The hand-off views were built from r13's database and read back in the clone
 of that run (``make views``): three timing models of 81 pins each, the
 abstract of 81 pins at 3,020 by 2,550 um, the netlists with 31 ports and
 73,341 cells, the GDS with 396 cells. They are written to ``build/views/``.
 
-To rebuild release 1.0, ``make signoff`` runs the back end to the routed
+To rebuild release 1.0, ``make signoff`` at commit ef1c266 runs the back end
+to the routed
 database, the three ECO passes and the GDS
 (``make -f Makefile -f flow/backend.mk eco``), the whole sign-off run of
 ``signoff/ths_chip.toml`` with its figures recorded in ``runs/signoff.csv``,
@@ -419,14 +494,16 @@ database on its own extraction, as sign-off times it, and
 Hand-off views
 --------------
 
-``make views`` writes the views of every release's final database with the
-flow's own commands and reads each back once. None is committed. The SPEF
+``make views`` writes the views of release 1.3's final database with the
+flow's own commands and reads each back once (at commit ef1c266 it writes
+those of releases 1.0 to 1.2). None is committed. The SPEF
 files are sign-off's, taken only after the sign-off report is checked to
 have judged this very database. The timing models are written one corner a
 session, from the functional SDC without its driving cells, on sign-off's
-parasitics of the same database. Release 1.0's views are in
-``build/views/``, release 1.1's in ``build/views_eco1/`` and release 1.2's
-in ``build/views_eco2/``, each with the same files:
+parasitics of the same database. Release 1.3's views are in
+``build/views/``, as release 1.0's were at ef1c266, and releases 1.1 and 1.2
+wrote theirs to ``build/views_eco1/`` and ``build/views_eco2/``, each with the
+same files:
 
 .. list-table::
    :header-rows: 1

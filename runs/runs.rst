@@ -2,7 +2,8 @@ Runs
 ====
 
 Each row is one run of the flow on committed sources, at four threads up to
-placement and eight in the back end, seed 20. Timing is at the slow corner
+placement and eight in the back end (twelve from release 1.3's run r21 on),
+seed 20. Timing is at the slow corner
 (setup) and at both corners (hold), with placement parasitics until the
 chip is routed; for routed runs it is sign-off's, on extracted parasitics. The records beside this
 table give the cause and the fix for every run that decided something.
@@ -330,3 +331,43 @@ table give the cause and the fix for every run that decided something.
      - router 0; sign-off routing 4 of 4; kit deck clean (3 of 3); LVS 25 of 25 (all three)
      - 1,399,089 (release 1.2)
      - ``eco2.rst``
+   * - r20
+     - 3e49672, with the grid of c9d1129 not yet committed
+     - trial of release 1.3's grid (TopMetal1 straps of 2 um every 50 um) on release 1.2's RTL, eight back-end threads, to global route; stopped by hand in the global route's timing repair once it had shown no overflow
+     - -0.753 (global route, in repair)
+     -
+     -
+     - 0 (Metal2 37.8 %, Metal3 35.2 %)
+     -
+     -
+     - ``eco3.rst``
+   * - r21
+     - 7252f15, brought forward to 73b2099 and b7c9114
+     - ``make signoff JOBS=8`` in a clean clone with the locked files beside it, twelve back-end threads: synthesis to the global route; detailed routing stopped in the flow's antenna repair (ODB-0373 on ``clk_core_trunk_0``); resumed at b7c9114 from the global route (dates renewed): routed, three ECO passes, GDS; sign-off SIGNOFF FAIL, 28 passed, electrical 17 of 19 (slew at the slow corner, ``_50002_`` 2.58 ns and an SRAM data input 0.69 ns); own checks, supply reports, latency and pictures pass
+     - +0.061 (third pass, routed timing)
+     - 0
+     - +0.100 (routed timing, fast)
+     - 0
+     - router 0; DRC clean (3 of 3); LVS 25 of 25
+     - 1,400,223
+     - ``eco3.rst``
+   * - r22
+     - b7c9114
+     - ``make signoff`` in a third clean clone: synthesis and placement byte for byte r21's; stopped by hand in the tree to free its cores
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``eco3.rst``
+   * - r23
+     - f77d023
+     - ``make signoff JOBS=8`` in a copy of r21's clone brought forward (dates renewed): the fourth ECO pass with the slew step (17 min 49 s), sign-off of ``ths_chip_eco3``: SIGNOFF PASS (29 passed, lock judged); own checks, supply reports at the full-rate frames (EM 55.9 % of the derated limit, VSS Metal1; drop 0.32 %), merge latency 6 and pictures pass
+     - +0.0611 (sign-off, func)
+     - 0
+     - +0.0975 (sign-off, fast, shift)
+     - 0
+     - router 0; sign-off routing 4 of 4; kit deck clean (3 of 3); LVS 25 of 25
+     - 1,400,267
+     - ``eco3.rst``

@@ -41,3 +41,19 @@ ths_chip_eco2,setup_slack_ns,0.063781
 ths_chip_eco2,synth_cells,57415
 ths_chip_eco2,timed_endpoints,55986
 ths_chip_eco2,wire_length_um,5.02607e+06
+ths_chip_eco3,bench_full_rate_from_ns,30763
+ths_chip_eco3,bench_full_rate_to_ns,61444
+ths_chip_eco3,bench_hits_per_cycle,1
+ths_chip_eco3,cell_area_um2,1.40027e+06
+ths_chip_eco3,core_area_um2,4.00799e+06
+ths_chip_eco3,die_area_um2,7.701e+06
+ths_chip_eco3,excepted_endpoints,2148
+ths_chip_eco3,exceptions,8
+ths_chip_eco3,hold_slack_ns,0.097485
+ths_chip_eco3,max_delays_ns,8
+ths_chip_eco3,period_ns,8.333
+ths_chip_eco3,power_mw,46.7877
+ths_chip_eco3,setup_slack_ns,0.061105
+ths_chip_eco3,synth_cells,57327
+ths_chip_eco3,timed_endpoints,56258
+ths_chip_eco3,wire_length_um,5.00844e+06

@@ -515,6 +515,7 @@ def write_rst(net_name, label, run, database, config, power, ir, em, layers, png
     clocks = ", ".join(f"{name} at {float(period):g} ns" for name, period in power["clocks"])
     source_layers = ", ".join(sorted({source[0] for source in ir["sources"]}))
     window_text = ""
+    run_length = f"{power['workload_ns'] / 1e3:.1f} us " if not power["window"] else ""
     if power["window"]:
         (start_name, start), (end_name, end) = power["window"]
         named = " and ".join(f"``{name}``" for name in (start_name, end_name) if name)
@@ -543,7 +544,7 @@ def write_rst(net_name, label, run, database, config, power, ir, em, layers, png
             f"``{power['mode']}`` at the ``{power['corner']}`` corner. Its activity comes from the workload",
             f"``{power['workload']}``, as ``[power] workload`` in ``{config['workload_file']}`` names it:",
             f"the testbench run ``+{power['workload']}``{WORKLOADS.get(power['workload'], '')} on the final",
-            f"netlist, {power['workload_ns'] / 1e3:.1f} us with {clocks}, which passed.{window_text} The activity file is",
+            f"netlist, {run_length}with {clocks}, which passed.{window_text} The activity file is",
             f"``{project_path(power['activity'])}`` (sha256 {power['activity_sha'][:16]}), and it gave the",
             f"activity of {power['annotated_pct']:g} % of the {power['pins']:,} pins."),
         "",
