@@ -118,7 +118,8 @@ and ``reset_sys`` runs fail with these lines (the bench at 73b2099)::
   BENCH FAIL reset_sys: 6 errors
 
 Each of the lines above is one of the new checks, and every check that
-release 1.2's RTL passes was seen to fail once on a wrong expectation. On
+release 1.2's RTL passes was seen to fail once, on a wrong expectation or on
+the first version of the matcher mend. On
 release 1.3's sources the bench passed 17 of 17 items, and the full sign-off
 run (below) passed it on RTL and netlists.
 

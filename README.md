@@ -24,7 +24,7 @@ its full figures and how to rebuild it, is in
 | --- | --- | --- | --- |
 | release 1.3 | ECO 3 on the RTL of release 1.2, laid out anew with the denser grid; fixes DR-25 to DR-28 | design and flow at f77d023; `make signoff` gave SIGNOFF PASS on `ths_chip_eco3` (29 passed) | r23 (r21 before it), [runs/eco3.rst](runs/eco3.rst) |
 | record path at a full record FIFO | never holds up the sort (specification, Rates) | `record_overload`: 16,000 one-hit candidates at 25 Mhit/s, no overflow drop, 12,800 records dropped and counted (591 hits lost on release 1.2) | r23, bench `limits` run |
-| sys reset while a fill marker waits | the matcher goes on, one configuration per fill (interface notes, Resets) | `matcher_after_sys_reset` passes (6 lines fail on release 1.2) | r23, bench `reset_sys` run |
+| sys reset while a fill marker waits | the matcher goes on, one configuration per fill (interface notes, Resets) | `matcher_after_sys_reset` passes (5 lines fail on release 1.2) | r23, bench `reset_sys` run |
 | `snapshot_done` in soft reset | reads 0 (interface notes, Where requests meet) | `snapshot_in_reset` passes (fails on release 1.2) | r23, bench `reset_sys` run |
 | throughput | 1.0 sorted hit per core cycle | 1.0000 | r23 |
 | merge latency | at most 6 core cycles | 6 on release 1.3's sources | r23 (`make latency`) |
