@@ -91,6 +91,12 @@ The run record is ``runs/eco3.rst``, and the supply reports are in
    make latency
    make pictures
 
+Release 1.3's hand-off views were built from r23's database with
+``make views`` in the clone of that run and read back: three timing models
+of 81 pins each, the abstract of 81 pins at 3,020 by 2,550 um, the netlists
+with 31 ports and 73,328 cells, the GDS with 395 cells. They are written to
+``build/views/``.
+
 Release 1.2: ECO 2
 ------------------
 
