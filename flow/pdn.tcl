@@ -24,9 +24,10 @@
 # Between two straps of its net a rail feeds 25 um of cells on each side,
 # about 7 uA at the mean density, but many times that next to the clock
 # buffers and where a macro's halo cuts a rail so that one stack feeds it.
-# With straps every 100 um the worst rail at the full-rate workload is
-# estimated at 87 % of the derated limit (release 1.2's 51.5 % scaled to the
-# full-rate power), which is why they stand 50 um apart. At
+# With straps every 100 um the worst rail read 51.5 % of the derated limit
+# over the whole workload run (release 1.2), and scaled to the data rate of
+# its full-rate frames it was estimated at 87 %, above the 70 % bar; at 50 um
+# the full-rate frames read 55.9 % (run r23). At
 # 2 um the straps' via stacks take as many Metal2 to Metal5 tracks as 4 um
 # straps every 100 um would. Each stack to TopMetal1 holds five cuts a level
 # up to Via4 and one TopVia1 cut (0.49 mA).
