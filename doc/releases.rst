@@ -43,7 +43,8 @@ workload's full-rate frames (DR-28), between the two times that the
 ``signoff/ths_chip_eco3.limits.toml``. It has no ``[frozen]`` table, since
 the layout is new. The back end runs at twelve threads.
 
-It is design and flow as at commit f77d023, signed off in run r23. Run r21,
+It is design and flow as at commit f77d023, signed off in run r23. Later
+commits change records, documents and one comment of ``flow/pdn.tcl``. Run r21,
 ``make signoff`` in a clean clone with the locked files beside it, built the
 layout from the RTL at twelve back-end threads. Its detailed routing stopped
 once in the flow's antenna repair on a clock trunk net and went on from the
