@@ -5,12 +5,12 @@ The plan of Monsaraz-THS was reviewed before design work started. The first
 review read the requirements and the plan three ways (ordinary operation,
 limits and mode changes, and budgets) and found DR-01 to DR-12. A second
 review worked concrete cases through the revised plan and found DR-13 to
-DR-18. DR-19 concerns the check field that the fix of DR-13 brought in, and
+DR-18. DR-19 concerns the check field that the fix of DR-13 brought in,
 DR-20 to DR-22 were found by probes and runs after the RTL was written, and
-DR-23 to DR-28 after release 1.0, whose RTL stays frozen; ECO 1 fixes
-DR-23, ECO 2 fixes DR-24, and ECO 3 with release 1.3's new layout fixes DR-25
-to DR-28. The fixes are part of the design that the interface notes and the
-specification describe.
+DR-23 to DR-29 after release 1.0, whose RTL stays frozen. ECO 1 fixes DR-23,
+ECO 2 fixes DR-24, ECO 3 with release 1.3's new layout fixes DR-25 to DR-28,
+and ECO 4 fixes DR-29. The fixes are part of the design that the interface
+notes and the specification describe.
 
 The first review also recomputed and found sound the pad count and sides (93
 pads, 22, 22, 21 and 28), the macro area of 0.99 mm2, the link, merge and DAQ
@@ -367,6 +367,27 @@ Findings
      - open in releases 1.0 to 1.2; closed in release 1.3, whose sign-off
        run r23 read 55.9 % of the derated limit at the full-rate frames
        (runs/eco3.rst)
+   * - DR-29
+     - A sys reset while fill 2's apply-flagged marker waits in the matcher
+       for its boundary. The reset's end applies the pending update
+       (``cal_timeout`` 12000) at once in both domains, and ``cal_post`` 10 is
+       accepted in fill 3. The marker then ends by that timeout, loads
+       ``cal_post`` 10 and reports it, so fill 3's candidate at 2000 misses
+       the cluster at 2100, and ``config_pending`` clears at fill 4's
+       ``fill_sync``, before that fill's apply-flagged marker has reached the
+       core, so a further update can get in. A marker held in the window at
+       the reset switches the window the same way (interface notes,
+       Configuration timing and Resets).
+     - medium
+     - ECO 4 (``eco/eco4/ths_served_apply.patch``): an apply at once comes
+       only as a reset ends and serves the apply flags of every marker then in
+       the core. The window clears the flag of the marker it holds, and the
+       matcher lets no marker that was in its queue, fetch stage or item at
+       the apply load or report the configuration, however it ends.
+     - ECO 4's bench, ``served_apply_after_sys_reset`` at the end of the
+       ``reset_sys`` run (a marker ended by ``cal_timeout``, a marker held in
+       the window)
+     - open in releases 1.0 to 1.3; fixed by ECO 4's patch (release 1.4)
 
 Runs behind the table
 ---------------------
@@ -567,11 +588,9 @@ marker now neither loads nor reports the configuration, and the bench case
 reset. The reading found nothing in the other two patches. Points it could
 not settle, and weaknesses it found outside the defects, are these:
 
-* A marker queued before a sys reset that ends by ``cal_timeout`` (above 0)
-  or finds its own boundary after the reset still applies its stale apply
-  flag, so an update accepted in the first fill after the reset can switch
-  the matcher one fill early. This is as in releases 1.0 to 1.2 and needs a
-  marker that knows which update it carries. It is not fixed.
+* A marker queued before a sys reset that ends by ``cal_timeout`` or at its
+  own boundary after the reset still acts on its apply flag. DR-29 records
+  it, and ECO 4 fixes it.
 * After a trigger that arrives while a domain is in soft reset, and at the
   first trigger after a reset with no copy owed, the ring can read
   ``snapshot_done`` 1 for two to four ``clk_ring`` edges before the
@@ -589,3 +608,93 @@ not settle, and weaknesses it found outside the defects, are these:
 The mutant check on release 1.3's sources passed 28 of 30 and 18 of 20 in
 control logic, with the survivors of release 1.2 (19, 23, 94 and 103) and
 their reasons above.
+
+ECO 4
+-----
+
+DR-29 is fixed by ECO 4 on release 1.3 (``eco/eco4/ths_served_apply.patch``).
+A sys reset leaves the window and the matcher running, and its end applies
+the pending update at once in both domains, but the fill markers queued
+before the reset still carried their apply flags. Release 1.3's matcher
+ignored the flag only when a later fill's boundary ended the marker's wait.
+A marker that ended by ``cal_timeout``, by silence or at its own boundary
+still loaded ``cfg_next``, and so did the window at a marker that it held
+over the reset. By then ``cfg_next`` could hold a newer update, accepted in
+the first fill after the reset.
+
+The patch rests on the fact that an apply at once (``cfg_apply_now`` in the
+core) comes only as a reset ends. The core's configuration copy issues it at
+its first load after a core reset and whenever the sys apply toggle changes.
+The sys fill control changes that toggle when the interfaces open again after
+a reset with no update pending, and when it applies an update at once, which
+needs no fill running and so happens only between a sys reset and the first
+fill after it. Such an apply serves the apply flag of every marker then in the
+core, since the update that the flag stands for is then in force. After a sys
+reset these markers can only be in the window and the matcher, since the
+stream buffers are emptied while both sides are closed, the ingress drops its
+owed markers as the interfaces close, and the merge empties its heads and
+prefetch entries while ``open_core`` is low. The window holds at most one
+marker, whose flag it keeps in ``marker_apply`` while it flushes, and the
+matcher at most 18 (16 in the queue, one in the fetch stage and one under
+work). After a core reset the core holds no earlier marker at all.
+
+The window now clears ``marker_apply`` at ``cfg_apply_now``, and a marker
+resolved in that cycle takes its flag cleared, so the held marker neither
+switches the window's configuration nor passes the flag on. The matcher counts
+the markers in its queue, fetch stage and item. At ``cfg_apply_now`` it stores
+that count, with a marker that enters in that cycle and without one that
+finishes in it, and counts it down as markers finish. A marker that finishes
+while the stored count is above 0 neither loads nor reports the configuration,
+however it ends (its own boundary, a later boundary, ``cal_timeout`` or
+silence), and one that finishes in the cycle of the apply counts as served
+too. Markers leave in queue order, so exactly those queued before the apply
+are served. The exception for a later boundary goes, so an apply-flagged
+marker queued after the reset applies however it ends, as in normal running.
+Two assertions check the count: every finished marker was counted in, and the
+count never exceeds 18. The merge needs no change, because no marker from
+before the reset is left in it to switch its stream enables at the barrier.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 40 48
+
+   * - Unit
+     - Register
+     - Change
+   * - matcher
+     - ``cfg_active_pre``, ``cfg_active_post``, ``cfg_active_timeout``
+     - new next-state logic: load at ``cfg_apply_now`` or at an apply-flagged
+       marker that is not served
+   * - matcher
+     - ``cfg_applied``
+     - new next-state logic: reports only an apply-flagged marker that is
+       not served and does not finish in the cycle of an apply at once
+   * - matcher
+     - ``markers_inside[4:0]``
+     - new: markers in the queue, the fetch stage and the item
+   * - matcher
+     - ``served_markers[4:0]``
+     - new: markers left to finish that the last apply at once served
+   * - window
+     - ``marker_apply`` (``cand_fill_apply`` after synthesis)
+     - cleared at ``cfg_apply_now``
+
+A marker queued after the reset needs a fill that started after the last apply
+at once. The toggle changes at least one ``clk_sys`` cycle before the fill
+pulse that could make such a marker. From that pulse the marker needs about
+three more ``clk_sys`` cycles to reach the stream buffer's write pointer and
+about nine ``clk_core`` cycles more through the pointer's crossing, the merge
+barrier and the window pipeline, while the toggle reaches ``cfg_apply_now``
+within about five ``clk_core`` cycles (its two-flop synchronizer and two
+registers of the copy). After a core reset the copy's first load comes within
+about four ``clk_core`` cycles of the reset's end, before the sys side has
+opened the interfaces. So the marker reaches the core's units several cycles
+after the apply. That margin, and with it the races with the reopening of the
+interfaces, was worked by hand from the synchronizer stages at the nominal
+clock periods and is not proved.
+
+The Python reference model and the Murphi models do not model soft resets,
+so no model checks the patch, and none was changed. This section was checked
+by reading the patched RTL. The bench case ``served_apply_after_sys_reset``
+at the end of the ``reset_sys`` run covers a marker ended by ``cal_timeout``
+and a marker held in the window.

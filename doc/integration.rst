@@ -347,13 +347,11 @@ Known limitations
   0 hangs the matcher until a core or pad reset; and ``snapshot_done`` can
   read 1 while its domain is held in soft reset. Release 1.3 (ECO 3) fixes
   all three (DR-25 to DR-27).
-* In every release, a fill marker queued before a sys reset that ends its
-  wait by ``cal_timeout`` (above 0) still applies its apply flag, which the
-  reset's end has already served, so an update accepted in the first fill
-  after the reset can switch the matcher one fill early. A host that writes
-  no update after a sys reset until it has received the first trailer after
-  the reset, which that marker sends, stays clear of it; this follows from
-  the RTL and was not run in the bench.
+* In releases 1.0 to 1.3 only, a fill marker queued before a sys reset
+  still acts on its apply flag after the reset, whose end has already
+  applied the pending update at once in both domains. An update accepted in
+  the first fill after the reset can then switch the core inside that fill
+  and clear ``config_pending`` early (DR-29). Release 1.4 (ECO 4) fixes it.
 * The SRAMs' built-in self test is not used, and scan does not cover the
   SRAM contents.
 

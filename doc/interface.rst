@@ -671,7 +671,9 @@ Every ingress switches as it writes the marker, the merge as it pops it, the
 window once the old fill has left it and the matcher when it has finished
 the marker. When no fill runs (no ``fill_sync`` since the last reset of the
 sys domain) the update applies at once, in both domains. So every fill is
-processed with one configuration.
+processed with one configuration, apart from a fill that a sys reset
+interrupts, whose candidates left in the core take an update that applies at
+once after the reset (see Resets).
 
 An update accepted at least five ``clk_sys`` cycles (0.2 us) before
 ``fill_sync`` rises applies from the fill that this rise starts. One accepted
@@ -680,8 +682,8 @@ synchronizers decide. Time is counted from the ``clk_ring`` edge that leaves
 Update-DR.
 
 ``config_pending`` clears once both domains have applied the update and
-reported back, in the core when the matcher has finished the apply-flagged
-marker. A further ``CONFIG`` update is refused until then.
+reported back, the core at an apply at once or when the matcher has finished
+the apply-flagged marker. A further ``CONFIG`` update is refused until then.
 
 Resets
 ------
@@ -750,8 +752,15 @@ are therefore sent after the reset, ahead of the first trailer.
 A configuration update that is pending when a sys reset ends applies at once
 in both domains, because no fill runs in ``clk_sys`` after the reset. The core
 then uses it for the candidates of the interrupted fill that it still holds.
-A host that needs one configuration per fill across a sys reset writes
-``CONFIG`` only after the first ``fill_sync`` that follows the reset.
+Fill markers queued before the reset that are still in the core switch no
+unit and report nothing, however their wait ends, because the reset's end
+has already applied what their apply flags stand for. An update accepted at
+the rise of the first ``fill_sync`` after the reset or later therefore applies
+from the next fill, as in any fill, and ``config_pending`` stays set until the
+matcher has finished the marker that carries its apply flag. A host that
+needs one configuration per fill across a sys reset starts the reset with
+``config_pending`` at 0 and writes ``CONFIG`` only after the first
+``fill_sync`` that follows the reset.
 
 Handshake order
 ~~~~~~~~~~~~~~~

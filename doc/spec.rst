@@ -288,12 +288,33 @@ the fill trailer and then switches the configuration if its apply flag is
 set. A boundary of a later fill also ends the marker's wait, since the
 awaited one can then never come (after a sys reset the receiver restarts with
 the next fill's number). The marker frees the buffer up to that boundary and
-leaves it for the later fill's marker, with no timeout and no discard, and
-it neither loads nor reports the configuration, which the reset's end has
-applied. Fill
+leaves it for the later fill's marker, with no timeout and no discard. Fill
 numbers are 8 bits and wrap, so a boundary 1 to 127 fills ahead counts as
 later and an older one is freed. Records leave on a 64-bit valid and ready
 interface to the readout and are never dropped in the core.
+
+A sys reset leaves the window and the matcher running, so fill markers
+queued before the reset can still be in the core when it ends: one in the
+window, which holds it while it flushes, and up to 18 in the matcher's queue,
+fetch stage and item. The stream buffers, the markers owed in the ingress and
+the merge's heads and prefetch entries are emptied while the interfaces are
+closed. The reset's end applies the last accepted configuration at once in
+both domains (``cfg_apply_now`` in the core), and with it whatever update
+those markers' apply flags stand for. Such a marker therefore neither loads
+nor reports the configuration, however its wait ends, and a newer update
+waits for its own apply-flagged marker. The window clears the flag of the
+marker that it holds at the apply. The matcher counts the markers in its
+queue, fetch stage and item (``markers_inside``), takes that count at the
+apply (``served_markers``) and counts it down as markers finish. Markers leave
+in queue order, so the markers passed over are exactly those queued before
+the apply. A marker queued after the reset applies however it ends. A core
+reset clears the window and the matcher, so nothing is left for the core's
+own apply at once.
+
+A marker queued after the reset needs a fill that started after the last
+apply at once (see Fill boundaries), and it reaches the window several
+``clk_core`` cycles after the core has issued that apply. This margin was
+worked out by hand from the synchronizer stages and is not proved.
 
 Readout
 -------
@@ -351,7 +372,12 @@ Whether a pending ``CONFIG`` update applies at a fill is decided once, in
 ``clk_sys`` at the pulse, and the decision travels in the marker's apply
 flag. A ``clk_core`` unit therefore never decides on its own, and both domains
 switch at the same fill. An update that reaches ``clk_sys`` while no fill runs
-applies at once in both domains.
+applies at once in both domains. No fill runs only from a sys reset until the
+first fill after it. The core also applies at once at its copy's first load
+after a core reset, and when the interfaces open again after a reset with no
+update pending, as described below. So every apply at once comes as a reset
+ends, and the markers queued before that reset then neither load nor report
+the configuration (see Matcher).
 
 After a core reset the core loads the last accepted configuration and runs
 it, but reports it applied only as the sys domain decides. The sys domain
@@ -776,7 +802,10 @@ watchdog, and ends each with ``BENCH PASS``.
        a sys reset while fill 2's marker waits for its boundary with
        ``cal_timeout`` 0, in the matcher and queued behind a waiting candidate
        (``matcher_after_sys_reset``), and ``snapshot_done`` in four status
-       reads with a domain held in soft reset (``snapshot_in_reset``)
+       reads with a domain held in soft reset (``snapshot_in_reset``); in
+       ECO 4's bench also markers queued before a sys reset, one ended by
+       ``cal_timeout`` and one held in the window, with an update accepted in
+       the first fill after the reset (``served_apply_after_sys_reset``)
    * - ``reset_all``
      - ``rst_n`` at its minimum from a random start, all resets together, a
        ring reset mid-scan, ``rst_n`` swept across buffer and record crossings
@@ -797,8 +826,9 @@ Some cases can also be named alone (``+test=NAME``): ``ring_map`` (inside
 ``window``), ``config_after_core_reset`` (inside ECO 2's ``reset_core``,
 alone only on releases 1.0 and 1.1, whose RTL fails it, DR-24), and
 ``record_overload``, ``matcher_after_sys_reset`` and ``snapshot_in_reset``
-(inside ECO 3's ``limits`` and ``reset_sys``). A failed run exits with a
-non-zero status.
+(inside ECO 3's ``limits`` and ``reset_sys``), and
+``served_apply_after_sys_reset`` (inside ECO 4's ``reset_sys``). A failed run
+exits with a non-zero status.
 
 A unit bench on ``ths_merge`` and ``ths_window`` (``tests/unit``) measures the
 merge latency of six cycles. The project's own scripts (``scripts/``) check

@@ -180,10 +180,8 @@ the global route (the one input of these stages that changed,
 placed 36 diodes, one of them (``ANTENNA_329``) on ``clk_core_trunk_0``, and
 the route ended with no router violation and no antenna.
 
-@R21TABLE@
-
-The back end of r21, from the global route on (twelve threads, times from
-``build/stamps/times.log``):
+The back end of r21, from the global route on (twelve threads), read from
+each stage's report:
 
 .. list-table::
    :header-rows: 1
