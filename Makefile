@@ -1,10 +1,10 @@
 # Monsaraz-THS build and checks. Results go to build/, which may be a link.
 
 SHELL := /bin/bash
-CONFIG := signoff/ths_chip_eco3.toml
+CONFIG := signoff/ths_chip_eco4.toml
 JOBS ?= 8
 
-.PHONY: all ci print-ci-steps cases model model-eco1 model-test selftest bench latency sources function function-eco1 function-eco2 early floorplan-check own-checks own-checks-eco1 own-checks-eco2 signoff pictures em-ir-report em-ir-report-eco1 em-ir-report-eco2 views views-eco1 views-eco2 clean
+.PHONY: all ci print-ci-steps cases model model-eco1 model-test selftest bench latency sources release-sources function function-eco1 function-eco2 early floorplan-check own-checks own-checks-eco1 own-checks-eco2 signoff pictures em-ir-report em-ir-report-eco1 em-ir-report-eco2 views views-eco1 views-eco2 clean
 
 all: ci
 
@@ -24,16 +24,25 @@ model-eco1:
 	SRC=build/eco1 MURPHI_BUILD=build/murphi_eco1 bash model/murphi/run.sh
 
 # Bench and unit benches
-bench: sources
-	SRC=$(FLOW_SOURCES) BENCH_BUILD=build/bench bash scripts/run_bench.sh
+bench: release-sources
+	SRC=$(RELEASE_SOURCES) BENCH_BUILD=build/bench bash scripts/run_bench.sh
 
-latency: sources
-	SRC=$(FLOW_SOURCES) bash scripts/merge_latency.sh
+latency: release-sources
+	SRC=$(RELEASE_SOURCES) bash scripts/merge_latency.sh
 
 include flow/flow.mk
 
+# The release's sources: the RTL with the patches of ECO 1 to ECO 4. The
+# layout under the ECO is release 1.3's, from flow/flow.mk's sources.
+RELEASE_SOURCES = build/eco4
+$(RELEASE_SOURCES)/design.json: eco/apply.sh $(wildcard eco/*.patch eco/eco2/*.patch eco/eco3/*.patch eco/eco4/*.patch) \
+  $(wildcard rtl/*.sv tb/*.sv tb/*.svh model/murphi/*) design.json
+	bash eco/apply.sh --eco4 $(RELEASE_SOURCES)
+
+release-sources: $(RELEASE_SOURCES)/design.json
+
 # Sign-off of the release's sources: lock, design, bench, coverage and mutants
-function: sources
+function: release-sources
 	signoff run $(CONFIG) -j $(JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 # Constraints and taps on the placed database
@@ -71,13 +80,14 @@ print-ci-steps:
 	@echo $(CI_STEPS)
 
 # Whole chip to GDS, the sign-off run with its figures recorded, and the own
-# checks of the layout (hours; outside CI). The layout judged is the ECO
-# stage's fourth pass (flow/backend/eco.tcl), each pass taking its targets
-# from its input database's own extraction and timing.
-FINAL = build/flow_backend/results/ihp-sg13g2/ths_chip/base_eco4
-OWN_RUN = build/signoff/ths_chip_eco3
-OWN_RTL = $(FLOW_SOURCES)/rtl/ths_pkg.sv $$(ls $(FLOW_SOURCES)/rtl/*.sv | grep -v '/ths_pkg.sv$$' | tr '\n' ' ')
-own-checks: sources
+# checks of the layout (hours; outside CI). The layout judged is ECO 4's
+# (flow/eco4/eco4.mk) on release 1.3's, which is the ECO stage's fourth pass
+# (flow/backend/eco.tcl), each pass taking its targets from its input
+# database's own extraction and timing.
+FINAL = build/flow_backend/results/ihp-sg13g2/ths_chip/eco4
+OWN_RUN = build/signoff/ths_chip_eco4
+OWN_RTL = $(RELEASE_SOURCES)/rtl/ths_pkg.sv $$(ls $(RELEASE_SOURCES)/rtl/*.sv | grep -v '/ths_pkg.sv$$' | tr '\n' ' ')
+own-checks: release-sources
 	python3 scripts/check_em.py --run $(OWN_RUN)
 	python3 scripts/check_trunks.py $(FINAL)/6_final.odb
 	python3 scripts/check_signal_layers.py $(FINAL)/6_final.odb
@@ -100,11 +110,12 @@ own-checks-eco2:
 	$(MAKE) own-checks FINAL=$(ECO2_FINAL) OWN_RUN=build/signoff/ths_chip_eco2 \
 	  OWN_RTL="build/eco2/rtl/ths_pkg.sv $$(ls build/eco2/rtl/*.sv | grep -v '/ths_pkg.sv$$' | tr '\n' ' ')"
 
-# Release 1.3 from the RTL and every ECO's patches to GDS, its sign-off run
-# with the figures recorded, its own checks and its supply reports. Every
-# step is timed into build/stamps/times.log, and memory is sampled into
+# Release 1.4 from the RTL to GDS: release 1.3's layout from the RTL with
+# the patches of ECO 1 to ECO 3, ECO 4 on it, its sign-off run with the
+# figures recorded, its own checks and its supply reports. Every step is
+# timed into build/stamps/times.log, and memory is sampled into
 # build/stamps/memory.log.
-SIGNOFF_JOBS ?= 4
+SIGNOFF_JOBS ?= 8
 STAMPS = build/stamps
 TIMED = bash scripts/timed.sh $(STAMPS)/times.log
 
@@ -114,26 +125,28 @@ signoff:
 	@mkdir -p $(STAMPS)
 	bash scripts/memory_log.sh $(STAMPS)/memory.log $(STAMPS)/memory.pid
 	$(TIMED) place $(MAKE) -j1 place && $(TIMED) back-end $(MAKE) -j1 -f Makefile -f flow/backend.mk eco \
+	  && $(TIMED) eco4 $(MAKE) -j1 -f Makefile -f flow/backend.mk -f flow/eco4/eco4.mk eco4 \
 	  || { kill $$(cat $(STAMPS)/memory.pid); exit 1; }
 	failed=0; \
-	$(TIMED) signoff-ths_chip_eco3 signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --record --out build/signoff/ths_chip_eco3 || failed=1; \
+	$(TIMED) signoff-ths_chip_eco4 signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --record --out build/signoff/ths_chip_eco4 || failed=1; \
 	$(TIMED) own-checks $(MAKE) -j1 own-checks || failed=1; \
 	$(TIMED) em-ir $(MAKE) -j1 em-ir-report || failed=1; \
 	$(TIMED) latency $(MAKE) -j1 latency || failed=1; \
 	$(TIMED) pictures $(MAKE) -j1 pictures || failed=1; \
 	kill $$(cat $(STAMPS)/memory.pid) 2>/dev/null; exit $$failed
 
-# Layout pictures of the routed chip for the run record
+# Layout pictures of the routed chip and of the patch for the run record
 pictures:
-	PICTURE_ODB=$(FINAL)/6_final.odb PICTURE_DIR=runs PICTURE_PREFIX=eco3 QT_QPA_PLATFORM=offscreen \
-	  openroad -no_init -no_splash -exit flow/backend/picture.tcl > build/picture.log 2>&1 \
+	ECO_ODB=$(abspath $(FINAL))/6_final.odb ECO_PICTURES=$(abspath runs) ECO_PREFIX=eco4 QT_QPA_PLATFORM=offscreen \
+	  ECO_REGISTERS="*u_matcher.markers_inside* *u_matcher.served_markers* *u_matcher.cfg_applied* *u_window.cand_fill_apply*" \
+	  openroad -no_init -no_splash -exit flow/eco1/picture.tcl > build/picture.log 2>&1 \
 	  || { tail -20 build/picture.log; exit 1; }
 
 # Supply reports per rail from the whole sign-off run, for the hand-off
 RUN_LABEL ?= final
 em-ir-report:
-	python3 scripts/power_report.py --run build/signoff/ths_chip_eco3 --config $(CONFIG) \
-	  --label $(RUN_LABEL) --out runs/em_ir_eco3
+	python3 scripts/power_report.py --run build/signoff/ths_chip_eco4 --config $(CONFIG) \
+	  --label $(RUN_LABEL) --out runs/em_ir_eco4
 
 ECO1_LABEL ?= final
 em-ir-report-eco1:
@@ -147,7 +160,7 @@ em-ir-report-eco2:
 
 include flow/views.mk
 
-# Hand-off views of release 1.3, and of the ECOs' layouts at ef1c266
+# Hand-off views of release 1.4, and of the ECOs' layouts at ef1c266
 views: build/views/readback.log
 views-eco1:
 	$(MAKE) build/views_eco1/readback.log VIEWS=build/views_eco1 VIEWS_FINAL=$(ECO1_FINAL) \

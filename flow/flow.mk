@@ -10,8 +10,11 @@ FLOW_REPORTS = $(FLOW_WORK)/reports/ihp-sg13g2/ths_chip/$(FLOW_VARIANT)
 FLOW_SDC = $(FLOW_DIR)/sdc/ths_chip_func.sdc
 PLACED_ODB = $(FLOW_RESULTS)/3_6_place_repair_timing.odb
 
-# The release's sources: the RTL with every ECO's patches applied (eco/apply.sh)
+# The laid-out sources: the RTL with the patches of ECO 1 to ECO 3 applied
+# (eco/apply.sh). ECO 4 synthesizes its own copy with FLOW_APPLY = --eco4.
 FLOW_SOURCES ?= build/eco3
+FLOW_APPLY ?= --eco3
+FLOW_PATCHES ?= $(wildcard eco/*.patch eco/eco2/*.patch eco/eco3/*.patch)
 FLOW_SOURCE_FILES = $$(ls $(abspath $(FLOW_SOURCES))/rtl/*.sv | sort | tr '\n' ' ')
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -47,9 +50,9 @@ PLACE_REPORT = PLACED_ODB=$(PLACED_ODB) PLACE_REPORTS=$(FLOW_REPORTS) \
 
 # The copy is written again only when a source or patch changes, so that the
 # flow keeps its synthesis otherwise
-$(FLOW_SOURCES)/design.json: eco/apply.sh $(wildcard eco/*.patch eco/eco2/*.patch eco/eco3/*.patch) \
+$(FLOW_SOURCES)/design.json: eco/apply.sh $(FLOW_PATCHES) \
   $(wildcard rtl/*.sv tb/*.sv tb/*.svh model/murphi/*) design.json
-	bash eco/apply.sh --eco3 $(FLOW_SOURCES)
+	bash eco/apply.sh $(FLOW_APPLY) $(FLOW_SOURCES)
 
 sources: $(FLOW_SOURCES)/design.json
 

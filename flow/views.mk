@@ -6,7 +6,7 @@ VIEWS_MK := $(lastword $(MAKEFILE_LIST))
 VIEWS_SCRIPTS := $(patsubst %/,%,$(dir $(VIEWS_MK)))/views
 VIEWS ?= build/views
 VIEWS_FINAL ?= $(FINAL)
-VIEWS_SIGNOFF ?= build/signoff/ths_chip_eco3
+VIEWS_SIGNOFF ?= build/signoff/ths_chip_eco4
 VIEWS_THREADS ?= 2
 
 VIEWS_ODB = $(VIEWS_FINAL)/6_final.odb

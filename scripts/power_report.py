@@ -661,7 +661,7 @@ def main():
     parser.add_argument("--run", required=True, help="sign-off run folder with power and ir results")
     parser.add_argument("--label", required=True, help="the run's name in runs/, e.g. 'r06 ECO'")
     parser.add_argument("--out", required=True, help="folder for em_ir_NET.rst and em_ir_NET.png")
-    parser.add_argument("--config", default="signoff/ths_chip_eco3.toml")
+    parser.add_argument("--config", default="signoff/ths_chip_eco4.toml")
     parser.add_argument("--odb", help="layout the currents were solved on (default RUN/layout/final.odb)")
     parser.add_argument("--def", dest="def_file", help="a DEF of that layout instead, read with the technology LEF")
     parser.add_argument("--lef", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),

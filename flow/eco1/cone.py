@@ -486,16 +486,75 @@ def main():
         cells.append({"name": name, "master": master, "point": point, "pins": connections})
         return mapped[net]
 
+    # Registers that only the new netlist has are added as cells. Each takes
+    # the clock net of a release register on the same clock with room below
+    # the fanout limit, the nearest to the module's registers, so that it
+    # joins the tree at a leaf.
+    routed_by_key = {}
+    for name in routed.netlist.instances:
+        routed_by_key.setdefault(register_key(name), name)
+    new_by_key = {}
+    for name in new.netlist.instances:
+        new_by_key.setdefault(register_key(name), name)
+    registers = []
+    for key in changed:
+        instance = key.rsplit("/", 1)[0]
+        if instance not in routed_by_key and instance not in [register["key"] for register in registers]:
+            if instance not in new_by_key:
+                raise SystemExit("no instance for %s" % key)
+            name = new_by_key[instance]
+            master, pins = new.netlist.instances[name]
+            if master not in library or not library[master]["seq"] or "CLK" not in pins:
+                raise SystemExit("new sink %s is no register: not handled" % key)
+            registers.append({"key": instance, "name": name, "master": master, "pins": pins})
+
+    def clock_of(model, name):
+        return model.netlist.resolve(model.netlist.instances[name][1]["CLK"][0])
+
+    for register in registers:
+        module = register["key"].rsplit(".", 1)[0] + "."
+        mates = [places[name] for key, name in routed_by_key.items() if key.startswith(module) and name in places]
+        if not mates:
+            raise SystemExit("no placed register of %s for %s" % (module, register["key"]))
+        point = (sum(p[0] for p in mates) / len(mates), sum(p[1] for p in mates) / len(mates))
+        clock = clock_of(new, register["name"])
+        leaves = sorted({clock_of(routed, routed_by_key[key]) for key, name in new_by_key.items()
+                         if key in routed_by_key and key != register["key"]
+                         and "CLK" in new.netlist.instances[name][1] and clock_of(new, name) == clock
+                         and "CLK" in routed.netlist.instances[routed_by_key[key]][1]})
+        leaf = take(leaves, point)
+        if leaf is None:
+            raise SystemExit("no clock net of %s with room for %s" % (clock, register["key"]))
+        register["point"] = point
+        register["clock"] = leaf
+        serial_name = new_name("reg")
+        for pin, bits in register["pins"].items():
+            if bits and Model.direction(library[register["master"]], register["master"], pin) == "output":
+                mapped[new.netlist.resolve(bits[0])] = ("new", serial_name + "_" + pin.lower())
+    for register in registers:
+        connections = {}
+        for pin, bits in register["pins"].items():
+            if not bits:
+                continue
+            net = new.netlist.resolve(bits[0])
+            if pin == "CLK":
+                connections[pin] = ("routed", register["clock"])
+            elif Model.direction(library[register["master"]], register["master"], pin) == "output":
+                connections[pin] = mapped[net]
+            else:
+                connections[pin] = map_net(net, register["point"])
+        cells.append({"name": register["name"], "master": register["master"], "point": register["point"],
+                      "pins": connections, "register": True})
+    added_registers = {register["key"] for register in registers}
+
     reconnect = []
     for key in changed:
         instance, pin = key.rsplit("/", 1)
+        if instance in added_registers:
+            continue
         if "[" in pin:
             raise SystemExit("changed macro or bus pin %s: not handled" % key)
-        routed_instance = None
-        for name in routed.netlist.instances:
-            if register_key(name) == instance:
-                routed_instance = name
-                break
+        routed_instance = routed_by_key.get(instance)
         if routed_instance is None:
             raise SystemExit("no routed instance for %s" % key)
         point = places.get(routed_instance)
@@ -603,11 +662,11 @@ def main():
 
     result = {
         "changed": changed,
-        "cells": [{"name": cell["name"], "master": cell["master"],
+        "cells": [{"name": odb_name(cell["name"]), "master": cell["master"],
                    "x": round(point_of[cell["name"]][0], 3), "y": round(point_of[cell["name"]][1], 3),
-                   "pins": {pin: [kind, odb_name(net) if kind == "routed" else net] for pin, (kind, net) in sorted(cell["pins"].items())}}
+                   "pins": {pin: [kind, odb_name(net)] for pin, (kind, net) in sorted(cell["pins"].items())}}
                   for cell in cells],
-        "nets": sorted({net for cell in cells for kind, net in cell["pins"].values() if kind == "new"}),
+        "nets": sorted({odb_name(net) for cell in cells for kind, net in cell["pins"].values() if kind == "new"}),
         "connect": [{"inst": odb_name(item["inst"]), "pin": item["pin"],
                      "net": [item["net"][0], odb_name(item["net"][1]) if item["net"][0] == "routed" else item["net"][1]]}
                     for item in reconnect],
@@ -616,6 +675,12 @@ def main():
         "compared": compared,
         "differ": len(wrong),
     }
+    if registers:
+        result["registers"] = [{"name": odb_name(register["name"]), "clock": odb_name(register["clock"]),
+                                "inputs": sorted(pin for pin, bits in register["pins"].items()
+                                                 if bits and pin != "CLK" and
+                                                 Model.direction(library[register["master"]], register["master"], pin) != "output")}
+                               for register in registers]
     # Routed nets whose pins change: reused nets, the registers' old inputs
     # and the nets of removed gates
     touched = {net for cell in cells for kind, net in cell["pins"].values() if kind == "routed"}

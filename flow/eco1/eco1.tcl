@@ -126,17 +126,23 @@ foreach name [dict keys $touched] {
 }
 if {[llength $reached] > 0} { utl::error FLW 985 "$::eco_label: the patch reaches the clock trunk nets $reached." }
 report::line $channel "$::eco_label: [llength $added] cells added, [llength [dict get $patch remove]] cells removed, [llength [dict get $patch connect]] register inputs reconnected, $emptied nets emptied and removed"
+if {[dict exists $patch registers]} {
+  set leaves [lsort -unique [lmap register [dict get $patch registers] { dict get $register clock }]]
+  report::line $channel "$::eco_label: [llength [dict get $patch registers]] registers added on the clock nets $leaves"
+}
 
 # The patch's cells come from synthesis unsized, where the bypass compare fed
 # one register; here it feeds all 24 expired flags (r14's first route: 9 of
 # them failed by up to 0.326 ns). The resizer sizes and buffers the patch
-# alone. Every cell of the release is dont_touch while it runs, and its nets
+# alone. Every cell of the release but the antenna diodes, which a buffer on
+# their net takes over, is dont_touch while it runs, and its nets
 # while the design rules are repaired (repair_design otherwise buffers the
 # release's nets; repair_timing stopped on dont_touch nets with ODB-0373).
 # Paths that end anywhere but at the changed registers are false, so that
 # repair_timing spends no time on endpoints it may not change.
 set marked {}
 foreach inst [$block getInsts] {
+  if {[string match sg13g2_antenna* [[$inst getMaster] getName]]} continue
   if {[dict exists $before [$inst getName]] && ![$inst isDoNotTouch]} {
     $inst setDoNotTouch 1
     lappend marked $inst
@@ -145,6 +151,13 @@ foreach inst [$block getInsts] {
 set patch_ends {}
 foreach item [dict get $patch connect] {
   lappend patch_ends [get_pins "[dict get $item inst]/[dict get $item pin]"]
+}
+if {[dict exists $patch registers]} {
+  foreach register [dict get $patch registers] {
+    foreach pin [dict get $register inputs] {
+      lappend patch_ends [get_pins "[dict get $register name]/$pin"]
+    }
+  }
 }
 set other_ends {}
 foreach pin [get_pins -of_objects [all_registers] -filter "direction == input"] {
@@ -171,7 +184,18 @@ foreach net [$block getNets] {
     lappend marked_nets $net
   }
 }
+# The registers that take new inputs stay open to buffers in front of them:
+# release 1.3's cfg_applied lies 600 um from the matcher's patch.
+set patch_registers {}
+foreach item [dict get $patch connect] {
+  set inst [find_inst [dict get $item inst]]
+  if {[$inst isDoNotTouch] && [lsearch -exact $patch_registers $inst] < 0} {
+    $inst setDoNotTouch 0
+    lappend patch_registers $inst
+  }
+}
 repair_design
+foreach inst $patch_registers { $inst setDoNotTouch 1 }
 foreach net $marked_nets { $net setDoNotTouch 0 }
 repair_timing -setup -setup_margin 0.0
 foreach object $marked { $object setDoNotTouch 0 }
@@ -181,7 +205,7 @@ report::line $channel [format "$::eco_label placed, after repair: worst setup sl
 set serial 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![dict exists $before $name] && ![string match ${::eco_prefix}_* $name]} {
+  if {![dict exists $before $name] && ![string match ${::eco_prefix}_* $name] && [lsearch -exact $added $inst] < 0} {
     $inst rename ${::eco_prefix}_repair_[incr serial]
     lappend added $inst
     foreach iterm [$inst getITerms] {
@@ -257,6 +281,8 @@ foreach inst $added {
 }
 report::line $channel [format "$::eco_label $view: through the new cells, setup WNS %.3f ns, hold WNS %.3f ns" \
   [dict get $worst setup] [dict get $worst hold]]
+report_checks -path_delay max -to $patch_ends -group_path_count 3 -fields {slew cap fanout} -digits 3 \
+  > $::env(REPORTS_DIR)/6_0_${::eco_prefix}_paths.rpt
 if {[dict get $worst setup] < $setup_floor || [dict get $worst hold] < 0} {
   utl::error FLW 987 "$::eco_label: paths through the new cells miss at $view: no detailed routing."
 }
@@ -334,7 +360,47 @@ if {[info exists ::env(ECO_HOLD_CLOCKS)] && $::env(ECO_HOLD_CLOCKS)} {
       }
     }
   }
-  report::line $channel "$::eco_label: $clock_held clock nets of the tree near the patch held aside with the trunks"
+
+  # A held wire over a new cell on Metal1 to Metal3 blocks its pins (20
+  # Metal2 shorts that no iteration removed in ECO 4's first trial), so those
+  # clock nets are left to the router
+  set bucket [expr {round(10 * $dbu)}]
+  set reach [expr {round(1 * $dbu)}]
+  set cell_boxes [dict create]
+  foreach inst $added {
+    set box [$inst getBBox]
+    set x0 [expr {[$box xMin] - $reach}]; set y0 [expr {[$box yMin] - $reach}]
+    set x1 [expr {[$box xMax] + $reach}]; set y1 [expr {[$box yMax] + $reach}]
+    for {set bx [expr {$x0 / $bucket}]} {$bx <= $x1 / $bucket} {incr bx} {
+      for {set by [expr {$y0 / $bucket}]} {$by <= $y1 / $bucket} {incr by} {
+        dict lappend cell_boxes "$bx $by" [list $x0 $y0 $x1 $y1]
+      }
+    }
+  }
+  set clock_freed 0
+  dict for {name flag} $held_nets {
+    if {[dict exists $trunk_nets $name]} continue
+    set over 0
+    foreach box [wire_boxes [[$block findNet $name] getWire]] {
+      lassign $box layer x0 y0 x1 y1
+      if {[$layer getName] ni {Metal1 Metal2 Metal3}} continue
+      for {set bx [expr {$x0 / $bucket}]} {$bx <= $x1 / $bucket && !$over} {incr bx} {
+        for {set by [expr {$y0 / $bucket}]} {$by <= $y1 / $bucket && !$over} {incr by} {
+          if {![dict exists $cell_boxes "$bx $by"]} continue
+          foreach cell [dict get $cell_boxes "$bx $by"] {
+            lassign $cell cx0 cy0 cx1 cy1
+            if {$x0 <= $cx1 && $x1 >= $cx0 && $y0 <= $cy1 && $y1 >= $cy0} { set over 1; break }
+          }
+        }
+      }
+      if {$over} break
+    }
+    if {$over} {
+      dict unset held_nets $name
+      incr clock_freed
+    }
+  }
+  report::line $channel "$::eco_label: [expr {$clock_held - $clock_freed}] clock nets of the tree near the patch held aside with the trunks, $clock_freed over new cells left to the router"
 }
 
 set held_wires [dict create]
@@ -361,7 +427,17 @@ dict for {name flag} $held_nets {
 }
 report::line $channel "$::eco_label: [dict size $held_wires] [expr {[dict size $held_wires] == [dict size $trunk_nets] ? "trunk" : "trunk and clock"}] nets held aside as [llength $obstructions] routing obstructions"
 
+proc router_violations {} {
+  set stream [open $::env(REPORTS_DIR)/6_0_${::eco_prefix}_drc.rpt]
+  set text [read $stream]
+  close $stream
+  set count [regexp -all -line {^\s*violation type:} $text]
+  if {$count == 0 && [string trim $text] ne ""} { utl::error FLW 993 "$::eco_label: unread router report [file tail $::env(REPORTS_DIR)]/6_0_${::eco_prefix}_drc.rpt." }
+  return $count
+}
+
 detailed_route -output_drc $::env(REPORTS_DIR)/6_0_${::eco_prefix}_drc.rpt -verbose 1
+if {[router_violations] > 0} { utl::error FLW 992 "$::eco_label: [router_violations] router violations left." }
 
 # Antennas: repair and route again until none is left
 set round 0
@@ -370,6 +446,7 @@ while {[check_antennas]} {
   incr round
   repair_antennas -ratio_margin $::env(ANTENNA_RATIO_MARGIN)
   detailed_route -output_drc $::env(REPORTS_DIR)/6_0_${::eco_prefix}_drc.rpt -verbose 1
+  if {[router_violations] > 0} { utl::error FLW 992 "$::eco_label: [router_violations] router violations left." }
 }
 report::line $channel "$::eco_label: antennas clean after $round repair rounds"
 

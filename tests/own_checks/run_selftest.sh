@@ -111,13 +111,13 @@ expect power_report_bad_voltage fail '^FAIL .*VDD\.voltage\.csv:3: unreadable nu
 # The power window is the pair of times that the workload's run prints
 expect power_report_no_window fail '^FAIL .*activity/run\.log: 0 lines FIGURE full_rate_from_ns, one expected' \
   python3 scripts/power_report.py --run $cases/power_report/good --label case --out $out/power_report_no_window \
-  --config signoff/ths_chip_eco3.toml --def $cases/em/grid.def --nets VDD
+  --config signoff/ths_chip_eco4.toml --def $cases/em/grid.def --nets VDD
 cp -r $cases/power_report/good $out/power_report_window
 sed -i 's/^BENCH PASS$/FIGURE full_rate_from_ns 1000\nFIGURE full_rate_to_ns 31000\nBENCH PASS/' \
   $out/power_report_window/activity/run.log
 expect power_report_window pass '^VDD: drop 1\.20 mV' \
   python3 scripts/power_report.py --run $out/power_report_window --label case --out $out/power_report_window_out \
-  --config signoff/ths_chip_eco3.toml --def $cases/em/grid.def --nets VDD
+  --config signoff/ths_chip_eco4.toml --def $cases/em/grid.def --nets VDD
 expect power_report_window_text pass 'from 1\.000 us to 31\.000 us \(30\.000 us\)' \
   bash -c "tr '\n' ' ' < $out/power_report_window_out/em_ir_VDD.rst | grep -o 'full-rate frames only, from [^,]*'"
 

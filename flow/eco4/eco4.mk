@@ -1,0 +1,76 @@
+# ECO 4 on release 1.3, after flow/backend.mk: ECO 1's scripts by parameter,
+# from release 1.3's routed database (the fourth timing pass) and synthesis,
+# into variant eco4. The patch adds registers, which flow/eco1/cone.py hangs
+# on leaf nets of the clock tree. It is judged at global route before
+# detailed routing, and the clock nets near it keep their wires.
+
+FOURTH_ECO_COPY = build/eco4
+FOURTH_ECO_FLOW = build/eco4_flow
+FOURTH_ECO_SYNTH = $(FOURTH_ECO_FLOW)/results/ihp-sg13g2/ths_chip/base/1_2_yosys.v
+FOURTH_ECO_RELEASE = $(ECO4_RESULTS)
+FOURTH_ECO_VARIANT = eco4
+FOURTH_ECO_RESULTS = $(BACKEND_WORK)/results/ihp-sg13g2/ths_chip/$(FOURTH_ECO_VARIANT)
+FOURTH_ECO_REPORTS = $(BACKEND_WORK)/reports/ihp-sg13g2/ths_chip/$(FOURTH_ECO_VARIANT)
+FOURTH_ECO_LOGS = $(BACKEND_WORK)/logs/ihp-sg13g2/ths_chip/$(FOURTH_ECO_VARIANT)
+FOURTH_ECO_PATCH = $(FOURTH_ECO_REPORTS)/patch.json
+FOURTH_ECO_BEFORE = $(BACKEND_WORK)/reports/ihp-sg13g2/ths_chip/$(ECO4_VARIANT)/routed_timing
+FOURTH_ECO_AFTER = $(FOURTH_ECO_REPORTS)/routed_timing
+FOURTH_ECO_LIBERTY = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+FOURTH_ECO_RTL_PATCHES = $(wildcard eco/ths_*.patch eco/eco2/ths_*.patch eco/eco3/ths_*.patch eco/eco4/ths_*.patch)
+FOURTH_ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(abspath $(BACKEND_CONFIG)) WORK_HOME=$(abspath $(BACKEND_WORK)) \
+  FLOW_VARIANT=$(FOURTH_ECO_VARIANT) NUM_CORES=$(BACKEND_CORES)
+
+.PHONY: eco4 eco4-synth eco4-patch
+
+# Synthesis of the patched sources with the release's settings. It follows
+# the RTL and its patches only, so that a change of the tests leaves the
+# layout alone.
+$(FOURTH_ECO_SYNTH): $(wildcard rtl/*.sv) $(FOURTH_ECO_RTL_PATCHES) eco/apply.sh
+	bash eco/apply.sh --eco4 $(FOURTH_ECO_COPY)
+	$(MAKE) --no-print-directory -f Makefile synth FLOW_WORK=$(FOURTH_ECO_FLOW) \
+	  FLOW_SOURCES=$(FOURTH_ECO_COPY) FLOW_APPLY=--eco4 FLOW_PATCHES="$(FOURTH_ECO_RTL_PATCHES)"
+
+eco4-synth: $(FOURTH_ECO_SYNTH)
+
+# The patch against release 1.3's synthesis and routed netlist
+$(FOURTH_ECO_PATCH): $(FOURTH_ECO_SYNTH) $(FLOW_RESULTS)/1_2_yosys.v $(FOURTH_ECO_RELEASE)/6_final.odb flow/eco1/cone.py
+	@mkdir -p $(dir $@)
+	python3 flow/eco1/cone.py --liberty $(FOURTH_ECO_LIBERTY) --prefix $(FOURTH_ECO_VARIANT) \
+	  --released $(FLOW_RESULTS)/1_2_yosys.v --routed $(FOURTH_ECO_RELEASE)/6_final.v \
+	  --def $(FOURTH_ECO_RELEASE)/6_final.def --new $(FOURTH_ECO_SYNTH) --out $@ \
+	  > $(FOURTH_ECO_REPORTS)/cone.log 2>&1 || { tail -20 $(FOURTH_ECO_REPORTS)/cone.log; exit 1; }
+	@grep '^patch:' $(FOURTH_ECO_REPORTS)/cone.log
+
+eco4-patch: $(FOURTH_ECO_PATCH)
+
+# Release 1.3's routed timing on its own extraction, which the stage reads
+# back for every net it leaves alone
+$(FOURTH_ECO_BEFORE)/done: $(FOURTH_ECO_RELEASE)/6_final.odb $(BACKEND_FLOW)/backend/routed_timing.tcl
+	@rm -f $@
+	$(call routed_timing,$(abspath $<),$(FOURTH_ECO_BEFORE))
+	@touch $@
+
+$(FOURTH_ECO_RESULTS)/6_1_fill.odb: $(FOURTH_ECO_RELEASE)/6_final.odb $(FOURTH_ECO_BEFORE)/done $(FOURTH_ECO_PATCH) flow/eco1/eco1.tcl
+	@mkdir -p $(dir $@) $(ECO_OBJECTS)/$(FOURTH_ECO_VARIANT)
+	cp -r $(ECO_OBJECTS)/$(BACKEND_VARIANT)/. $(ECO_OBJECTS)/$(FOURTH_ECO_VARIANT)/
+	ECO_SOURCE=$(abspath $(FOURTH_ECO_RELEASE)/6_final.odb) ECO_TIMING=$(abspath $(FOURTH_ECO_BEFORE)) \
+	  ECO_PATCH=$(abspath $(FOURTH_ECO_PATCH)) ECO_PREFIX=$(FOURTH_ECO_VARIANT) ECO_LABEL="ECO 4" ECO_GRT_JUDGE=1 ECO_HOLD_CLOCKS=1 \
+	  $(FOURTH_ECO_ORFS) run RUN_SCRIPT=$(abspath flow/eco1/eco1.tcl) RUN_LOG_NAME_STEM=6_0_eco4
+
+$(FOURTH_ECO_RESULTS)/6_final.odb $(FOURTH_ECO_RESULTS)/6_1_merged.gds: $(FOURTH_ECO_RESULTS)/6_1_fill.odb
+	$(FOURTH_ECO_ORFS) do-6_report do-gds
+
+$(FOURTH_ECO_RESULTS)/6_final.gds: $(FOURTH_ECO_RESULTS)/6_1_merged.gds $(GDS_INPUTS)
+	$(call finish_gds,$<,$@,$(FOURTH_ECO_LOGS))
+
+# Routed timing on its own extraction; a miss stops the stage
+$(FOURTH_ECO_AFTER)/done: $(FOURTH_ECO_RESULTS)/6_final.odb $(BACKEND_FLOW)/backend/routed_timing.tcl
+	@rm -f $@
+	$(call routed_timing,$(abspath $<),$(FOURTH_ECO_AFTER))
+	@cat $(FOURTH_ECO_AFTER)/*/*/summary.txt | awk '/^ *violating endpoints/ { lines++; if ($$NF != 0) missed++ } \
+	  END { if (lines != 10) { print "ECO 4: " lines " of 10 endpoint counts in the routed timing"; exit 1 } \
+	        if (missed) { print "ECO 4: " missed " routed timing checks with violating endpoints"; exit 1 } }'
+	@touch $@
+
+eco4: $(FOURTH_ECO_RESULTS)/6_final.gds $(FOURTH_ECO_AFTER)/done
