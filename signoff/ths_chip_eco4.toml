@@ -16,8 +16,10 @@ gds = "build/flow_backend/results/ihp-sg13g2/ths_chip/$variant/6_final.gds"
 start = "build/flow_backend/results/ihp-sg13g2/ths_chip/base_eco4/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 except = [
-  "u_core.u_matcher.markers_inside*",  # new register of the matcher, a sink on a leaf net of clk_core
-  "u_core.u_matcher.served_markers*",  # new register of the matcher, a sink on a leaf net of clk_core
+  "u_core.u_matcher.fetch_served*",  # new register of the matcher, a sink on a leaf net of clk_core
+  "u_core.u_matcher.item_served*",  # new register of the matcher, a sink on a leaf net of clk_core
+  "u_core.u_matcher.served_end*",  # new register of the matcher, a sink on a leaf net of clk_core
+  "u_core.u_matcher.served_valid*",  # new register of the matcher, a sink on a leaf net of clk_core
   "_71191_",  # u_core.u_matcher.cfg_applied, old input logic (sg13g2_nor2_2)
   "_75265_",  # u_core.u_matcher.cfg_active_post[11], old input logic (sg13g2_nand2_1)
   "_75266_",  # u_core.u_matcher.cfg_active_post[11], old input logic (sg13g2_o21ai_1)
@@ -54,7 +56,6 @@ except = [
   "_88267_",  # u_core.u_matcher.cfg_active_post[4], old input logic (sg13g2_o21ai_1)
   "_88269_",  # u_core.u_matcher.cfg_active_post[3], old input logic (sg13g2_nand2_2)
   "_88270_",  # u_core.u_matcher.cfg_active_post[3], old input logic (sg13g2_o21ai_1)
-  "_88271_",  # u_core.u_matcher.cfg_active_post[2], old input logic (sg13g2_mux2_1)
   "_88272_",  # u_core.u_matcher.cfg_active_post[1], old input logic (sg13g2_mux2_1)
   "_88273_",  # u_core.u_matcher.cfg_active_post[0], old input logic (sg13g2_mux2_1)
   "_88274_",  # u_core.u_matcher.cfg_active_timeout[14], old input logic (sg13g2_nand2_1)
@@ -74,34 +75,33 @@ except = [
   "_88294_",  # u_core.u_matcher.cfg_active_timeout[4], old input logic (sg13g2_o21ai_1)
   "_88295_",  # u_core.u_matcher.cfg_active_timeout[3], old input logic (sg13g2_nand2_1)
   "_88296_",  # u_core.u_matcher.cfg_active_timeout[3], old input logic (sg13g2_o21ai_1)
-  "_88297_",  # u_core.u_matcher.cfg_active_timeout[2], old input logic (sg13g2_nand2_1)
-  "_88298_",  # u_core.u_matcher.cfg_active_timeout[2], old input logic (sg13g2_o21ai_1)
   "_88299_",  # u_core.u_matcher.cfg_active_timeout[1], old input logic (sg13g2_nand2_1)
   "_88300_",  # u_core.u_matcher.cfg_active_timeout[1], old input logic (sg13g2_o21ai_1)
   "fanout9857",  # u_core.u_matcher.cfg_active_post[4], old input logic (sg13g2_buf_1)
   "fanout9858",  # u_core.u_matcher.cfg_active_post[1], old input logic (sg13g2_buf_2)
   "wire9864",  # u_core.u_matcher.cfg_applied, old input logic (sg13g2_buf_8)
 ]
-reason = "the matcher's two new counters are new sinks of the clk_core tree; the other cells are gates of the old next-state logic of the matcher's active configuration and report and of the window's marker apply flag, left without a load once the registers take their patched inputs"
+reason = "the matcher's new registers are new sinks of the clk_core tree; the other cells are gates of the old next-state logic of the matcher's active configuration and report and of the window's marker apply flag, left without a load once the registers take their patched inputs"
 
 # The patch's size as flow/eco1/cone.py estimates it before the stage runs:
-# 145 cells added (10 of them registers, no buffer for fanout), 63 removed,
-# 145 new nets and 165 routed nets whose pins change. Timing repair may add up
-# to one buffer for each of the 45 registers that take new inputs, and
-# antenna repair up to six diodes. The router also reroutes neighbours of the
-# nets it must route, up to as many again as those nets (355 with the
-# repair's).
+# 98 cells added (8 of them registers), 6 buffers for the new nets over the
+# fanout limit of 8, 60 removed, 98 new nets and 170 routed nets whose pins
+# change. Timing repair may add up to one buffer for each of the 41 registers
+# that take new inputs, and antenna repair up to twelve diodes (the first
+# version of the patch needed twelve in trial r24). The router also reroutes
+# neighbours of the nets it must route, up to as many again as those nets
+# (315 with the buffers).
 [[goal]]
 figure = "cells_added"
-max = 196
+max = 157
 
 [[goal]]
 figure = "cells_removed"
-max = 63
+max = 60
 
 [[goal]]
 figure = "nets_rerouted"
-max = 710
+max = 630
 
 # Corners, with the pad ring's views beside the core cells
 [[corner]]

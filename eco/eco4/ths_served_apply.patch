@@ -1,6 +1,6 @@
 --- a/rtl/ths_matcher.sv
 +++ b/rtl/ths_matcher.sv
-@@ -190,13 +190,45 @@
+@@ -190,13 +190,52 @@
    logic [9:0]              crystal_field;
  
    // Active configuration. cfg_applied reports apply-flagged markers only, and the
@@ -10,41 +10,48 @@
 -  // own marker.
 -  assign fill_apply = fill_done && item_apply && !fill_passed;
 +  // configuration copy reports its own applies at once. An apply at once comes
-+  // only as a reset ends, and it serves the apply flags of the markers then in
++  // only as a reset ends, and it serves the apply flags of the entries then in
 +  // the queue, the fetch stage and the item, which were all queued before it:
 +  // however such a marker ends, it neither loads nor reports the configuration,
-+  // and a newer update waits for its own marker. Markers leave in queue order,
-+  // so a count of those left to finish marks them.
-+  logic [4:0] markers_inside;
-+  logic [4:0] markers_inside_next;
-+  logic [4:0] served_markers;
-+  logic       item_served;
++  // and a newer update waits for its own marker. The queue's write pointer at
++  // the apply marks the served entries, and a flag follows each one through the
++  // fetch stage and the item, so that the late fill_done only gates the load.
++  logic [QUEUE_BITS:0] served_end;
++  logic                served_valid;
++  logic                slot_served;
++  logic                fetch_served;
++  logic                item_served;
 +
-+  assign markers_inside_next = markers_inside + {4'd0, cand_valid && cand_is_fill} - {4'd0, fill_done};
-+  assign item_served = served_markers != 5'd0;
++  assign slot_served = served_valid && (queue_read != served_end);
 +  assign fill_apply = fill_done && item_apply && !item_served && !cfg_apply_now;
    assign cfg_load = cfg_apply_now || fill_apply;
  
 +  always_ff @(posedge clk or negedge rst_n) begin
 +    if (!rst_n) begin
-+      markers_inside <= '0;
-+      served_markers <= '0;
++      served_end <= '0;
++      served_valid <= 1'b0;
++      fetch_served <= 1'b0;
++      item_served <= 1'b0;
++    end else if (cfg_apply_now) begin
++      served_end <= queue_write_next;
++      served_valid <= 1'b1;
++      fetch_served <= 1'b1;
++      item_served <= 1'b1;
 +    end else begin
-+      markers_inside <= markers_inside_next;
-+      if (cfg_apply_now) begin
-+        served_markers <= markers_inside_next;
-+      end else if (fill_done && item_served) begin
-+        served_markers <= served_markers - 5'd1;
++      served_valid <= slot_served;
++      if (pop) begin
++        fetch_served <= slot_served;
++      end
++      if (item_load) begin
++        item_served <= fetch_served;
 +      end
 +    end
 +  end
 +
-+  // Every finished marker was counted in, and the queue, fetch stage and item
-+  // hold at most 18
++  // The served entries lie in the queue
 +  always_ff @(posedge clk) begin
-+    if (rst_n) begin
-+      assert (!fill_done || markers_inside != 5'd0);
-+      assert (markers_inside <= 5'd18);
++    if (rst_n && served_valid) begin
++      assert (5'(served_end - queue_read) <= 5'(QUEUE_DEPTH));
 +    end
 +  end
 +
