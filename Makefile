@@ -138,7 +138,7 @@ signoff:
 # Layout pictures of the routed chip and of the patch for the run record
 pictures:
 	ECO_ODB=$(abspath $(FINAL))/6_final.odb ECO_PICTURES=$(abspath runs) ECO_PREFIX=eco4 QT_QPA_PLATFORM=offscreen \
-	  ECO_REGISTERS="*u_matcher.markers_inside* *u_matcher.served_markers* *u_matcher.cfg_applied* *u_window.cand_fill_apply*" \
+	  ECO_REGISTERS="*u_matcher.served_* *u_matcher.fetch_served* *u_matcher.item_served* *u_matcher.cfg_applied* *u_window.cand_fill_apply*" \
 	  openroad -no_init -no_splash -exit flow/eco1/picture.tcl > build/picture.log 2>&1 \
 	  || { tail -20 build/picture.log; exit 1; }
 
