@@ -35,9 +35,11 @@ include flow/flow.mk
 # The release's sources: the RTL with the patches of ECO 1 to ECO 4. The
 # layout under the ECO is release 1.3's, from flow/flow.mk's sources.
 RELEASE_SOURCES = build/eco4
+ifneq ($(FLOW_SOURCES),$(RELEASE_SOURCES))
 $(RELEASE_SOURCES)/design.json: eco/apply.sh $(wildcard eco/*.patch eco/eco2/*.patch eco/eco3/*.patch eco/eco4/*.patch) \
   $(wildcard rtl/*.sv tb/*.sv tb/*.svh model/murphi/*) design.json
 	bash eco/apply.sh --eco4 $(RELEASE_SOURCES)
+endif
 
 release-sources: $(RELEASE_SOURCES)/design.json
 
