@@ -640,18 +640,21 @@ work). After a core reset the core holds no earlier marker at all.
 
 The window now clears ``marker_apply`` at ``cfg_apply_now``, and a marker
 resolved in that cycle takes its flag cleared, so the held marker neither
-switches the window's configuration nor passes the flag on. The matcher counts
-the markers in its queue, fetch stage and item. At ``cfg_apply_now`` it stores
-that count, with a marker that enters in that cycle and without one that
-finishes in it, and counts it down as markers finish. A marker that finishes
-while the stored count is above 0 neither loads nor reports the configuration,
-however it ends (its own boundary, a later boundary, ``cal_timeout`` or
-silence), and one that finishes in the cycle of the apply counts as served
-too. Markers leave in queue order, so exactly those queued before the apply
-are served. The exception for a later boundary goes, so an apply-flagged
+switches the window's configuration nor passes the flag on. At
+``cfg_apply_now`` the matcher keeps the queue's write pointer after that
+cycle's write (``served_end``, with ``served_valid``) and sets the served
+flags of the fetch stage and the item. An entry that leaves the queue while
+the read pointer has not reached the mark takes a served flag into the fetch
+stage, and the item takes the fetch stage's flag, so exactly the entries
+queued before the apply are served. A served marker neither loads nor reports
+the configuration, however it ends (its own boundary, a later boundary,
+``cal_timeout`` or silence), and neither does one that finishes in the cycle
+of the apply. The exception for a later boundary goes, so an apply-flagged
 marker queued after the reset applies however it ends, as in normal running.
-Two assertions check the count: every finished marker was counted in, and the
-count never exceeds 18. The merge needs no change, because no marker from
+The flags move with ``pop`` and ``item_load``, so the late ``fill_done`` only
+gates the load and the report, as in release 1.3. An assertion checks that the mark
+never lies more than 16 entries ahead of the read pointer. The merge needs
+no change, because no marker from
 before the reset is left in it to switch its stream enables at the barrier.
 
 .. list-table::
@@ -670,11 +673,12 @@ before the reset is left in it to switch its stream enables at the barrier.
      - new next-state logic: reports only an apply-flagged marker that is
        not served and does not finish in the cycle of an apply at once
    * - matcher
-     - ``markers_inside[4:0]``
-     - new: markers in the queue, the fetch stage and the item
+     - ``served_end[4:0]``, ``served_valid``
+     - new: the queue's write pointer at the last apply at once, valid until
+       the read pointer reaches it
    * - matcher
-     - ``served_markers[4:0]``
-     - new: markers left to finish that the last apply at once served
+     - ``fetch_served``, ``item_served``
+     - new: the served flag of the fetch stage's entry and of the item
    * - window
      - ``marker_apply`` (``cand_fill_apply`` after synthesis)
      - cleared at ``cfg_apply_now``

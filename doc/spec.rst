@@ -303,11 +303,11 @@ both domains (``cfg_apply_now`` in the core), and with it whatever update
 those markers' apply flags stand for. Such a marker therefore neither loads
 nor reports the configuration, however its wait ends, and a newer update
 waits for its own apply-flagged marker. The window clears the flag of the
-marker that it holds at the apply. The matcher counts the markers in its
-queue, fetch stage and item (``markers_inside``), takes that count at the
-apply (``served_markers``) and counts it down as markers finish. Markers leave
-in queue order, so the markers passed over are exactly those queued before
-the apply. A marker queued after the reset applies however it ends. A core
+marker that it holds at the apply. The matcher keeps the queue's write
+pointer at the apply (``served_end``), so the entries between the read
+pointer and that mark are served, and a flag follows each entry through the
+fetch stage and the item (``fetch_served``, ``item_served``), both set at the
+apply. A marker queued after the reset applies however it ends. A core
 reset clears the window and the matcher, so nothing is left for the core's
 own apply at once.
 
