@@ -644,8 +644,25 @@ def main():
             users.setdefault((kind, net), []).append(cell["name"])
     for item in reconnect:
         users.setdefault(tuple(item["net"]), []).append(item["inst"])
+    # A cell that drives a register's new input stands at the register, so
+    # that the long wires are the shared nets that timing repair buffers: a
+    # single-input gate left midway drove 114 fF at 1.7 ns of slew into a
+    # register of the matcher in ECO 4's second trial
+    driver_of = {}
+    for cell in cells:
+        for pin, (kind, net) in cell["pins"].items():
+            if kind == "new" and net == cell["name"] + "_" + pin.lower():
+                driver_of[net] = cell["name"]
+    anchored = set()
+    for item in reconnect:
+        name = driver_of.get(item["net"][1]) if item["net"][0] == "new" else None
+        if name and name not in anchored and item["inst"] in places:
+            point_of[name] = places[item["inst"]]
+            anchored.add(name)
     for _ in range(20):
         for cell in cells:
+            if cell["name"] in anchored:
+                continue
             points = []
             for pin, (kind, net) in cell["pins"].items():
                 if kind == "routed" and net in routed.driver:
