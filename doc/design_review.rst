@@ -702,3 +702,14 @@ so no model checks the patch, and none was changed. This section was checked
 by reading the patched RTL. The bench case ``served_apply_after_sys_reset``
 at the end of the ``reset_sys`` run covers a marker ended by ``cal_timeout``
 and a marker held in the window.
+
+The mutant check on release 1.4's sources passed 28 of 30 and 17 of 20 in
+control logic. The draw changes with the patched RTL, and its survivors are
+19, 23, 94 and 103 as before, and the new mutant 107, ``~cfg_apply_now``
+stuck at 1 in the window's load of ``marker_apply`` at ``resolve_fill``. It
+differs from the design only for a marker that the window resolves in the
+very cycle of an apply at once. By the margin above no marker can: one queued
+before the reset was resolved before the interfaces closed, since the merge
+pops nothing while ``open_core`` is low, and one queued after it reaches the
+window several cycles after the apply. No legal input tells the mutant apart,
+so no test was added, and the term stays as a guard that is not exercised.

@@ -84,16 +84,17 @@ except = [
 reason = "the matcher's new registers are new sinks of the clk_core tree; the other cells are gates of the old next-state logic of the matcher's active configuration and report and of the window's marker apply flag, left without a load once the registers take their patched inputs"
 
 # The patch's size as flow/eco1/cone.py estimates it before the stage runs:
-# 98 cells added (8 of them registers), 6 buffers for the new nets over the
-# fanout limit of 8, 60 removed, 98 new nets and 170 routed nets whose pins
+# 106 cells added (8 of them registers and 8 buffers beside release drivers
+# that the patch reaches from afar), 6 buffers for the new nets over the
+# fanout limit of 8, 60 removed, 106 new nets and 170 routed nets whose pins
 # change. Timing repair may add up to one buffer for each of the 41 registers
 # that take new inputs, and antenna repair up to twelve diodes (the first
 # version of the patch needed twelve in trial r24). The router also reroutes
 # neighbours of the nets it must route, up to as many again as those nets
-# (315 with the buffers).
+# (323 with the buffers).
 [[goal]]
 figure = "cells_added"
-max = 157
+max = 165
 
 [[goal]]
 figure = "cells_removed"
@@ -101,7 +102,7 @@ max = 60
 
 [[goal]]
 figure = "nets_rerouted"
-max = 630
+max = 646
 
 # Corners, with the pad ring's views beside the core cells
 [[corner]]

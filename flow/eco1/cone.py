@@ -644,21 +644,31 @@ def main():
             users.setdefault((kind, net), []).append(cell["name"])
     for item in reconnect:
         users.setdefault(tuple(item["net"]), []).append(item["inst"])
-    # A cell that drives a register's new input stands at the register, so
-    # that the long wires are the shared nets that timing repair buffers: a
-    # single-input gate left midway drove 114 fF at 1.7 ns of slew into a
-    # register of the matcher in ECO 4's second trial
+    # A cell that drives a register's new input stands at the register, in
+    # place of the old input logic, so that the register's own nets stay
+    # short (midway, a single-input gate drove 114 fF at 1.72 ns of slew into
+    # a register of the matcher in ECO 4's second trial).
     driver_of = {}
     for cell in cells:
         for pin, (kind, net) in cell["pins"].items():
             if kind == "new" and net == cell["name"] + "_" + pin.lower():
                 driver_of[net] = cell["name"]
+    far = 600.0
+
+    def pin_places(net):
+        names = [routed.driver[net][0]] + [name for name, _ in routed.loads.get(net, [])]
+        return [places[name] for name in names if name in places]
+
+    def reach(net, point):
+        return min((abs(x - point[0]) + abs(y - point[1]) for x, y in pin_places(net)), default=None)
+
     anchored = set()
     for item in reconnect:
         name = driver_of.get(item["net"][1]) if item["net"][0] == "new" else None
-        if name and name not in anchored and item["inst"] in places:
-            point_of[name] = places[item["inst"]]
-            anchored.add(name)
+        if not name or name in anchored or item["inst"] not in places:
+            continue
+        point_of[name] = places[item["inst"]]
+        anchored.add(name)
     for _ in range(20):
         for cell in cells:
             if cell["name"] in anchored:
@@ -676,6 +686,32 @@ def main():
                             points.append(place)
             if points:
                 point_of[cell["name"]] = (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
+
+    # A release net that the patch loads far from every pin it had gets a
+    # buffer beside its driver, so that the long wire is the patch's own net,
+    # which the stage's repair may buffer and size. The release's nets stay
+    # out of that repair, and ECO 4's third trial left one inverter driving
+    # 302.5 fF to a gate at a distant register, 770 um from its other loads;
+    # nets within 600 um kept their limits there. Clock pins keep their leaf
+    # nets.
+    buffer_of = {}
+
+    for cell in list(cells):
+        for pin, (kind, net) in sorted(cell["pins"].items()):
+            if kind != "routed" or pin == "CLK" or net not in routed.driver:
+                continue
+            place = driver_place(routed, net)
+            nearest_pin = reach(net, point_of[cell["name"]])
+            if place is None or nearest_pin is None or nearest_pin <= far:
+                continue
+            if net not in buffer_of:
+                name = new_name("buf")
+                buffer_of[net] = name
+                cells.append({"name": name, "master": "sg13g2_buf_2", "point": place,
+                              "pins": {"A": ("routed", net), "X": ("new", name + "_x")}})
+                point_of[name] = place
+            cell["pins"][pin] = ("new", buffer_of[net] + "_x")
+    print("buffers beside release drivers more than %.0f um from the patch: %d" % (far, len(buffer_of)))
 
     result = {
         "changed": changed,

@@ -194,7 +194,9 @@ foreach item [dict get $patch connect] {
     lappend patch_registers $inst
   }
 }
-repair_design
+# The margins of the flow's own repair: a gate of ECO 4's second trial drove
+# 114 fF at 1.72 ns of slew, inside the bare limits, and cost 0.8 ns of setup
+repair_design -slew_margin 40 -cap_margin 40
 foreach inst $patch_registers { $inst setDoNotTouch 1 }
 foreach net $marked_nets { $net setDoNotTouch 0 }
 repair_timing -setup -setup_margin 0.0
@@ -283,6 +285,8 @@ report::line $channel [format "$::eco_label $view: through the new cells, setup 
   [dict get $worst setup] [dict get $worst hold]]
 report_checks -path_delay max -to $patch_ends -group_path_count 3 -fields {slew cap fanout} -digits 3 \
   > $::env(REPORTS_DIR)/6_0_${::eco_prefix}_paths.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators \
+  > $::env(REPORTS_DIR)/6_0_${::eco_prefix}_electrical.rpt
 if {[dict get $worst setup] < $setup_floor || [dict get $worst hold] < 0} {
   utl::error FLW 987 "$::eco_label: paths through the new cells miss at $view: no detailed routing."
 }
