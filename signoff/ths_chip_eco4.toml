@@ -20,15 +20,23 @@ except = [
   "u_core.u_matcher.item_served*",  # new register of the matcher, a sink on a leaf net of clk_core
   "u_core.u_matcher.served_end*",  # new register of the matcher, a sink on a leaf net of clk_core
   "u_core.u_matcher.served_valid*",  # new register of the matcher, a sink on a leaf net of clk_core
+  "_71187_",  # u_core.u_matcher.cfg_active_post[0], old input logic (sg13g2_a21o_1)
   "_71191_",  # u_core.u_matcher.cfg_applied, old input logic (sg13g2_nor2_2)
+  "_75257_",  # u_core.u_matcher.cfg_active_post[0], old input logic (sg13g2_o21ai_1)
+  "_75263_",  # u_core.u_matcher.cfg_active_pre[11], old input logic (sg13g2_nand2_1)
+  "_75264_",  # u_core.u_matcher.cfg_active_pre[11], old input logic (sg13g2_o21ai_1)
   "_75265_",  # u_core.u_matcher.cfg_active_post[11], old input logic (sg13g2_nand2_1)
   "_75266_",  # u_core.u_matcher.cfg_active_post[11], old input logic (sg13g2_o21ai_1)
   "_75267_",  # u_core.u_matcher.cfg_active_timeout[15], old input logic (sg13g2_nand2_1)
   "_75268_",  # u_core.u_matcher.cfg_active_timeout[15], old input logic (sg13g2_o21ai_1)
   "_76110_",  # u_core.u_window.cand_fill_apply, old input logic (sg13g2_nand2_1)
   "_76111_",  # u_core.u_window.cand_fill_apply, old input logic (sg13g2_o21ai_1)
+  "_88233_",  # u_core.u_matcher.cfg_active_pre[10], old input logic (sg13g2_nand2_1)
+  "_88234_",  # u_core.u_matcher.cfg_active_pre[10], old input logic (sg13g2_o21ai_1)
   "_88235_",  # u_core.u_matcher.cfg_active_pre[9], old input logic (sg13g2_nand2_1)
   "_88236_",  # u_core.u_matcher.cfg_active_pre[9], old input logic (sg13g2_o21ai_1)
+  "_88237_",  # u_core.u_matcher.cfg_active_pre[8], old input logic (sg13g2_nand2_1)
+  "_88238_",  # u_core.u_matcher.cfg_active_pre[8], old input logic (sg13g2_o21ai_1)
   "_88239_",  # u_core.u_matcher.cfg_active_pre[7], old input logic (sg13g2_nand2_1)
   "_88240_",  # u_core.u_matcher.cfg_active_pre[7], old input logic (sg13g2_o21ai_1)
   "_88241_",  # u_core.u_matcher.cfg_active_pre[6], old input logic (sg13g2_nand2_1)
@@ -56,16 +64,22 @@ except = [
   "_88267_",  # u_core.u_matcher.cfg_active_post[4], old input logic (sg13g2_o21ai_1)
   "_88269_",  # u_core.u_matcher.cfg_active_post[3], old input logic (sg13g2_nand2_2)
   "_88270_",  # u_core.u_matcher.cfg_active_post[3], old input logic (sg13g2_o21ai_1)
+  "_88271_",  # u_core.u_matcher.cfg_active_post[2], old input logic (sg13g2_mux2_1)
   "_88272_",  # u_core.u_matcher.cfg_active_post[1], old input logic (sg13g2_mux2_1)
   "_88273_",  # u_core.u_matcher.cfg_active_post[0], old input logic (sg13g2_mux2_1)
   "_88274_",  # u_core.u_matcher.cfg_active_timeout[14], old input logic (sg13g2_nand2_1)
   "_88275_",  # u_core.u_matcher.cfg_active_timeout[14], old input logic (sg13g2_o21ai_1)
   "_88277_",  # u_core.u_matcher.cfg_active_timeout[13], old input logic (sg13g2_nand2_1)
   "_88278_",  # u_core.u_matcher.cfg_active_timeout[13], old input logic (sg13g2_o21ai_1)
+  "_88279_",  # u_core.u_matcher.cfg_active_timeout[12], old input logic (sg13g2_nand2_1)
+  "_88280_",  # u_core.u_matcher.cfg_active_timeout[12], old input logic (sg13g2_o21ai_1)
+  "_88281_",  # u_core.u_matcher.cfg_active_timeout[11], old input logic (sg13g2_mux2_1)
   "_88282_",  # u_core.u_matcher.cfg_active_timeout[10], old input logic (sg13g2_nand2_1)
   "_88283_",  # u_core.u_matcher.cfg_active_timeout[10], old input logic (sg13g2_o21ai_1)
   "_88284_",  # u_core.u_matcher.cfg_active_timeout[9], old input logic (sg13g2_nand2_1)
   "_88285_",  # u_core.u_matcher.cfg_active_timeout[9], old input logic (sg13g2_o21ai_1)
+  "_88286_",  # u_core.u_matcher.cfg_active_timeout[8], old input logic (sg13g2_nand2_1)
+  "_88287_",  # u_core.u_matcher.cfg_active_timeout[8], old input logic (sg13g2_o21ai_1)
   "_88288_",  # u_core.u_matcher.cfg_active_timeout[7], old input logic (sg13g2_nand2_1)
   "_88289_",  # u_core.u_matcher.cfg_active_timeout[7], old input logic (sg13g2_o21ai_1)
   "_88290_",  # u_core.u_matcher.cfg_active_timeout[6], old input logic (sg13g2_mux2_1)
@@ -75,34 +89,51 @@ except = [
   "_88294_",  # u_core.u_matcher.cfg_active_timeout[4], old input logic (sg13g2_o21ai_1)
   "_88295_",  # u_core.u_matcher.cfg_active_timeout[3], old input logic (sg13g2_nand2_1)
   "_88296_",  # u_core.u_matcher.cfg_active_timeout[3], old input logic (sg13g2_o21ai_1)
+  "_88297_",  # u_core.u_matcher.cfg_active_timeout[2], old input logic (sg13g2_nand2_1)
+  "_88298_",  # u_core.u_matcher.cfg_active_timeout[2], old input logic (sg13g2_o21ai_1)
   "_88299_",  # u_core.u_matcher.cfg_active_timeout[1], old input logic (sg13g2_nand2_1)
   "_88300_",  # u_core.u_matcher.cfg_active_timeout[1], old input logic (sg13g2_o21ai_1)
+  "_88301_",  # u_core.u_matcher.cfg_active_timeout[0], old input logic (sg13g2_nand2_1)
+  "_88302_",  # u_core.u_matcher.cfg_active_timeout[0], old input logic (sg13g2_o21ai_1)
+  "fanout9851",  # u_core.u_matcher.cfg_active_timeout[10], old input logic (sg13g2_buf_1)
+  "fanout9852",  # u_core.u_matcher.cfg_active_timeout[10], old input logic (sg13g2_buf_1)
+  "fanout9853",  # u_core.u_matcher.cfg_active_timeout[10], old input logic (sg13g2_buf_1)
+  "fanout9854",  # u_core.u_matcher.cfg_active_timeout[0], old input logic (sg13g2_buf_1)
+  "fanout9855",  # u_core.u_matcher.cfg_active_timeout[0], old input logic (sg13g2_buf_1)
   "fanout9857",  # u_core.u_matcher.cfg_active_post[4], old input logic (sg13g2_buf_1)
   "fanout9858",  # u_core.u_matcher.cfg_active_post[1], old input logic (sg13g2_buf_2)
+  "fanout9859",  # u_core.u_matcher.cfg_active_post[0], old input logic (sg13g2_buf_1)
+  "fanout9860",  # u_core.u_matcher.cfg_active_post[0], old input logic (sg13g2_buf_1)
+  "fanout9861",  # u_core.u_matcher.cfg_active_post[0], old input logic (sg13g2_buf_2)
+  "fanout9862",  # u_core.u_matcher.cfg_active_post[0], old input logic (sg13g2_buf_2)
+  "rebuffer14829",  # u_core.u_matcher.cfg_active_post[10], old input logic (sg13g2_buf_2)
+  "wire9863",  # u_core.u_matcher.cfg_active_post[10], old input logic (sg13g2_buf_8)
   "wire9864",  # u_core.u_matcher.cfg_applied, old input logic (sg13g2_buf_8)
 ]
-reason = "the matcher's new registers are new sinks of the clk_core tree; the other cells are gates of the old next-state logic of the matcher's active configuration and report and of the window's marker apply flag, left without a load once the registers take their patched inputs"
+reason = "the matcher's new registers are new sinks of the clk_core tree; the other cells are gates of the old next-state logic of the matcher's active configuration and report and of the window's marker apply flag, and of the matcher's fill logic that only that logic read, left without a load once the registers take their patched inputs"
 
-# The patch's size as flow/eco1/cone.py estimates it before the stage runs:
-# 106 cells added (8 of them registers and 8 buffers beside release drivers
-# that the patch reaches from afar), 6 buffers for the new nets over the
-# fanout limit of 8, 60 removed, 106 new nets and 170 routed nets whose pins
-# change. Timing repair may add up to one buffer for each of the 41 registers
-# that take new inputs, and antenna repair up to twelve diodes (the first
-# version of the patch needed twelve in trial r24). The router also reroutes
-# neighbours of the nets it must route, up to as many again as those nets
-# (323 with the buffers).
+# The patch's size as flow/eco1/cone.py estimates it before the stage runs,
+# with the data-input cones of the changed registers copied whole: 550 cells
+# added (8 of them registers, 3 buffers beside release drivers that the
+# patch reaches from afar and 4 that take over a load of a register output at
+# the fanout limit), 8 buffers for the new nets over the fanout limit of 8,
+# 89 removed, 550 new nets and 409 routed nets whose pins change. Timing repair
+# may add up to one buffer for each of the 54 register and load pins that take
+# new inputs, and antenna repair up to twelve diodes (the first version of the
+# patch needed twelve in trial r24). The router also reroutes neighbours of
+# the nets it must route, up to as many again as those nets (1021 with the
+# buffers).
 [[goal]]
 figure = "cells_added"
-max = 165
+max = 624
 
 [[goal]]
 figure = "cells_removed"
-max = 60
+max = 89
 
 [[goal]]
 figure = "nets_rerouted"
-max = 646
+max = 2042
 
 # Corners, with the pad ring's views beside the core cells
 [[corner]]

@@ -338,6 +338,8 @@ def main():
     parser.add_argument("--new", required=True, help="patched RTL's synthesis netlist")
     parser.add_argument("--def", dest="def_file", required=True, help="routed DEF, for the cells' places")
     parser.add_argument("--prefix", default="eco1")
+    parser.add_argument("--whole", action="append", default=[],
+                        help="pattern of registers whose input cones are copied whole from the new netlist")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -371,9 +373,20 @@ def main():
 
     # Changed sinks: register, clock gate, macro and pad inputs of the new
     # netlist against the release's synthesis
+    # Random values cannot tell apart logic that differs only under a rare
+    # condition: ECO 4's load of the matcher's configuration differs where
+    # fill_done is 1, which no random value reached, so its registers kept
+    # their old logic and sign-off's equivalence check failed 44 of them. The
+    # registers that the patch changes are therefore named (--whole), and the
+    # cones of their data inputs are copied whole, down to the cut points, as
+    # are those of the registers that only the new netlist has.
+    def whole(key):
+        instance, pin = key.rsplit("/", 1)
+        return pin == "D" and any(re.fullmatch(pattern, instance) for pattern in args.whole)
+
     changed = []
     for key, net in sorted(new.sinks.items()):
-        if key not in released.sinks:
+        if key not in released.sinks or whole(key):
             changed.append(key)
         elif new.value(net) != released.value(released.sinks[key]):
             changed.append(key)
@@ -446,22 +459,27 @@ def main():
         extra[chosen] = extra.get(chosen, 0) + 1
         return chosen
 
-    def map_net(net, point):
-        """Net that carries the new netlist's net at one more load, adding cells as needed."""
+    mapped_whole = {}
+    moves = []
+
+    def map_net(net, point, copy=False):
+        """Net that carries the new netlist's net at one more load, adding cells as needed.
+        With copy, only cut points are taken from the routed netlist."""
         net = new.netlist.resolve(net)
-        if net in mapped:
-            return mapped[net]
+        cache = mapped_whole if copy else mapped
+        if net in cache:
+            return cache[net]
         if net in ("1'b0", "1'b1"):
             raise SystemExit("constant %s in the cone" % net)
         value = new.value(net)
         if net in new.cut and new.cut[net] not in cut_net:
             raise SystemExit("cut point %s has no routed net" % new.cut[net])
-        if (net in new.cut or usable(value)) and value in by_value:
+        if (net in new.cut or (usable(value) and not copy)) and value in by_value:
             chosen = take(by_value[value], point)
             if chosen:
                 return ("routed", chosen)
         inverse = ~value & MASK
-        if usable(value) and inverse in by_value:
+        if usable(value) and not copy and inverse in by_value:
             source = take(by_value[inverse], point)
             if source:
                 name = new_name("inv")
@@ -471,20 +489,50 @@ def main():
                 mapped[net] = ("new", output)
                 return mapped[net]
         if net in new.cut:
-            raise SystemExit("every routed net of cut point %s is at the fanout limit" % new.cut[net])
+            # Every copy of the cut point is at the fanout limit: the copy with
+            # the fewest loads hands its nearest release load to a new buffer,
+            # which carries the patch's loads too
+            copies = [candidate for candidate in by_value.get(value, []) if candidate in routed.loads]
+            if not copies:
+                raise SystemExit("cut point %s has no routed net with loads" % new.cut[net])
+
+            def load_count(candidate):
+                return sum(1 for load in routed.loads[candidate] if not is_diode(load)) + extra.get(candidate, 0)
+
+            source = min(copies, key=lambda candidate: (load_count(candidate), candidate))
+            movable = [load for load in routed.loads[source] if not is_diode(load) and "CLK" not in load[1]
+                       and not any(item["inst"] == load[0] and item["pin"] == load[1] for item in moves)]
+            if not movable:
+                raise SystemExit("cut point %s: no load of %s can move to a buffer" % (new.cut[net], source))
+            moved = min(movable, key=lambda load: (abs(places.get(load[0], point)[0] - point[0]) +
+                                                   abs(places.get(load[0], point)[1] - point[1]), load))
+            name = new_name("split")
+            output = name + "_x"
+            cells.append({"name": name, "master": "sg13g2_buf_2", "point": places.get(moved[0], point),
+                          "pins": {"A": ("routed", source), "X": ("new", output)}})
+            moves.append({"inst": moved[0], "pin": moved[1], "net": ("new", output), "old": source})
+            cache[net] = ("new", output)
+            return cache[net]
+        if net not in new.driver:
+            # a port or a pad's output, which the model leaves undriven (so
+            # test_mode reads 0, as in sign-off's comparison): the routed
+            # netlist has it by name
+            if net in routed.netlist.ports or net in routed.loads:
+                return ("routed", net)
+            raise SystemExit("net %s has no driver" % net)
         instance, pin = new.driver[net]
         master, pins = new.netlist.instances[instance]
         if re.match(r"sg13g2_buf_\d+$", master):
-            return map_net(pins["A"][0], point)
+            return map_net(pins["A"][0], point, copy)
         name = new_name("cell")
         output = name + "_" + pin.lower()
-        mapped[net] = ("new", output)
+        cache[net] = ("new", output)
         connections = {pin: ("new", output)}
         for other, bits in pins.items():
             if other != pin and bits:
-                connections[other] = map_net(bits[0], point)
+                connections[other] = map_net(bits[0], point, copy)
         cells.append({"name": name, "master": master, "point": point, "pins": connections})
-        return mapped[net]
+        return cache[net]
 
     # Registers that only the new netlist has are added as cells. Each takes
     # the clock net of a release register on the same clock with room below
@@ -531,6 +579,7 @@ def main():
         for pin, bits in register["pins"].items():
             if bits and Model.direction(library[register["master"]], register["master"], pin) == "output":
                 mapped[new.netlist.resolve(bits[0])] = ("new", serial_name + "_" + pin.lower())
+                mapped_whole[new.netlist.resolve(bits[0])] = mapped[new.netlist.resolve(bits[0])]
     for register in registers:
         connections = {}
         for pin, bits in register["pins"].items():
@@ -542,7 +591,7 @@ def main():
             elif Model.direction(library[register["master"]], register["master"], pin) == "output":
                 connections[pin] = mapped[net]
             else:
-                connections[pin] = map_net(net, register["point"])
+                connections[pin] = map_net(net, register["point"], copy=pin == "D")
         cells.append({"name": register["name"], "master": register["master"], "point": register["point"],
                       "pins": connections, "register": True})
     added_registers = {register["key"] for register in registers}
@@ -558,8 +607,10 @@ def main():
         if routed_instance is None:
             raise SystemExit("no routed instance for %s" % key)
         point = places.get(routed_instance)
-        reconnect.append({"inst": routed_instance, "pin": pin, "net": map_net(new.sinks[key], point),
+        reconnect.append({"inst": routed_instance, "pin": pin, "net": map_net(new.sinks[key], point, whole(key)),
                           "old": routed.sinks[key]})
+
+    reconnect.extend(moves)
 
     # Gates of the routed netlist that drive nothing once the registers take
     # their new inputs. Antenna diodes do not keep a net alive.

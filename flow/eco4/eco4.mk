@@ -16,6 +16,10 @@ FOURTH_ECO_PATCH = $(FOURTH_ECO_REPORTS)/patch.json
 FOURTH_ECO_BEFORE = $(BACKEND_WORK)/reports/ihp-sg13g2/ths_chip/$(ECO4_VARIANT)/routed_timing
 FOURTH_ECO_AFTER = $(FOURTH_ECO_REPORTS)/routed_timing
 FOURTH_ECO_LIBERTY = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+# Registers whose logic the patch changes. Their data-input cones are copied
+# whole from the new netlist (cone.py --whole).
+FOURTH_ECO_WHOLE = 'u_core\.u_matcher\.cfg_active_(pre|post|timeout)\[[0-9]+\]' 'u_core\.u_matcher\.cfg_applied' \
+  'u_core\.u_window\.cand_fill_apply'
 FOURTH_ECO_RTL_PATCHES = $(wildcard eco/ths_*.patch eco/eco2/ths_*.patch eco/eco3/ths_*.patch eco/eco4/ths_*.patch)
 FOURTH_ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath $(BACKEND_CONFIG)) WORK_HOME=$(abspath $(BACKEND_WORK)) \
@@ -34,9 +38,10 @@ $(FOURTH_ECO_SYNTH): $(wildcard rtl/*.sv) $(FOURTH_ECO_RTL_PATCHES) eco/apply.sh
 eco4-synth: $(FOURTH_ECO_SYNTH)
 
 # The patch against release 1.3's synthesis and routed netlist
-$(FOURTH_ECO_PATCH): $(FOURTH_ECO_SYNTH) $(FLOW_RESULTS)/1_2_yosys.v $(FOURTH_ECO_RELEASE)/6_final.odb flow/eco1/cone.py
+$(FOURTH_ECO_PATCH): $(FOURTH_ECO_SYNTH) $(FLOW_RESULTS)/1_2_yosys.v $(FOURTH_ECO_RELEASE)/6_final.odb flow/eco1/cone.py flow/eco4/eco4.mk
 	@mkdir -p $(dir $@)
 	python3 flow/eco1/cone.py --liberty $(FOURTH_ECO_LIBERTY) --prefix $(FOURTH_ECO_VARIANT) \
+	  $(addprefix --whole ,$(FOURTH_ECO_WHOLE)) \
 	  --released $(FLOW_RESULTS)/1_2_yosys.v --routed $(FOURTH_ECO_RELEASE)/6_final.v \
 	  --def $(FOURTH_ECO_RELEASE)/6_final.def --new $(FOURTH_ECO_SYNTH) --out $@ \
 	  > $(FOURTH_ECO_REPORTS)/cone.log 2>&1 || { tail -20 $(FOURTH_ECO_REPORTS)/cone.log; exit 1; }
