@@ -113,19 +113,19 @@ except = [
 reason = "the matcher's new registers are new sinks of the clk_core tree; the other cells are gates of the old next-state logic of the matcher's active configuration and report and of the window's marker apply flag, and of the matcher's fill logic that only that logic read, left without a load once the registers take their patched inputs"
 
 # The patch's size as flow/eco1/cone.py estimates it before the stage runs,
-# with the data-input cones of the changed registers copied whole: 550 cells
-# added (8 of them registers, 3 buffers beside release drivers that the
+# with the data-input cones of the changed registers copied whole: 551 cells
+# added (8 of them registers, 4 buffers beside release drivers that the
 # patch reaches from afar and 4 that take over a load of a register output at
 # the fanout limit), 8 buffers for the new nets over the fanout limit of 8,
-# 89 removed, 550 new nets and 409 routed nets whose pins change. Timing repair
+# 89 removed, 551 new nets and 409 routed nets whose pins change. Timing repair
 # may add up to one buffer for each of the 54 register and load pins that take
 # new inputs, and antenna repair up to twelve diodes (the first version of the
 # patch needed twelve in trial r24). The router also reroutes neighbours of
-# the nets it must route, up to as many again as those nets (1021 with the
+# the nets it must route, up to as many again as those nets (1022 with the
 # buffers).
 [[goal]]
 figure = "cells_added"
-max = 624
+max = 625
 
 [[goal]]
 figure = "cells_removed"
@@ -133,7 +133,7 @@ max = 89
 
 [[goal]]
 figure = "nets_rerouted"
-max = 2042
+max = 2044
 
 # Corners, with the pad ring's views beside the core cells
 [[corner]]

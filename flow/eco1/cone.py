@@ -531,7 +531,14 @@ def main():
         for other, bits in pins.items():
             if other != pin and bits:
                 connections[other] = map_net(bits[0], point, copy)
-        cells.append({"name": name, "master": master, "point": point, "pins": connections})
+        cell = {"name": name, "master": master, "point": point, "pins": connections}
+        # A copied gate whose output some routed net carries stands at that
+        # net's driver, where the release's placer put the same function
+        if copy and usable(value) and value in by_value:
+            twins = [place for place in (driver_place(routed, candidate) for candidate in by_value[value]) if place]
+            if twins:
+                cell["twin"] = min(twins, key=lambda place: abs(place[0] - point[0]) + abs(place[1] - point[1]))
+        cells.append(cell)
         return cache[net]
 
     # Registers that only the new netlist has are added as cells. Each takes
@@ -714,6 +721,10 @@ def main():
         return min((abs(x - point[0]) + abs(y - point[1]) for x, y in pin_places(net)), default=None)
 
     anchored = set()
+    for cell in cells:
+        if "twin" in cell:
+            point_of[cell["name"]] = cell["twin"]
+            anchored.add(cell["name"])
     for item in reconnect:
         name = driver_of.get(item["net"][1]) if item["net"][0] == "new" else None
         if not name or name in anchored or item["inst"] not in places:
