@@ -107,33 +107,35 @@ except = [
   "fanout9861",  # u_core.u_matcher.cfg_active_post[0], old input logic (sg13g2_buf_2)
   "fanout9862",  # u_core.u_matcher.cfg_active_post[0], old input logic (sg13g2_buf_2)
   "rebuffer14829",  # u_core.u_matcher.cfg_active_post[10], old input logic (sg13g2_buf_2)
+  "wire16424",  # u_core.u_matcher.cfg_active_post[1], old input logic (sg13g2_buf_8)
+  "wire16425",  # u_core.u_matcher.cfg_active_post[0], old input logic (sg13g2_buf_8)
   "wire9863",  # u_core.u_matcher.cfg_active_post[10], old input logic (sg13g2_buf_8)
   "wire9864",  # u_core.u_matcher.cfg_applied, old input logic (sg13g2_buf_8)
 ]
 reason = "the matcher's new registers are new sinks of the clk_core tree; the other cells are gates of the old next-state logic of the matcher's active configuration and report and of the window's marker apply flag, and of the matcher's fill logic that only that logic read, left without a load once the registers take their patched inputs"
 
 # The patch's size as flow/eco1/cone.py estimates it before the stage runs,
-# with the data-input cones of the changed registers copied whole: 551 cells
-# added (8 of them registers, 4 buffers beside release drivers that the
+# with the data-input cones of the changed registers copied whole: 553 cells
+# added (8 of them registers, 6 buffers beside release drivers that the
 # patch reaches from afar and 4 that take over a load of a register output at
 # the fanout limit), 8 buffers for the new nets over the fanout limit of 8,
-# 89 removed, 551 new nets and 409 routed nets whose pins change. Timing repair
+# 91 removed, 553 new nets and 411 routed nets whose pins change. Timing repair
 # may add up to one buffer for each of the 54 register and load pins that take
 # new inputs, and antenna repair up to twelve diodes (the first version of the
 # patch needed twelve in trial r24). The router also reroutes neighbours of
-# the nets it must route, up to as many again as those nets (1022 with the
-# buffers).
+# the nets it must route, up to as many again as those nets (1026 with the
+# buffers). The exceptions above are cone.py's removed cells.
 [[goal]]
 figure = "cells_added"
-max = 625
+max = 627
 
 [[goal]]
 figure = "cells_removed"
-max = 89
+max = 91
 
 [[goal]]
 figure = "nets_rerouted"
-max = 2044
+max = 2052
 
 # Corners, with the pad ring's views beside the core cells
 [[corner]]

@@ -450,12 +450,30 @@ def main():
     def is_diode(load):
         return routed.netlist.instances[load[0]][0].startswith("sg13g2_antenna")
 
+    # Buffers between a net and the register or gate whose value it carries
+    depths = {}
+
+    def depth(net):
+        if net not in depths:
+            depths[net] = 0
+            if net in routed.driver:
+                name, _ = routed.driver[net]
+                master, pins = routed.netlist.instances[name]
+                if re.match(r"sg13g2_buf_\d+$", master) and pins.get("A"):
+                    depths[net] = 1 + depth(routed.netlist.resolve(pins["A"][0]))
+        return depths[net]
+
+    # Of the nets that carry a value, the one with the fewest buffers ahead of
+    # it and room below the fanout limit, then the nearest: ECO 4's fourth
+    # trial took a leaf of a register's fanout tree four sg13g2_buf_1 deep
+    # (2 ns) and missed setup by 0.048 ns at global route
     def take(nets, point):
         free = [net for net in nets
                 if sum(1 for load in routed.loads.get(net, []) if not is_diode(load)) + extra.get(net, 0) < fanout_limit]
         if not free:
             return None
-        chosen = nearest(free, point)
+        least = min(depth(net) for net in free)
+        chosen = nearest([net for net in free if depth(net) == least], point)
         extra[chosen] = extra.get(chosen, 0) + 1
         return chosen
 
