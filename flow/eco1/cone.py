@@ -267,6 +267,8 @@ class Model:
         if cell is None:
             if master.startswith("RM_"):
                 return "output" if pin.endswith("_DOUT") else "input"
+            if master.startswith("sg13g2_IOPad"):
+                return "output" if pin == "p2c" else "input"
             return "input"
         return cell["pins"].get(pin, {}).get("dir", "input")
 
@@ -351,7 +353,13 @@ def main():
     # values alone, a <= compare and a < compare read the same.
     segment = WIDTH // 8
 
+    # The chip's inputs are cut points at their pads. Test mode is held off,
+    # as in sign-off's comparison; held at 0 with the other inputs, logic that
+    # reads an input (scan enable, say) was taken for a register's copy and
+    # failed sign-off's equivalence check.
     def seed_values(key):
+        if key == "u_pad_test_mode/p2c":
+            return 0
         if key not in seeds:
             source = random.Random(key)
             value = source.getrandbits(WIDTH // 2)
@@ -463,16 +471,29 @@ def main():
                     depths[net] = 1 + depth(routed.netlist.resolve(pins["A"][0]))
         return depths[net]
 
+    def root(net):
+        while net in routed.driver:
+            name, _ = routed.driver[net]
+            master, pins = routed.netlist.instances[name]
+            if not (re.match(r"sg13g2_buf_\d+$", master) and pins.get("A")):
+                break
+            net = routed.netlist.resolve(pins["A"][0])
+        return net
+
     # Of the nets that carry a value, the one with the fewest buffers ahead of
     # it and room below the fanout limit, then the nearest: ECO 4's fourth
     # trial took a leaf of a register's fanout tree four sg13g2_buf_1 deep
     # (2 ns) and missed setup by 0.048 ns at global route
-    def take(nets, point):
+    def take(nets, point, by_depth=True):
         free = [net for net in nets
                 if sum(1 for load in routed.loads.get(net, []) if not is_diode(load)) + extra.get(net, 0) < fanout_limit]
         if not free:
             return None
-        least = min(depth(net) for net in free)
+        least = min(depth(net) for net in free) if by_depth else None
+        if not by_depth:
+            chosen = nearest(free, point)
+            extra[chosen] = extra.get(chosen, 0) + 1
+            return chosen
         chosen = nearest([net for net in free if depth(net) == least], point)
         extra[chosen] = extra.get(chosen, 0) + 1
         return chosen
@@ -492,7 +513,16 @@ def main():
         value = new.value(net)
         if net in new.cut and new.cut[net] not in cut_net:
             raise SystemExit("cut point %s has no routed net" % new.cut[net])
-        if (net in new.cut or (usable(value) and not copy)) and value in by_value:
+        if net in new.cut and value in by_value:
+            # A cut point only by its own net or a buffer's copy of it: a
+            # gate whose value differs only under a rare condition reads the
+            # same on random values (ECO 4's sign-off failed equivalence where
+            # an o21ai stood in for a register)
+            own = cut_net[new.cut[net]]
+            chosen = take([candidate for candidate in by_value[value] if root(candidate) == own], point)
+            if chosen:
+                return ("routed", chosen)
+        elif usable(value) and not copy and value in by_value:
             chosen = take(by_value[value], point)
             if chosen:
                 return ("routed", chosen)
@@ -510,7 +540,8 @@ def main():
             # Every copy of the cut point is at the fanout limit: the copy with
             # the fewest loads hands its nearest release load to a new buffer,
             # which carries the patch's loads too
-            copies = [candidate for candidate in by_value.get(value, []) if candidate in routed.loads]
+            copies = [candidate for candidate in by_value.get(value, [])
+                      if candidate in routed.loads and root(candidate) == cut_net[new.cut[net]]]
             if not copies:
                 raise SystemExit("cut point %s has no routed net with loads" % new.cut[net])
 
@@ -595,7 +626,7 @@ def main():
                          if key in routed_by_key and key != register["key"]
                          and "CLK" in new.netlist.instances[name][1] and clock_of(new, name) == clock
                          and "CLK" in routed.netlist.instances[routed_by_key[key]][1]})
-        leaf = take(leaves, point)
+        leaf = take(leaves, point, by_depth=False)
         if leaf is None:
             raise SystemExit("no clock net of %s with room for %s" % (clock, register["key"]))
         register["point"] = point
