@@ -472,6 +472,45 @@ dict for {name record} $held_wires {
 }
 report::line $channel "$::eco_label: [dict size $held_wires] [expr {[dict size $held_wires] == [dict size $trunk_nets] ? "trunk" : "trunk and clock"}] nets restored to their wires of the release"
 
+# The router saw the held wires as obstructions and kept less than the
+# spacing of a wire from some of them (4 Metal2 spacing faults in ECO 4's
+# trial r36, which sign-off's routing check found). The restored layout is
+# checked, and the signal nets in a fault are routed again beside the real
+# wires.
+set drc_file $::env(REPORTS_DIR)/6_0_${::eco_prefix}_restored_drc.rpt
+for {set round 0} {1} {incr round} {
+  drt::check_drc -output_file $drc_file
+  set stream [open $drc_file]
+  set text [read $stream]
+  close $stream
+  set faults [regexp -all -line {^\s*violation type:} $text]
+  if {$faults == 0} {
+    if {[string trim $text] ne ""} { utl::error FLW 995 "$::eco_label: unread check report [file tail $drc_file]." }
+    break
+  }
+  set signal_nets [dict create]
+  foreach {line sources} [regexp -all -inline -line {^\s*srcs:(.*)$} $text] {
+    foreach source [split [string trim $sources]] {
+      if {![string match net:* $source]} continue
+      set name [string range $source 4 end]
+      if {![dict exists $held_wires $name]} { dict set signal_nets $name 1 }
+    }
+  }
+  report::line $channel "$::eco_label: $faults faults beside the restored wires, [dict size $signal_nets] signal nets routed again"
+  if {$round == 3 || [dict size $signal_nets] == 0} {
+    utl::error FLW 996 "$::eco_label: $faults routing faults beside the restored wires remain."
+  }
+  dict for {name flag} $signal_nets {
+    set net [$block findNet $name]
+    if {$net == "NULL"} { utl::error FLW 997 "$::eco_label: no net $name in the check report." }
+    set wire [$net getWire]
+    if {$wire != "NULL"} { odb::dbWire_destroy $wire }
+  }
+  detailed_route -output_drc $::env(REPORTS_DIR)/6_0_${::eco_prefix}_drc.rpt -verbose 1
+  if {[router_violations] > 0} { utl::error FLW 992 "$::eco_label: [router_violations] router violations left." }
+  if {[check_antennas]} { utl::error FLW 998 "$::eco_label: antenna violations after routing the faulty nets again." }
+}
+
 # Filler cells and supply connections. global_connect passes over
 # dont_touch cells (the scan input delays), so their mark is lifted first.
 filler_placement $::env(BACKEND_FILL_CELLS)
