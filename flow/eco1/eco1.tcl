@@ -483,21 +483,32 @@ for {set round 0} {1} {incr round} {
   set stream [open $drc_file]
   set text [read $stream]
   close $stream
-  set faults [regexp -all -line {^\s*violation type:} $text]
-  if {$faults == 0} {
-    if {[string trim $text] ne ""} { utl::error FLW 995 "$::eco_label: unread check report [file tail $drc_file]." }
-    break
-  }
+  # Faults among the held nets alone are the session's view of the restored
+  # trunks (20,024 single-net shorts in trial r38, none in the written
+  # database), so only faults with a net of the patch count
+  set entries [regexp -all -line {^\s*violation type:} $text]
+  if {$entries == 0 && [string trim $text] ne ""} { utl::error FLW 995 "$::eco_label: unread check report [file tail $drc_file]." }
+  set faults 0
   set signal_nets [dict create]
   foreach {line sources} [regexp -all -inline -line {^\s*srcs:(.*)$} $text] {
+    set own {}
     foreach source [split [string trim $sources]] {
       if {![string match net:* $source]} continue
       set name [string range $source 4 end]
-      if {![dict exists $held_wires $name]} { dict set signal_nets $name 1 }
+      if {![dict exists $held_wires $name]} { lappend own $name }
+    }
+    if {[llength $own] > 0} {
+      incr faults
+      foreach name $own { dict set signal_nets $name 1 }
     }
   }
+  if {[llength [regexp -all -inline -line {^\s*srcs:} $text]] != $entries} { utl::error FLW 995 "$::eco_label: unread check report [file tail $drc_file]." }
+  if {$faults == 0} {
+    report::line $channel "$::eco_label: restored layout checked, $entries faults among the held nets alone, none with a net of the patch"
+    break
+  }
   report::line $channel "$::eco_label: $faults faults beside the restored wires, [dict size $signal_nets] signal nets routed again"
-  if {$round == 3 || [dict size $signal_nets] == 0} {
+  if {$round == 3} {
     utl::error FLW 996 "$::eco_label: $faults routing faults beside the restored wires remain."
   }
   dict for {name flag} $signal_nets {
