@@ -407,6 +407,10 @@ if {[info exists ::env(ECO_HOLD_CLOCKS)] && $::env(ECO_HOLD_CLOCKS)} {
   report::line $channel "$::eco_label: [expr {$clock_held - $clock_freed}] clock nets of the tree near the patch held aside with the trunks, $clock_freed over new cells left to the router"
 }
 
+# Each obstruction stands 0.05 um wider than its wire on every side: the
+# router kept 0.17 um from the bare shapes, under Metal2's spacing of 0.21 um,
+# at 4 places in ECO 4's trial r36
+set bloat [expr {round(0.05 * $dbu)}]
 set held_wires [dict create]
 set kept_wires [dict create]
 set held_pins {}
@@ -420,7 +424,8 @@ dict for {name flag} $held_nets {
   dict set kept_wires $name $kept
   foreach box [wire_boxes $wire] {
     lassign $box layer x0 y0 x1 y1
-    lappend obstructions [odb::dbObstruction_create $block $layer $x0 $y0 $x1 $y1]
+    lappend obstructions [odb::dbObstruction_create $block $layer [expr {$x0 - $bloat}] [expr {$y0 - $bloat}] \
+                            [expr {$x1 + $bloat}] [expr {$y1 + $bloat}]]
   }
   $net setDoNotTouch 0
   foreach iterm [$net getITerms] {
@@ -472,55 +477,31 @@ dict for {name record} $held_wires {
 }
 report::line $channel "$::eco_label: [dict size $held_wires] [expr {[dict size $held_wires] == [dict size $trunk_nets] ? "trunk" : "trunk and clock"}] nets restored to their wires of the release"
 
-# The router saw the held wires as obstructions and kept less than the
-# spacing of a wire from some of them (4 Metal2 spacing faults in ECO 4's
-# trial r36, which sign-off's routing check found). The restored layout is
-# checked, and the signal nets in a fault are routed again beside the real
-# wires.
+# The restored layout is checked: faults with a net of the patch stop the
+# stage. Faults among the held nets alone are the session's view of the
+# restored trunks (20,024 single-net shorts in trial r38, none in the written
+# database).
 set drc_file $::env(REPORTS_DIR)/6_0_${::eco_prefix}_restored_drc.rpt
-for {set round 0} {1} {incr round} {
-  drt::check_drc -output_file $drc_file
-  set stream [open $drc_file]
-  set text [read $stream]
-  close $stream
-  # Faults among the held nets alone are the session's view of the restored
-  # trunks (20,024 single-net shorts in trial r38, none in the written
-  # database), so only faults with a net of the patch count
-  set entries [regexp -all -line {^\s*violation type:} $text]
-  if {$entries == 0 && [string trim $text] ne ""} { utl::error FLW 995 "$::eco_label: unread check report [file tail $drc_file]." }
-  set faults 0
-  set signal_nets [dict create]
-  foreach {line sources} [regexp -all -inline -line {^\s*srcs:(.*)$} $text] {
-    set own {}
-    foreach source [split [string trim $sources]] {
-      if {![string match net:* $source]} continue
-      set name [string range $source 4 end]
-      if {![dict exists $held_wires $name]} { lappend own $name }
-    }
-    if {[llength $own] > 0} {
-      incr faults
-      foreach name $own { dict set signal_nets $name 1 }
-    }
-  }
-  if {[llength [regexp -all -inline -line {^\s*srcs:} $text]] != $entries} { utl::error FLW 995 "$::eco_label: unread check report [file tail $drc_file]." }
-  if {$faults == 0} {
-    report::line $channel "$::eco_label: restored layout checked, $entries faults among the held nets alone, none with a net of the patch"
-    break
-  }
-  report::line $channel "$::eco_label: $faults faults beside the restored wires, [dict size $signal_nets] signal nets routed again"
-  if {$round == 3} {
-    utl::error FLW 996 "$::eco_label: $faults routing faults beside the restored wires remain."
-  }
-  dict for {name flag} $signal_nets {
-    set net [$block findNet $name]
-    if {$net == "NULL"} { utl::error FLW 997 "$::eco_label: no net $name in the check report." }
-    set wire [$net getWire]
-    if {$wire != "NULL"} { odb::dbWire_destroy $wire }
-  }
-  detailed_route -output_drc $::env(REPORTS_DIR)/6_0_${::eco_prefix}_drc.rpt -verbose 1
-  if {[router_violations] > 0} { utl::error FLW 992 "$::eco_label: [router_violations] router violations left." }
-  if {[check_antennas]} { utl::error FLW 998 "$::eco_label: antenna violations after routing the faulty nets again." }
+drt::check_drc -output_file $drc_file
+set stream [open $drc_file]
+set text [read $stream]
+close $stream
+set entries [regexp -all -line {^\s*violation type:} $text]
+set sources [regexp -all -inline -line {^\s*srcs:(.*)$} $text]
+if {($entries == 0 && [string trim $text] ne "") || [llength $sources] != 2 * $entries} {
+  utl::error FLW 995 "$::eco_label: unread check report [file tail $drc_file]."
 }
+set faults 0
+foreach {line names} $sources {
+  foreach source [split [string trim $names]] {
+    if {[string match net:* $source] && ![dict exists $held_wires [string range $source 4 end]]} {
+      incr faults
+      break
+    }
+  }
+}
+report::line $channel "$::eco_label: restored layout checked, $faults faults with a net of the patch, [expr {$entries - $faults}] among the held nets alone"
+if {$faults > 0} { utl::error FLW 996 "$::eco_label: $faults routing faults beside the restored wires." }
 
 # Filler cells and supply connections. global_connect passes over
 # dont_touch cells (the scan input delays), so their mark is lifted first.
