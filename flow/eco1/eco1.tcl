@@ -407,10 +407,6 @@ if {[info exists ::env(ECO_HOLD_CLOCKS)] && $::env(ECO_HOLD_CLOCKS)} {
   report::line $channel "$::eco_label: [expr {$clock_held - $clock_freed}] clock nets of the tree near the patch held aside with the trunks, $clock_freed over new cells left to the router"
 }
 
-# Each obstruction stands 0.05 um wider than its wire on every side: the
-# router kept 0.17 um from the bare shapes, under Metal2's spacing of 0.21 um,
-# at 4 places in ECO 4's trial r36
-set bloat [expr {round(0.05 * $dbu)}]
 set held_wires [dict create]
 set kept_wires [dict create]
 set held_pins {}
@@ -424,8 +420,7 @@ dict for {name flag} $held_nets {
   dict set kept_wires $name $kept
   foreach box [wire_boxes $wire] {
     lassign $box layer x0 y0 x1 y1
-    lappend obstructions [odb::dbObstruction_create $block $layer [expr {$x0 - $bloat}] [expr {$y0 - $bloat}] \
-                            [expr {$x1 + $bloat}] [expr {$y1 + $bloat}]]
+    lappend obstructions [odb::dbObstruction_create $block $layer $x0 $y0 $x1 $y1]
   }
   $net setDoNotTouch 0
   foreach iterm [$net getITerms] {

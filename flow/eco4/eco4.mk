@@ -2,7 +2,10 @@
 # from release 1.3's routed database (the fourth timing pass) and synthesis,
 # into variant eco4. The patch adds registers, which flow/eco1/cone.py hangs
 # on leaf nets of the clock tree. It is judged at global route before
-# detailed routing, and the clock nets near it keep their wires.
+# detailed routing. Only the clock trunks are held aside: the router kept
+# less than Metal2's spacing from the held clock nets' wires, which it sees
+# as obstructions, at 4 places in trial r36, so the tree's other nets are
+# routed as neighbours like any net.
 
 FOURTH_ECO_COPY = build/eco4
 FOURTH_ECO_FLOW = build/eco4_flow
@@ -60,7 +63,7 @@ $(FOURTH_ECO_RESULTS)/6_1_fill.odb: $(FOURTH_ECO_RELEASE)/6_final.odb $(FOURTH_E
 	@mkdir -p $(dir $@) $(ECO_OBJECTS)/$(FOURTH_ECO_VARIANT)
 	cp -r $(ECO_OBJECTS)/$(BACKEND_VARIANT)/. $(ECO_OBJECTS)/$(FOURTH_ECO_VARIANT)/
 	ECO_SOURCE=$(abspath $(FOURTH_ECO_RELEASE)/6_final.odb) ECO_TIMING=$(abspath $(FOURTH_ECO_BEFORE)) \
-	  ECO_PATCH=$(abspath $(FOURTH_ECO_PATCH)) ECO_PREFIX=$(FOURTH_ECO_VARIANT) ECO_LABEL="ECO 4" ECO_GRT_JUDGE=1 ECO_HOLD_CLOCKS=1 \
+	  ECO_PATCH=$(abspath $(FOURTH_ECO_PATCH)) ECO_PREFIX=$(FOURTH_ECO_VARIANT) ECO_LABEL="ECO 4" ECO_GRT_JUDGE=1 \
 	  $(FOURTH_ECO_ORFS) run RUN_SCRIPT=$(abspath flow/eco1/eco1.tcl) RUN_LOG_NAME_STEM=6_0_eco4
 
 $(FOURTH_ECO_RESULTS)/6_final.odb $(FOURTH_ECO_RESULTS)/6_1_merged.gds: $(FOURTH_ECO_RESULTS)/6_1_fill.odb
