@@ -472,31 +472,6 @@ dict for {name record} $held_wires {
 }
 report::line $channel "$::eco_label: [dict size $held_wires] [expr {[dict size $held_wires] == [dict size $trunk_nets] ? "trunk" : "trunk and clock"}] nets restored to their wires of the release"
 
-# The restored layout is checked: faults with a net of the patch stop the
-# stage. Faults among the held nets alone are the session's view of the
-# restored trunks (20,024 single-net shorts in trial r38, none in the written
-# database).
-set drc_file $::env(REPORTS_DIR)/6_0_${::eco_prefix}_restored_drc.rpt
-drt::check_drc -output_file $drc_file
-set stream [open $drc_file]
-set text [read $stream]
-close $stream
-set entries [regexp -all -line {^\s*violation type:} $text]
-set sources [regexp -all -inline -line {^\s*srcs:(.*)$} $text]
-if {($entries == 0 && [string trim $text] ne "") || [llength $sources] != 2 * $entries} {
-  utl::error FLW 995 "$::eco_label: unread check report [file tail $drc_file]."
-}
-set faults 0
-foreach {line names} $sources {
-  foreach source [split [string trim $names]] {
-    if {[string match net:* $source] && ![dict exists $held_wires [string range $source 4 end]]} {
-      incr faults
-      break
-    }
-  }
-}
-report::line $channel "$::eco_label: restored layout checked, $faults faults with a net of the patch, [expr {$entries - $faults}] among the held nets alone"
-if {$faults > 0} { utl::error FLW 996 "$::eco_label: $faults routing faults beside the restored wires." }
 
 # Filler cells and supply connections. global_connect passes over
 # dont_touch cells (the scan input delays), so their mark is lifted first.

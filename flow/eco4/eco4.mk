@@ -72,8 +72,24 @@ $(FOURTH_ECO_RESULTS)/6_final.odb $(FOURTH_ECO_RESULTS)/6_1_merged.gds: $(FOURTH
 $(FOURTH_ECO_RESULTS)/6_final.gds: $(FOURTH_ECO_RESULTS)/6_1_merged.gds $(GDS_INPUTS)
 	$(call finish_gds,$<,$@,$(FOURTH_ECO_LOGS))
 
+# The written database checked by the router's own checker in a session of
+# its own (inside the stage, its view of the restored trunks reads faults that
+# the database does not have); a fault stops the stage
+FOURTH_ECO_DRC = $(FOURTH_ECO_REPORTS)/6_final_drc.rpt
+$(FOURTH_ECO_DRC): $(FOURTH_ECO_RESULTS)/6_final.odb
+	@rm -f $@
+	printf 'read_db %s\ndrt::check_drc -output_file %s\n' $(abspath $<) $(abspath $@).tmp > $(FOURTH_ECO_REPORTS)/6_final_drc.tcl
+	openroad -no_init -no_splash -threads $(BACKEND_CORES) -exit $(FOURTH_ECO_REPORTS)/6_final_drc.tcl \
+	  > $(FOURTH_ECO_LOGS)/6_final_drc.log 2>&1 || { tail -20 $(FOURTH_ECO_LOGS)/6_final_drc.log; exit 1; }
+	@test -f $@.tmp || { echo "ECO 4: no report from the router's checker"; exit 1; }
+	@faults=$$(grep -c 'violation type:' $@.tmp); \
+	  if [ $$faults -ne 0 ]; then grep -A1 'violation type:' $@.tmp | head -20; echo "ECO 4: $$faults routing faults in 6_final.odb"; exit 1; fi; \
+	  if [ -s $@.tmp ]; then echo "ECO 4: unread report of the router's checker"; exit 1; fi
+	@mv $@.tmp $@
+	@echo "ECO 4: 6_final.odb has no routing fault (drt::check_drc)"
+
 # Routed timing on its own extraction; a miss stops the stage
-$(FOURTH_ECO_AFTER)/done: $(FOURTH_ECO_RESULTS)/6_final.odb $(BACKEND_FLOW)/backend/routed_timing.tcl
+$(FOURTH_ECO_AFTER)/done: $(FOURTH_ECO_RESULTS)/6_final.odb $(FOURTH_ECO_DRC) $(BACKEND_FLOW)/backend/routed_timing.tcl
 	@rm -f $@
 	$(call routed_timing,$(abspath $<),$(FOURTH_ECO_AFTER))
 	@cat $(FOURTH_ECO_AFTER)/*/*/summary.txt | awk '/^ *violating endpoints/ { lines++; if ($$NF != 0) missed++ } \
