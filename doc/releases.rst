@@ -9,8 +9,10 @@ previous release's routed database, each a scripted stage under ``flow/``
 with a sign-off configuration of its own (the chip's limits, a ``[frozen]``
 table and its own targets). Release 1.3 is laid out anew from the RTL with
 the patches of ECO 1, ECO 2 and ECO 3 applied, because its power grid had to
-change. ``make signoff`` builds and signs off release 1.3 from a clean
-checkout. Releases 1.0 to 1.2 build with ``make signoff`` at commit ef1c266,
+change. Release 1.4 is ECO 4 on release 1.3's routed database. ``make
+signoff`` builds release 1.3's layout and release 1.4 on it from a clean
+checkout and signs off release 1.4. Release 1.3 builds and signs off alone
+with ``make signoff`` at commit 8ec9d48, and releases 1.0 to 1.2 at commit ef1c266,
 where their stages and configurations run as described below; their scripts,
 patches and configurations stay in the tree, outside the build and CI. The run
 table (``runs/runs.rst``) and the run records beside it give the cause and fix
@@ -19,11 +21,70 @@ behind each figure below.
 =======  ==================================  =========  ============  ===========
 release  change                              commit     sign-off run  state
 =======  ==================================  =========  ============  ===========
+1.4      ECO 4 on 1.3, fixes DR-29           7262c39    none          not signed off
 1.3      new layout, ECO 3, DR-25 to DR-28   f77d023    r23, r21      signed off
 1.2      ECO 2 on 1.1, fixes DR-24           fdb47a2    r19, r18      signed off
 1.1      ECO 1 on 1.0, fixes DR-23           1f03ae3    r15           signed off
 1.0      first release                       f4437d1    r13           signed off
 =======  ==================================  =========  ============  ===========
+
+Release 1.4: ECO 4
+------------------
+
+Release 1.4 is ECO 4 on release 1.3's routed database (the fourth timing
+pass, ``base_eco4``), with the patches of ECO 1 to ECO 4 applied to the RTL
+(``eco/apply.sh --eco4``, into ``build/eco4/``). It fixes DR-29: a fill
+marker queued before a sys reset neither loads nor reports the
+configuration, however its wait ends, because the reset's end has already
+applied the update. The stage (``flow/eco4/eco4.mk``) runs ECO 1's scripts by
+parameter into variant ``eco4``. Its sign-off configuration is
+``signoff/ths_chip_eco4.toml`` with the locked limits
+``signoff/ths_chip_eco4.limits.toml`` (release 1.3's under a new name) and a
+``[frozen]`` table against ``base_eco4``.
+
+It is not signed off. The design and flow are as at commit 7262c39, and no
+``make signoff`` from a clean checkout of that commit has run. Run r37,
+``make signoff`` in a clean clone at 9ac5f87, rebuilt release 1.3's
+synthesis, placement, routed database and four timing passes byte for byte as
+r21 and r23 did, and was stopped before its ECO 4 stage, which trial r36 had
+shown to leave four routing faults. The figures below come from trial r41,
+the stage at 7262c39 on r23's database and a sign-off run on its result, and
+are a trial's, not a sign-off.
+
+.. image:: ../runs/eco4_chip.png
+   :alt: Release 1.4, the routed chip of trial r41
+
+=========================================== ================================ ======
+figure                                      measured (trial)                 run
+=========================================== ================================ ======
+sign-off of the trial layout                28 passed, none failed; DRC      r41
+                                            not finished
+frozen; equivalence                         7 of 7; 6 of 6                   r41
+cells from the patch, repair; removed       554, 36; 91                      r41
+bench; mutants; control                     17 of 17; 28 of 30; 17 of 20     r41
+coverage, lines and branches                99.8 %, 96.9 %                   r41
+setup WNS, slow                             +0.0611 ns                       r41
+hold WNS, fast                              +0.0977 ns                       r41
+static IR drop                              0.32 % VDD, 0.31 % VSS           r41
+supply EM, worst segment                    56.1 % of the derated limit      r41
+                                            (VSS Metal1)
+``clk_sys`` insertion, slow, typical, fast  3.101, 2.084, 1.486 ns           r41
+utilization                                 59.8 %                           r41
+routing; LVS                                4 of 4; 25 of 25                 r41
+=========================================== ================================ ======
+
+The run record is ``runs/eco4.rst``. ``make signoff`` runs these steps:
+
+.. code-block:: sh
+
+   make place
+   make -f Makefile -f flow/backend.mk eco                        # release 1.3's layout
+   make -f Makefile -f flow/backend.mk -f flow/eco4/eco4.mk eco4  # ECO 4 on it
+   signoff run signoff/ths_chip_eco4.toml --record --out build/signoff/ths_chip_eco4
+   make own-checks
+   make em-ir-report
+   make latency
+   make pictures
 
 Release 1.3: ECO 3 and a new layout
 -----------------------------------

@@ -234,12 +234,12 @@ table give the cause and the fix for every run that decided something.
    * - r14a
      - da95496 (stage as first written)
      - ECO 1 on r13's routed database: 84 cells added, 25 removed, routed; ``signoff --only frozen,equiv``: frozen 7 of 7, equiv failed at the 24 expired flags (a ``<`` compare taken for the patched ``<=``)
-     - 
-     - 
-     - 
+     -
+     -
+     -
      - 0
      - router 0
-     - 
+     -
      - ``eco1.rst``
    * - r14b
      - da95496
@@ -249,7 +249,7 @@ table give the cause and the fix for every run that decided something.
      - +0.082 (fast)
      - 0
      - router 0
-     - 
+     -
      - ``eco1.rst``
    * - r14h
      - 4aa3eb6
@@ -259,7 +259,7 @@ table give the cause and the fix for every run that decided something.
      - +0.082 (fast)
      - 0
      - router 0; sign-off routing 4 of 4; LVS 25 of 25
-     - 
+     -
      - ``eco1.rst``
    * - r14i
      - 1f03ae3
@@ -304,12 +304,12 @@ table give the cause and the fix for every run that decided something.
    * - r17
      - 40fbe1e
      - ``make signoff`` in a clean clone with the locked files beside it; stopped by hand after 1 h 25 min in release 1.0's back end, once r16 had shown the two faults of the ECO 2 stage
-     - 
-     - 
-     - 
-     - 
-     - 
-     - 
+     -
+     -
+     -
+     -
+     -
+     -
      - ``eco2.rst``
    * - r18
      - fdb47a2
@@ -371,3 +371,183 @@ table give the cause and the fix for every run that decided something.
      - router 0; sign-off routing 4 of 4; kit deck clean (3 of 3); LVS 25 of 25
      - 1,400,267
      - ``eco3.rst``
+   * - r24
+     - a0406fe
+     - ECO 4 stage (first version, counters) on r23's database (copy of its clone): routed clean; routed timing missed
+     - -0.535 (routed timing)
+     - -1.64
+     - +0.097 (routed timing, fast)
+     - 0
+     - router 0
+     -
+     - ``eco4.rst``
+   * - r25
+     - af058d2
+     - ECO 4 stage (queue pointer) on r23's database: routed timing missed at two configuration registers
+     - -0.110 (routed timing)
+     - -0.12
+     - +0.094
+     - 0
+     - router 0
+     -
+     - ``eco4.rst``
+   * - r26
+     - 3119f63
+     - ``make signoff`` in a clean clone; stopped by hand in detailed routing once r25 had missed
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``eco4.rst``
+   * - r27
+     - 3d5e779
+     - ECO 4 stage on r23's database, then sign-off: capacitance (302.5 fF at ``_65529_``) and equivalence (44 registers) failed; frozen and slack passed
+     - +0.0611 (sign-off)
+     - 0
+     - +0.0957
+     - 0
+     - router 0
+     -
+     - ``eco4.rst``
+   * - r28
+     - 3d5e779
+     - ``make signoff`` in a clean clone; stopped by hand after the routed database
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``eco4.rst``
+   * - r29
+     - 4e32f28
+     - ``make signoff`` in a clean clone; stopped by hand at once
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``eco4.rst``
+   * - r30
+     - 176cb6b
+     - ECO 4 stage on r23's database, cones copied whole (550 cells): stopped by its global-route judge
+     - -0.990 (global route, new cells)
+     -
+     - +0.196
+     - 0
+     -
+     -
+     - ``eco4.rst``
+   * - r31
+     - 176cb6b
+     - ``make signoff`` in a clean clone; stopped by hand in the back end
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``eco4.rst``
+   * - r32
+     - ed568b5
+     - ECO 4 stage on r23's database, copies at their twins' places: stopped by its global-route judge
+     - -0.048 (global route, new cells)
+     -
+     - +0.195
+     - 0
+     -
+     -
+     - ``eco4.rst``
+   * - r33
+     - ed568b5
+     - ``make signoff`` in a clean clone; stopped by hand in the back end
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``eco4.rst``
+   * - r34
+     - 8c412d2
+     - ECO 4 stage on r23's database: routed timing met; sign-off's equivalence failed the same 44 registers
+     - +0.0611 (routed timing)
+     - 0
+     - +0.0978
+     - 0
+     - router 0
+     -
+     - ``eco4.rst``
+   * - r35
+     - 8c412d2
+     - ``make signoff`` in a clean clone; stopped by hand in the back end
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``eco4.rst``
+   * - r36
+     - 9ac5f87
+     - ECO 4 stage on r23's database, then sign-off: equivalence, frozen, electrical, slack, LVS, IR and 17 more passed; routing failed (4 Metal2 spacing faults beside held clock wires); stopped before gatesim and DRC
+     - +0.0611 (sign-off)
+     - 0
+     - +0.0977 (sign-off)
+     - 0
+     - router 0; sign-off routing 3 of 4
+     -
+     - ``eco4.rst``
+   * - r37
+     - 9ac5f87
+     - ``make signoff`` in a clean clone: synthesis, placement, routed database and the four timing passes byte for byte r21's and r23's; stopped by hand before ECO 4's stage
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``eco4.rst``
+   * - r38
+     - ebbd319
+     - ECO 4 stage on r23's database with the check of the restored layout: stopped, since the check counted faults among the held trunk nets
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``eco4.rst``
+   * - r39
+     - a7b90c2
+     - ECO 4 stage on r23's database: the three signal nets of r36's faults routed again beside the restored wires; the router then read 109,964 violations (stopped)
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``eco4.rst``
+   * - r40
+     - 6a2057d
+     - ECO 4 stage on r23's database with obstructions 0.05 um wider than their wires: 21,357 router violations after three iterations (stopped)
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``eco4.rst``
+   * - r41
+     - 7262c39
+     - ECO 4 stage on r23's database (trunks alone held aside), routed, ``drt::check_drc`` 0 faults, routed timing met; sign-off of the result: 28 checks passed, none failed; DRC still running when the session closed (no verdict)
+     - +0.0611 (sign-off)
+     - 0
+     - +0.0977 (sign-off, fast)
+     - 0
+     - router 0; check_drc 0; sign-off routing 4 of 4; LVS 25 of 25; DRC not finished
+     -
+     - ``eco4.rst``

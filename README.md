@@ -10,36 +10,47 @@ before scan and the back end, implemented flat as one level, `ths_chip`.
 
 ## Current release
 
-The picture and the table below are of the latest release, 1.3. It is the
-RTL with the patches of ECO 1, ECO 2 and ECO 3, laid out anew with a denser
-power grid (TopMetal1 straps every 50 um per rail), because the supply EM
-check at the peak workload's full-rate frames needs it. Every release, with
-its full figures and how to rebuild it, is in
-[doc/releases.rst](doc/releases.rst), and every run in
-[runs/runs.rst](runs/runs.rst).
+The latest release is 1.4, ECO 4 on release 1.3's routed database, which
+mends DR-29: a fill marker queued before a sys reset acted on its apply flag
+after the reset had already applied the update. Release 1.4 is **not signed
+off**: no `make signoff` from a clean checkout of its final design and flow
+commit has run to its end. Its figures below come from trial runs of the ECO
+stage on release 1.3's database, which a clean `make signoff` (r37) rebuilt
+byte for byte, and are not a sign-off. Every release, with its full figures
+and how to rebuild it, is in [doc/releases.rst](doc/releases.rst), and every
+run in [runs/runs.rst](runs/runs.rst).
 
-![Release 1.3, routed](runs/eco3_chip.png)
+![Release 1.4 (trial r41), routed](runs/eco4_chip.png)
 
-| target | specification | measured | run |
+| target | specification | measured (trial r41, not a sign-off) | run |
 | --- | --- | --- | --- |
-| release 1.3 | ECO 3 on the RTL of release 1.2, laid out anew with the denser grid; fixes DR-25 to DR-28 | design and flow at f77d023; `make signoff` gave SIGNOFF PASS on `ths_chip_eco3` (29 passed) | r23 (r21 before it), [runs/eco3.rst](runs/eco3.rst) |
-| record path at a full record FIFO | never holds up the sort (specification, Rates) | `record_overload`: 16,000 one-hit candidates at 25 Mhit/s, no overflow drop, 12,800 records dropped and counted (591 hits lost on release 1.2) | r23, bench `limits` run |
-| sys reset while a fill marker waits | the matcher goes on, one configuration per fill (interface notes, Resets) | `matcher_after_sys_reset` passes (5 lines fail on release 1.2) | r23, bench `reset_sys` run |
-| `snapshot_done` in soft reset | reads 0 (interface notes, Where requests meet) | `snapshot_in_reset` passes (fails on release 1.2) | r23, bench `reset_sys` run |
-| throughput | 1.0 sorted hit per core cycle | 1.0000 | r23 |
-| merge latency | at most 6 core cycles | 6 on release 1.3's sources | r23 (`make latency`) |
-| bench, mutants, coverage | all pass; 85 % of 30, 70 % of 20 in control; 90 % of lines and branches | 17 of 17; 28 of 30, 18 of 20; 99.8 % and 96.9 % | r23 |
-| gatesim, equiv, RTL match | pass | 24 of 24, 6 of 6, 6 of 6 | r23 |
-| clk_core setup, slow | met at 8.333 ns | worst +0.061 ns | r23 |
-| hold | met | worst +0.097 (shift), +0.100 (func) ns (fast) | r23 |
-| slew, capacitance, fanout; register clock slew | within Liberty and SDC limits; at most 150 ps at typical | 19 of 19 items; 19 of 19 items (worst 135 ps) | r23 |
-| core utilization | 53 % (bound 45 to 60 %) | 53.1 % placed, 59.7 % routed | r23, own check |
-| power at the peak workload | the `fill_start` run's full-rate frames, 30.763 to 61.444 us | 46.79 mW at typical | r23 |
-| supply EM | every segment and via below 70 % of the derated limit (35 % of the LEF value) at peak current | 55.9 % of the derated limit, 27.93 % of the LEF value (VSS Metal1); VDD 50.7 %; reports in `runs/em_ir_eco3/` | r23, own check |
-| static IR drop | 1.6 % at the workload's power (2 % at 1.25 times) | 0.32 % (3.87 mV, VDD), VSS 0.30 %; 0.40 % at 1.25 times | r23 |
-| own layout checks | trunks, `clk_sys` insertion, layers, TopMetal2, scan, reset | pass (insertion 3.094 ns at slow; 8 chains flushed) | r23 |
-| routing, DRC, LVS | clean, no waiver | router 0 violations; antennas clean; DRC clean (3 of 3 items); LVS 25 of 25 | r23 |
-| die, pads, macros | 3,020 x 2,550 um, 93 pads, 10 macros | as planned (floorplan check in CI) | r23 |
+| release 1.4 | ECO 4 on release 1.3's routed database; fixes DR-29 | design and flow at 7262c39; sign-off of the trial layout on `ths_chip_eco4`: 28 checks passed and none failed; DRC was still running when the session closed, so the run has no verdict; no `make signoff` of the release has run to its end | r41, [runs/eco4.rst](runs/eco4.rst) |
+| markers queued before a sys reset | neither load nor report the configuration, one configuration per fill (interface notes, Configuration timing and Resets) | `served_apply_after_sys_reset` passes (4 lines fail on release 1.3) | bench `reset_sys` run |
+| ECO scope | frozen ports, pins, outline, clock tree and placement | frozen 7 of 7; 554 cells from the patch, 36 from repair, 91 removed | r41 |
+| equivalence with the patched RTL's synthesis | every register | 6 of 6 | r41 |
+| throughput | 1.0 sorted hit per core cycle | 1.0000 | r41 |
+| merge latency | at most 6 core cycles | 6 on release 1.4's sources | CI (`make latency`) |
+| bench, mutants, coverage | all pass; 85 % of 30, 70 % of 20 in control; 90 % of lines and branches | 17 of 17; 28 of 30, 17 of 20; 99.8 % and 96.9 % | r41 |
+| gatesim, RTL match | pass | 24 of 24, 6 of 6 | r41 |
+| clk_core setup, slow | met at 8.333 ns | worst +0.0611 ns | r41 |
+| hold | met | worst +0.0977 ns (fast) | r41 |
+| slew, capacitance, fanout; clocks | within Liberty and SDC limits | 19 of 19 items; clocks 19 of 19 | r41 |
+| core utilization | 53 % (bound 45 to 60 %) | 53.1 % placed, 59.8 % routed | r41, own check |
+| power at the peak workload | the `fill_start` run's full-rate frames, 30.763 to 61.444 us | power check 5 of 5 | r41 |
+| supply EM | every segment and via below 70 % of the derated limit (35 % of the LEF value) at peak current | 56.1 % of the derated limit, 28.07 % of the LEF value (VSS Metal1); VDD 50.7 % | r41, own check |
+| static IR drop | 1.6 % at the workload's power | 0.32 % (3.87 mV, VDD), VSS 0.31 % (3.67 mV) | r41 |
+| own layout checks | trunks, `clk_sys` insertion, layers, TopMetal2, scan, reset, utilization | pass (insertion 3.101 ns at slow; 8 chains flushed) | r41 |
+| routing, DRC, LVS | clean, no waiver | router 0 violations, `drt::check_drc` 0 faults; sign-off routing 4 of 4; LVS 25 of 25; DRC not finished | r41 |
+
+Release 1.3 (the RTL with the patches of ECO 1 to ECO 3, laid out anew with
+TopMetal1 straps every 50 um per rail) gave SIGNOFF PASS on
+`ths_chip_eco3` in run r23, which continued run r21's databases from its
+third ECO pass with renewed dates, so it too has no uninterrupted
+`make signoff`. Run r37, `make signoff` from a clean checkout at 9ac5f87,
+rebuilt its synthesis, placement, routed database and four ECO passes byte
+for byte as r21 and r23 (MD5 of `base_eco4/6_final.odb` 42461f1f...), and
+was stopped in ECO 4's stage, whose routing fault trial r36 had shown. Its
+figures are in [runs/eco3.rst](runs/eco3.rst).
 
 ## What is open
 
@@ -60,15 +71,15 @@ project's own and concerns earlier releases only:
 - `em_full_rate` (releases 1.0 to 1.2): their supply figures were taken over
   the whole `fill_start` run, not its full-rate frames (DR-28). Release 1.3
   is measured at the full-rate frames.
+- `served_apply_after_sys_reset` (releases 1.0 to 1.3): DR-29. ECO 4 fixes
+  it.
 
-Also open, with reasons in the design review (ECO 3 and release 1.3): a
-marker queued before a sys reset that ends by `cal_timeout` still applies
-its stale apply flag, as in earlier releases; `snapshot_done` can read 1 for
-a few `clk_ring` edges after a trigger in reset, inside the required 8-cycle
-wait; mutant 103 survives with a written reason. Run r23 continued r21 from
-its routed database of the third ECO pass, after r21's sign-off had failed on
-slew, so no single uninterrupted `make signoff` of release 1.3 has been run
-(runs/eco3.rst).
+Release 1.4 is not signed off until one `make signoff` from a clean checkout
+of its final commit gives SIGNOFF PASS on `ths_chip_eco4` with every own
+check passing. Also open, with reasons in the design review: `snapshot_done`
+can read 1 for a few `clk_ring` edges after a trigger in reset, inside the
+required 8-cycle wait; mutants 103 and 107 survive with written reasons; the
+eight registers that ECO 4 adds are not on a scan chain.
 
 ## Building, testing and sign-off
 
@@ -78,10 +89,10 @@ The test command, which CI runs on every landing, is
 
 It runs the model's own tests, the own checks on their failing and passing
 inputs, the merge latency bench and `signoff run --only lock,design,bench,coverage,mutants`
-on release 1.3's sources (the RTL with every ECO's patches, written to
-`build/eco3/` by `eco/apply.sh --eco3`), the flow through placement with
-timing repair, `signoff run --early` on the placed database, and the
-floorplan check.
+on release 1.4's sources (the RTL with every ECO's patches, written to
+`build/eco4/` by `eco/apply.sh --eco4`), the flow through placement with
+timing repair on release 1.3's sources (the layout that ECO 4 starts from),
+`signoff run --early` on the placed database, and the floorplan check.
 
 The RTL is in `rtl/` (one module per file, frozen as release 1.0), the bench
 `ths_tb` in `tb/`, the ECOs' patches in `eco/`, the reference and Murphi
@@ -92,22 +103,25 @@ checks in `scripts/`, the sign-off configurations and pending items in
 | target | what it does |
 | --- | --- |
 | `make cases` | regenerates `tests/cases/` from the reference model |
-| `make sources` | writes release 1.3's sources to `build/eco3/` |
-| `make bench` | builds and runs the bench on them with Verilator |
+| `make release-sources` | writes release 1.4's sources to `build/eco4/` |
+| `make sources` | writes release 1.3's sources, which the flow lays out, to `build/eco3/` |
+| `make bench` | builds and runs the bench on release 1.4's sources with Verilator |
 | `make model` | the Murphi models (outside CI); `model-eco1` on ECO 1's copy |
 | `make synth floorplan place` | the flow stages, into `build/flow/` |
 | `make function` | the sources' sign-off checks as CI runs them |
-| `make signoff` | release 1.3 from a clean checkout to GDS (hours, outside CI), its sign-off run recorded in `runs/signoff.csv`, its own checks, its supply reports in `runs/em_ir_eco3/`, the merge latency and the layout pictures |
-| `make own-checks` | the own checks of release 1.3's layout |
-| `make views` | the hand-off views of release 1.3, each read back once |
+| `make signoff` | release 1.4 from a clean checkout to GDS (hours, outside CI): release 1.3's layout, ECO 4 on it (`flow/eco4/eco4.mk`), the sign-off run recorded in `runs/signoff.csv`, the own checks, the supply reports in `runs/em_ir_eco4/`, the merge latency and the layout pictures |
+| `make own-checks` | the own checks of release 1.4's layout |
+| `make views` | the hand-off views of release 1.4, each read back once |
 
 The sign-off tool is the machine's `signoff` command, with
-`signoff/ths_chip_eco3.toml` for release 1.3. Releases 1.0 to 1.2 build and
-sign off with `make signoff` at commit ef1c266 (release 1.0 from the RTL,
-then ECO 1 and ECO 2 on the routed database of the release before each).
-Their ECO stages (`flow/eco1`, `flow/eco2`), targets and configurations
-(`signoff/ths_chip.toml`, `ths_chip_eco1.toml`, `ths_chip_eco2.toml`) stay in
-the tree, outside the build and CI.
+`signoff/ths_chip_eco4.toml` for release 1.4. Release 1.3 builds and signs
+off alone with `make signoff` at commit 8ec9d48
+(`signoff/ths_chip_eco3.toml`), and releases 1.0 to 1.2 at commit ef1c266
+(release 1.0 from the RTL, then ECO 1 and ECO 2 on the routed database of the
+release before each). Their ECO stages (`flow/eco1`, `flow/eco2`), targets
+and configurations (`signoff/ths_chip.toml`, `ths_chip_eco1.toml`,
+`ths_chip_eco2.toml`, `ths_chip_eco3.toml`) stay in the tree, outside the
+build and CI. ECO 4's stage runs ECO 1's scripts (`flow/eco1`) by parameter.
 
 ## Tools
 
