@@ -3,8 +3,8 @@
 #
 # Shift as the tester drives it: test_mode and fill_sync (scan enable) high,
 # all three clock pads at 20 MHz in phase. The chains are traced first
-# (tests/scan/scan_chains.py), then the bench shifts a pattern through all
-# eight at once. Cells are the Liberty functions as yosys writes them. Yosys
+# (tests/scan/scan_chains.py), which also fails a flip-flop that is no scan
+# flop, then the bench shifts a pattern through all eight at once. Cells are the Liberty functions as yosys writes them. Yosys
 # leaves out the clock gate, so tests/scan has a model of its own. The kit's pad
 # models are copied with a directed pad pin, because Verilator takes no inout
 # at a top input.
@@ -46,7 +46,7 @@ python3 tests/scan/pad_models.py "$kit/sg13g2_io/verilog/sg13g2_io.v" "$out/pads
 # Chains from the netlist
 python3 tests/scan/scan_chains.py "$netlist" "$stdcell_lib" "$io_lib" --plusargs "$out/plusargs" \
   --models tests/scan/sg13g2_slgcp_1.v "$out/cells.v" "$out/pads.v" "${models[@]}" --stubs "$out/stubs.v" \
-  || fail "the chains do not trace from stream{k}_frame to daq_data[k]"
+  || fail "the chains do not trace from stream{k}_frame to daq_data[k], or a flip-flop is on none"
 
 # Shift simulation
 rm -rf "$out/obj"

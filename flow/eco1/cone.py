@@ -342,6 +342,8 @@ def main():
     parser.add_argument("--prefix", default="eco1")
     parser.add_argument("--whole", action="append", default=[],
                         help="pattern of registers whose input cones are copied whole from the new netlist")
+    parser.add_argument("--scan", action="store_true",
+                        help="new registers as scan flops, stitched into the nearest chain on their clock")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -631,6 +633,7 @@ def main():
             raise SystemExit("no clock net of %s with room for %s" % (clock, register["key"]))
         register["point"] = point
         register["clock"] = leaf
+        register["leaves"] = leaves
         serial_name = new_name("reg")
         for pin, bits in register["pins"].items():
             if bits and Model.direction(library[register["master"]], register["master"], pin) == "output":
@@ -797,6 +800,79 @@ def main():
                             points.append(place)
             if points:
                 point_of[cell["name"]] = (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
+
+    # With --scan each new register is its kit's mux-D scan twin on a scan
+    # chain: the chain's link into the release's scan flop on the same clock
+    # nearest to the new registers' estimated places runs through them in
+    # turn, in the order of their names, and their enables come from one
+    # buffer on the nearest net of the chains' enable trees with room below
+    # the fanout limit.
+    if args.scan and registers:
+        def pin_net(model, name, pin):
+            bits = model.netlist.instances[name][1].get(pin)
+            return model.netlist.resolve(bits[0]) if bits else None
+
+        def is_scan(master):
+            cell = library.get(master)
+            return cell is not None and cell["seq"] and "SCD" in cell["pins"] and "SCE" in cell["pins"]
+
+        register_cells = {cell["name"]: cell for cell in cells if cell.get("register")}
+        for register in registers:
+            twin = "sg13g2_s" + register["master"][len("sg13g2_"):]
+            if not is_scan(twin):
+                raise SystemExit("scan: no scan twin of %s for %s" % (register["master"], register["key"]))
+            register_cells[register["name"]]["master"] = twin
+        leaves = set()
+        for register in registers:
+            leaves |= set(register["leaves"])
+        scan_flops = [name for name, (master, pins) in routed.netlist.instances.items() if is_scan(master)]
+        # at the new registers' estimated places
+        centre = (sum(point_of[register["name"]][0] for register in registers) / len(registers),
+                  sum(point_of[register["name"]][1] for register in registers) / len(registers))
+        links = []
+        for name in scan_flops:
+            if pin_net(routed, name, "CLK") not in leaves or name not in places:
+                continue
+            link = pin_net(routed, name, "SCD")
+            if link not in routed.driver:
+                continue
+            before, before_pin = routed.driver[link]
+            if before_pin != "Q" or not is_scan(routed.netlist.instances[before][0]) \
+                    or pin_net(routed, before, "CLK") not in leaves:
+                continue
+            place = places[name]
+            links.append((abs(place[0] - centre[0]) + abs(place[1] - centre[1]), name, before, link))
+        if not links:
+            raise SystemExit("scan: no chain link between scan flops on the clock nets %s" % sorted(leaves))
+        _, after, before, link = min(links)
+        order = sorted(registers, key=lambda register: register["name"])
+        previous = ("routed", link)
+        for register in order:
+            register_cells[register["name"]]["pins"]["SCD"] = previous
+            previous = register_cells[register["name"]]["pins"]["Q"]
+        tree = set()
+        work = [pin_net(routed, name, "SCE") for name in scan_flops]
+        while work:
+            net = work.pop()
+            if net is None or net in tree or net not in routed.driver:
+                continue
+            tree.add(net)
+            driver, _ = routed.driver[net]
+            master, pins = routed.netlist.instances[driver]
+            if re.match(r"sg13g2_buf_\d+$", master) and pins.get("A"):
+                work.append(routed.netlist.resolve(pins["A"][0]))
+        source = take(sorted(tree), centre, by_depth=False)
+        if source is None:
+            raise SystemExit("scan: no net of the enable trees with room")
+        name = new_name("buf")
+        cells.append({"name": name, "master": "sg13g2_buf_2", "point": centre,
+                      "pins": {"A": ("routed", source), "X": ("new", name + "_x")}})
+        for register in order:
+            register_cells[register["name"]]["pins"]["SCE"] = ("new", name + "_x")
+        point_of[name] = centre
+        reconnect.append({"inst": after, "pin": "SCD", "net": previous, "old": link})
+        print("scan: %d new scan flops between %s and %s (link %s), enable buffer %s on %s" % (
+            len(order), before, after, link, name, source))
 
     # A release net that the patch loads far from every pin it had gets a
     # buffer beside its driver, so that the long wire is the patch's own net,

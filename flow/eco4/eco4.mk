@@ -1,7 +1,7 @@
 # ECO 4 on release 1.3, after flow/backend.mk: ECO 1's scripts by parameter,
 # from release 1.3's routed database (the fourth timing pass) and synthesis,
 # into variant eco4. The patch adds registers, which flow/eco1/cone.py hangs
-# on leaf nets of the clock tree. It is judged at global route before
+# on leaf nets of the clock tree as scan flops on a clk_core chain (--scan). It is judged at global route before
 # detailed routing. Only the clock trunks are held aside: the router kept
 # less than Metal2's spacing from the held clock nets' wires, which it sees
 # as obstructions, at 4 places in trial r36, so the tree's other nets are
@@ -43,7 +43,7 @@ eco4-synth: $(FOURTH_ECO_SYNTH)
 # The patch against release 1.3's synthesis and routed netlist
 $(FOURTH_ECO_PATCH): $(FOURTH_ECO_SYNTH) $(FLOW_RESULTS)/1_2_yosys.v $(FOURTH_ECO_RELEASE)/6_final.odb flow/eco1/cone.py flow/eco4/eco4.mk
 	@mkdir -p $(dir $@)
-	python3 flow/eco1/cone.py --liberty $(FOURTH_ECO_LIBERTY) --prefix $(FOURTH_ECO_VARIANT) \
+	python3 flow/eco1/cone.py --liberty $(FOURTH_ECO_LIBERTY) --prefix $(FOURTH_ECO_VARIANT) --scan \
 	  $(addprefix --whole ,$(FOURTH_ECO_WHOLE)) \
 	  --released $(FLOW_RESULTS)/1_2_yosys.v --routed $(FOURTH_ECO_RELEASE)/6_final.v \
 	  --def $(FOURTH_ECO_RELEASE)/6_final.def --new $(FOURTH_ECO_SYNTH) --out $@ \

@@ -90,6 +90,8 @@ expect scan_bad_gate fail '^FAIL chain 5: [0-9]+ of 256 bits wrong' \
   env OUT=$out/scan_bad_gate scripts/scan_flush.sh $out/scan/bad_gate.v
 expect scan_bad_in_gate fail '^FAIL u_chain2_flop0: scan input is driven by u_scan_in2' \
   env OUT=$out/scan_bad_in_gate scripts/scan_flush.sh $out/scan/bad_in_gate.v
+expect scan_bad_plain fail '^FAIL 8 of [0-9]+ flip-flops are no scan flops' \
+  env OUT=$out/scan_bad_plain scripts/scan_flush.sh $out/scan/bad_plain.v
 
 # Reset four-state check
 expect reset_x_good pass '^PASS reset_x$' env OUT=$out/reset_x_good scripts/reset_xcheck.sh $cases/reset_x/good/ths_chip.sv

@@ -3,8 +3,8 @@
 """Each scan flop's scan input (SCD) is followed back through buffers and
 inverters to the flop or scan-in pad before it. The chains so found must start
 at the stream{k}_frame pad, end at a flop that reaches the daq_data[k] pad, and
-hold every scan flop of the netlist. The lengths and inversions go to the
-bench as plusargs.
+hold every scan flop of the netlist, and every flip-flop must be a scan flop.
+The lengths and inversions go to the bench as plusargs.
 """
 
 import argparse
@@ -50,6 +50,8 @@ def liberty_cells(path):
                     group["pin"] = stack[-1]["cell"]["pins"][group["name"]]
                 elif stack and "cell" in stack[-1] and word in ("ff", "latch", "statetable", "ff_bank", "latch_bank"):
                     stack[-1]["cell"]["sequential"] = True
+                    if word in ("ff", "ff_bank"):
+                        stack[-1]["cell"]["flop"] = True
                 stack.append(group)
                 position = close + 2
             else:
@@ -322,15 +324,18 @@ def trace(netlist, cells):
     drivers = {}
     loads = {}
     scan_flops = []
-    plain_flops = 0
+    plain_flops = []
+    other_registers = 0
     for name, (master, pins) in netlist.instances.items():
         cell = cells.get(master)
         kind = kind_of(cell)
         kinds[name] = kind
         if kind == "scan":
             scan_flops.append(name)
+        elif kind == "sequential" and cell.get("flop"):
+            plain_flops.append(name)
         elif kind == "sequential":
-            plain_flops += 1
+            other_registers += 1
         for pin, bits in pins.items():
             direction = cell["pins"].get(pin, {}).get("direction") if cell else None
             for index, bit in enumerate(bits):
@@ -493,7 +498,13 @@ def trace(netlist, cells):
     if stray:
         failures.append(f"{len(stray)} scan flops lie on no chain from a scan-in pad, {', '.join(stray[:5])}"
                         f"{' ...' if len(stray) > 5 else ''}")
-    chains["notes"].append(f"{len(scan_flops)} scan flops, {plain_flops} other registers")
+    # Full scan: a flip-flop that is no scan flop can be neither loaded nor
+    # observed in shift
+    if plain_flops:
+        failures.append(f"{len(plain_flops)} of {len(plain_flops) + len(scan_flops)} flip-flops are no scan flops, "
+                        f"{', '.join(sorted(plain_flops)[:8])}{' ...' if len(plain_flops) > 8 else ''}")
+    chains["notes"].append(f"{len(scan_flops)} scan flops, {len(plain_flops)} other flip-flops, "
+                           f"{other_registers} latches and other sequential cells")
     return chains
 
 

@@ -13,6 +13,8 @@ bad_break.v chain 3 is broken: one scan input is tied low
 bad_gate.v  chain 5's clock gate has its test enable tied low, so the chain
             traces well but never shifts
 bad_in_gate.v chain 2's scan input gate reads fill_sync instead of test_mode
+bad_plain.v each DAQ data bit comes from a plain flip-flop on no chain, so
+            the chip is not full scan
 """
 
 import os
@@ -90,7 +92,10 @@ def netlist(variant):
                 cell("sg13g2_inv_1", f"u_chain{k}_inverter1", A=f"i_{k}_0", Y=f"i_{k}_1")
                 previous = f"i_{k}_1"
         # Scan out k shares the pad with DAQ data bit k
-        cell("sg13g2_dfrbpq_1", f"u_daq_flop{k}", CLK="pad_clk_sys", D=f"daq_{k}", RESET_B="pad_rst_n", Q=f"daq_{k}")
+        if variant == "bad_plain":
+            cell("sg13g2_dfrbpq_1", f"u_daq_flop{k}", CLK="pad_clk_sys", D=f"daq_{k}", RESET_B="pad_rst_n", Q=f"daq_{k}")
+        else:
+            cell("sg13g2_buf_1", f"u_daq_buffer{k}", A="pad_rst_n", X=f"daq_{k}")
         cell("sg13g2_mux2_1", f"u_scan_out{k}", A0=f"daq_{k}", A1=previous, S="pad_test_mode", X=f"pad_daq_{k}")
     for bit in range(12):
         cell("sg13g2_IOPadOut16mA", f"u_pad_daq_data_{bit}", pad=f"daq_data[{bit}]",
@@ -108,6 +113,6 @@ def netlist(variant):
 if __name__ == "__main__":
     out = sys.argv[1]
     os.makedirs(out, exist_ok=True)
-    for variant in ("good", "bad_break", "bad_gate", "bad_in_gate"):
+    for variant in ("good", "bad_break", "bad_gate", "bad_in_gate", "bad_plain"):
         with open(os.path.join(out, f"{variant}.v"), "w") as stream:
             stream.write(netlist(variant))
