@@ -115,11 +115,11 @@ except = [
 reason = "the matcher's new registers are new sinks of the clk_core tree; the other cells are gates of the old next-state logic of the matcher's active configuration and report and of the window's marker apply flag, and of the matcher's fill logic that only that logic read, left without a load once the registers take their patched inputs"
 
 # The patch's size as flow/eco1/cone.py estimates it before the stage runs,
-# with the data-input cones of the changed registers copied whole: 555 cells
-# added (8 of them scan flops, 1 buffer for their scan enables, 6 buffers
+# with the data-input cones of the changed registers copied whole: 553 cells
+# added (8 of them scan flops, 1 buffer for their scan enables, 4 buffers
 # beside release drivers that the patch reaches from afar and 5 that take over
 # a load of a register output at the fanout limit), 8 buffers for the new nets
-# over the fanout limit of 8, 91 removed, 555 new nets and 409 routed nets
+# over the fanout limit of 8, 91 removed, 553 new nets and 411 routed nets
 # whose pins change. Timing repair may add up to one buffer for each of the 56
 # register and load pins that take new inputs (one of them the scan input of
 # the chain's flop after the new ones), and antenna repair up to twelve diodes
@@ -129,7 +129,7 @@ reason = "the matcher's new registers are new sinks of the clk_core tree; the ot
 # cells.
 [[goal]]
 figure = "cells_added"
-max = 631
+max = 629
 
 [[goal]]
 figure = "cells_removed"

@@ -639,6 +639,25 @@ def main():
             if bits and Model.direction(library[register["master"]], register["master"], pin) == "output":
                 mapped[new.netlist.resolve(bits[0])] = ("new", serial_name + "_" + pin.lower())
                 mapped_whole[new.netlist.resolve(bits[0])] = mapped[new.netlist.resolve(bits[0])]
+    # Each control pin's nets: for a net of the new netlist on a register pin
+    # other than the data input and clock, the routed nets on that pin of the
+    # release's registers that have it there
+    same_pin = {}
+    for key, name in new_by_key.items():
+        routed_name = routed_by_key.get(key)
+        if routed_name is None:
+            continue
+        master, pins = new.netlist.instances[name]
+        if master not in library or not library[master]["seq"]:
+            continue
+        routed_pins = routed.netlist.instances[routed_name][1]
+        for pin, bits in pins.items():
+            if pin in ("D", "CLK") or not bits or not routed_pins.get(pin) or \
+                    Model.direction(library[master], master, pin) == "output":
+                continue
+            nets = same_pin.setdefault(pin, {}).setdefault(new.netlist.resolve(bits[0]), set())
+            nets.add(routed.netlist.resolve(routed_pins[pin][0]))
+    same_pin = {pin: {net: sorted(nets) for net, nets in by_net.items()} for pin, by_net in same_pin.items()}
     for register in registers:
         connections = {}
         for pin, bits in register["pins"].items():
@@ -649,6 +668,17 @@ def main():
                 connections[pin] = ("routed", register["clock"])
             elif Model.direction(library[register["master"]], register["master"], pin) == "output":
                 connections[pin] = mapped[net]
+            elif pin != "D" and net in same_pin.get(pin, {}):
+                # A reset or other control pin takes the net that the release's
+                # registers on the same net of the new netlist have on that pin,
+                # not just a net of equal values: those are held with
+                # test_mode at 0, and ECO 4's first scan trial (r43) took a
+                # delayed copy of core_run that the test-mode bypass of the
+                # reset does not reach, so its new flops were reset in shift.
+                leaf = take(same_pin[pin][net], register["point"], by_depth=False)
+                if leaf is None:
+                    raise SystemExit("no net of the release's %s pins on %s with room for %s" % (pin, net, register["key"]))
+                connections[pin] = ("routed", leaf)
             else:
                 connections[pin] = map_net(net, register["point"], copy=pin == "D")
         cells.append({"name": register["name"], "master": register["master"], "point": register["point"],
