@@ -80,8 +80,15 @@ def read_config(path):
             merged["workload_file"] = current
         merged["limits"].update(table.get("limits", {}))
         merged["macro"].extend(entry["name"] for entry in table.get("macro", []))
+        merged.setdefault("vars", {}).update(table.get("vars", {}))
         if "odb" in table.get("files", {}):
             merged["odb"] = table["files"]["odb"]
+    # files.odb may name entries of [vars], as sign-off expands them
+    if "odb" in merged:
+        for name, value in sorted(merged["vars"].items(), key=lambda item: -len(item[0])):
+            merged["odb"] = merged["odb"].replace("$" + name, str(value))
+        if "$" in merged["odb"]:
+            raise ReportError(f"{path}: files.odb {merged['odb']} names a variable that [vars] does not give")
     if "workload" not in merged["power"]:
         raise ReportError(f"{path}: no [power] workload in the configuration or its includes")
     if "ir_drop_pct" not in merged["limits"]:

@@ -123,5 +123,23 @@ expect power_report_window pass '^VDD: drop 1\.20 mV' \
 expect power_report_window_text pass 'from 1\.000 us to 31\.000 us \(30\.000 us\)' \
   bash -c "tr '\n' ' ' < $out/power_report_window_out/em_ir_VDD.rst | grep -o 'full-rate frames only, from [^,]*'"
 
+# An ECO's run also reads its [frozen] start: the layout judged is files.odb,
+# with the configuration's [vars] expanded; two layouts of which neither is
+# files.odb fail
+layouts() {
+  python3 -c 'import json, sys; r = json.load(open(sys.argv[1])); r["inputs"] = {name: "0" for name in sys.argv[2:]}; json.dump(r, open(sys.argv[1], "w"))' "$@"
+}
+cp -r $out/power_report_window $out/power_report_eco
+layouts $out/power_report_eco/report.json build/flow_backend/results/ihp-sg13g2/ths_chip/base_eco4/6_final.odb \
+  build/flow_backend/results/ihp-sg13g2/ths_chip/eco4/6_final.odb
+expect power_report_eco pass '^VDD: drop 1\.20 mV' \
+  python3 scripts/power_report.py --run $out/power_report_eco --label case --out $out/power_report_eco_out \
+  --config signoff/ths_chip_eco4.toml --def $cases/em/grid.def --nets VDD
+cp -r $out/power_report_window $out/power_report_two_layouts
+layouts $out/power_report_two_layouts/report.json build/start.odb build/other.odb
+expect power_report_two_layouts fail '^FAIL .*report\.json: 2 layouts among the run.s inputs' \
+  python3 scripts/power_report.py --run $out/power_report_two_layouts --label case --out $out/power_report_two_layouts_out \
+  --config signoff/ths_chip_eco4.toml --def $cases/em/grid.def --nets VDD
+
 echo "selftest: $passed passed, $failed failed"
 [ $failed -eq 0 ]
