@@ -683,6 +683,18 @@ before the reset is left in it to switch its stream enables at the barrier.
      - ``marker_apply`` (``cand_fill_apply`` after synthesis)
      - cleared at ``cfg_apply_now``
 
+The eight new registers are mux-D scan flops (``sg13g2_sdfrbpq_1``) like
+every other flop, so the chip stays full scan. ECO 4's stage stitches them,
+in the order of their names, into the link between two of the window's
+``clk_core`` flops nearest to their places (``entry_valid[4]`` and
+``resolve_match[5]``), so chain 7 holds 1,436 flops, eight more than before.
+One new buffer on an enable-tree net of chain 7 drives their scan enables.
+Their resets are nets of the release's ``rst_core_n`` tree, so the test-mode
+bypass of the reset synchronizer reaches them as it reaches the matcher's
+other flops. The scan flush check traces the chains of the final netlist,
+fails any flip-flop that is no scan flop and shifts a pattern through every
+chain.
+
 A marker queued after the reset needs a fill that started after the last apply
 at once. The toggle changes at least one ``clk_sys`` cycle before the fill
 pulse that could make such a marker. From that pulse the marker needs about

@@ -208,21 +208,24 @@ path enters a chain and the tester's hold at the pin is covered.
 =====  ======================  ===============  ========  ==========
 chain  scan input              scan output      clock     flops
 =====  ======================  ===============  ========  ==========
-0      ``stream0_frame``       ``daq_data[0]``  clk_core  1,427
-1      ``stream1_frame``       ``daq_data[1]``  clk_sys   1,669
-2      ``stream2_frame``       ``daq_data[2]``  clk_ring  686
-3      ``stream3_frame``       ``daq_data[3]``  clk_core  1,427
+0      ``stream0_frame``       ``daq_data[0]``  clk_ring  686
+1      ``stream1_frame``       ``daq_data[1]``  clk_core  1,427
+2      ``stream2_frame``       ``daq_data[2]``  clk_sys   1,670
+3      ``stream3_frame``       ``daq_data[3]``  clk_core  1,428
 4      ``stream4_frame``       ``daq_data[4]``  clk_core  1,427
 5      ``stream5_frame``       ``daq_data[5]``  clk_core  1,428
-6      ``stream6_frame``       ``daq_data[6]``  clk_sys   1,669
-7      ``stream7_frame``       ``daq_data[7]``  clk_core  1,427
+6      ``stream6_frame``       ``daq_data[6]``  clk_sys   1,670
+7      ``stream7_frame``       ``daq_data[7]``  clk_core  1,436
 =====  ======================  ===============  ========  ==========
 
 A pattern is shifted in with ``fill_sync`` high for as many cycles as the
-longest chain (1,669), then captured with one cycle of ``fill_sync`` low. A
-shorter chain takes its pattern in the last cycles of the shift. ``scripts/scan_flush.sh`` shifts a
-256-bit pattern through every chain of the final netlist in order; the flop
-counts above are the ones it traced on the final netlists of r13 and r15.
+longest chain (1,670), then captured with one cycle of ``fill_sync`` low. A
+shorter chain takes its pattern in the last cycles of the shift.
+``scripts/scan_flush.sh`` traces the chains of the final netlist, fails any
+flip-flop that is no scan flop or lies on no chain, and shifts a 256-bit
+pattern through every chain in order. The table gives release 1.4's chains as
+it traced them in run r46: the stitching of release 1.3's layout, and the
+eight scan flops that ECO 4 adds in chain 7.
 
 Measured figures
 ----------------

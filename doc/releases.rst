@@ -21,7 +21,7 @@ behind each figure below.
 =======  ==================================  =========  ============  ===========
 release  change                              commit     sign-off run  state
 =======  ==================================  =========  ============  ===========
-1.4      ECO 4 on 1.3, fixes DR-29           7262c39    none          not signed off
+1.4      ECO 4 on 1.3, fixes DR-29           1c6f070    r46           signed off
 1.3      new layout, ECO 3, DR-25 to DR-28   f77d023    r23, r21      signed off
 1.2      ECO 2 on 1.1, fixes DR-24           fdb47a2    r19, r18      signed off
 1.1      ECO 1 on 1.0, fixes DR-23           1f03ae3    r15           signed off
@@ -42,35 +42,45 @@ parameter into variant ``eco4``. Its sign-off configuration is
 ``signoff/ths_chip_eco4.limits.toml`` (release 1.3's under a new name) and a
 ``[frozen]`` table against ``base_eco4``.
 
-It is not signed off. The design and flow are as at commit 7262c39, and no
-``make signoff`` from a clean checkout of that commit has run. Run r37,
-``make signoff`` in a clean clone at 9ac5f87, rebuilt release 1.3's
+Its eight new registers are mux-D scan flops, which the stage stitches into
+chain 7 (1,436 flops), so the chip stays full scan.
+
+It is signed off in run r46: one ``make signoff JOBS=8`` from a clean
+checkout at 1c6f070 with the locked files beside it. It rebuilt release 1.3's
 synthesis, placement, routed database and four timing passes byte for byte as
-r21 and r23 did, and was stopped before its ECO 4 stage, which trial r36 had
-shown to leave four routing faults. The figures below come from trial r41,
-the stage at 7262c39 on r23's database and a sign-off run on its result, and
-are a trial's, not a sign-off.
+r21, r23 and r37 did (MD5 42461f1f... of ``base_eco4/6_final.odb``), ran ECO
+4's stage on it (24 min 50 s) and gave SIGNOFF PASS on ``ths_chip_eco4``, 30
+checks passed, 2 h 47 min after its start; the own checks, the merge latency
+and the pictures passed. Its supply report step stopped on a fault of
+``scripts/power_report.py``, which found two layouts among the run's inputs
+(the ``[frozen]`` start beside the layout), so the make ended with status 1.
+Commit 86dc0ef mends the script, and ``make em-ir-report RUN_LABEL=r46`` on
+r46's sign-off folder wrote ``runs/em_ir_eco4``. Trial r45, the same stage at
+the same commit on r23's database, wrote the same ``eco4/6_final.odb`` (MD5
+ad9de937...).
 
 .. image:: ../runs/eco4_chip.png
-   :alt: Release 1.4, the routed chip of trial r41
+   :alt: Release 1.4, the routed chip of run r46
 
 =========================================== ================================ ======
-figure                                      measured (trial)                 run
+figure                                      measured                         run
 =========================================== ================================ ======
-sign-off of the trial layout                28 passed, none failed; DRC      r41
-                                            not finished
-frozen; equivalence                         7 of 7; 6 of 6                   r41
-cells from the patch, repair; removed       554, 36; 91                      r41
-bench; mutants; control                     17 of 17; 28 of 30; 17 of 20     r41
-coverage, lines and branches                99.8 %, 96.9 %                   r41
-setup WNS, slow                             +0.0611 ns                       r41
-hold WNS, fast                              +0.0977 ns                       r41
-static IR drop                              0.32 % VDD, 0.31 % VSS           r41
-supply EM, worst segment                    56.1 % of the derated limit      r41
+sign-off                                    SIGNOFF PASS, 30 passed          r46
+frozen; equivalence                         7 of 7; 6 of 6                   r46
+cells from the patch, repair; removed       553, 36; 91                      r46
+scan flops; chain 7                         11,172, no other flip-flop;      r46
+                                            1,436 flops
+bench; mutants; control                     17 of 17; 28 of 30; 17 of 20     r46
+coverage, lines and branches                99.8 %, 96.9 %                   r46
+setup WNS, slow                             +0.0611 ns                       r46
+hold WNS, fast                              +0.0910 ns                       r46
+power at the full-rate frames               46.90 mW                         r46
+static IR drop                              0.32 % VDD, 0.31 % VSS           r46
+supply EM, worst segment                    56.1 % of the derated limit      r46
                                             (VSS Metal1)
-``clk_sys`` insertion, slow, typical, fast  3.101, 2.084, 1.486 ns           r41
-utilization                                 59.8 %                           r41
-routing; LVS                                4 of 4; 25 of 25                 r41
+``clk_sys`` insertion, slow, typical, fast  3.116, 2.097, 1.496 ns           r46
+utilization                                 59.8 %                           r46
+routing; DRC; LVS                           4 of 4; 0; 25 of 25              r46
 =========================================== ================================ ======
 
 The run record is ``runs/eco4.rst``. ``make signoff`` runs these steps:

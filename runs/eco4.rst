@@ -177,7 +177,51 @@ showed one more thing that the scripts had to learn:
        so the run has no verdict. The own checks on its layout and sign-off
        folder passed (EM 56.1 % of the derated limit on a VSS Metal1 rail,
        ``clk_sys`` insertion 3.101 ns at slow, 59.8 % utilization, 8 scan
-       chains flushed).
+       chains flushed). Its eight new registers were plain
+       ``sg13g2_dfrbpq_1`` flops on no chain; the scan flush check, which
+       then traced only the stitched chains, passed. ``scan_chains.py`` now
+       fails a flip-flop that is no scan flop, and on r41's netlist it reads
+       "8 of 11172 flip-flops are no scan flops".
+   * - r42
+     - 1e1c889
+     - ``make signoff`` in a clean clone, stopped in its back end when the
+       new registers were made scan flops (r43).
+   * - r43
+     - 945e07e
+     - the new registers as scan flops (``cone.py --scan``), stitched between
+       ``u_core.u_window.resolve_time[18]`` and ``resolve_time[16]``, enables
+       from a new buffer on ``scan_en_3_2_2``. Global route +0.465 ns setup,
+       +0.194 ns hold through the new cells; router 0 violations,
+       ``drt::check_drc`` 0 faults, routed timing with no violating endpoint.
+       The scan flush check failed: "chain 3: 124 of 256 bits wrong, the
+       first at bit 0, after 1436 flops". Their ``RESET_B`` was a delayed
+       copy of ``core_run``, which has the reset's values with
+       ``test_mode`` at 0 but not the reset synchronizer's test-mode bypass,
+       so in shift the flops were reset as the reset block's own flops
+       shifted. A new register's control pins now take the nets that the
+       release's registers with the same net of the new netlist have on
+       that pin (1c6f070).
+   * - r44
+     - 945e07e
+     - ``make signoff`` in a clean clone, stopped in clock-tree synthesis once
+       r43's scan flush had failed.
+   * - r45
+     - 1c6f070
+     - resets from ``rst_core_n``'s tree nets near the window; stitched
+       between ``u_core.u_window.entry_valid[4]`` and ``resolve_match[5]``
+       (chain 7, 1,436 flops), enables from a new buffer on
+       ``scan_en_7_3_0``. Global route +0.071 ns setup, +0.194 ns hold
+       through the new cells; router 0 violations, ``drt::check_drc`` 0
+       faults, routed timing with no violating endpoint (func setup
+       +0.0611 ns slow, func and shift hold +0.0910 ns fast). The scan flush
+       check passed: 8 chains traced, 11,172 scan flops and no other
+       flip-flop, 256 bits in order through every chain. Its sign-off run
+       (``-j 4``, no ``--record``) passed 29 checks (equivalence 6 of 6,
+       frozen 7 of 7, LVS 25 of 25) and failed record and DRC: the trial had
+       named ``6_final.gds`` as a goal after the stage, so the flow's own
+       copy of the merged GDS, without seal ring and fill, stood for it and
+       the density rules failed. With the GDS finished, DRC alone passed (3
+       of 3).
 
 Each trial's stage took about 25 minutes at twelve threads. The clean runs
 r26, r28, r29, r31, r33 and r35 of ``make signoff`` were started at the commits
@@ -192,20 +236,94 @@ end, and was stopped before ECO 4's stage once r36 had shown its routing
 faults. So the trials on r23's database start from the database that one
 ``make signoff`` builds.
 
+Scan of the new registers
+-------------------------
+
+With ``--scan`` (``flow/eco4/eco4.mk``), ``cone.py`` makes each register
+that only the new netlist has its kit's mux-D scan twin
+(``sg13g2_sdfrbpq_1``) and stitches the new flops, in the order of their
+names, into the chain link between two release scan flops on the same clock
+nearest to their estimated places; one new ``sg13g2_buf_2`` on the nearest
+enable-tree net with room below the fanout limit drives their scan enables.
+A new register's reset and other control pins take one of the nets that the
+release's registers with the same net of the new netlist have on that pin,
+so the test-mode bypass of the reset reaches them. In r46 the link is
+``u_core.u_window.entry_valid[4]`` to ``resolve_match[5]`` and the enables
+come from ``scan_en_7_3_0``. The scan flush check (``scan_chains.py``) fails
+a flip-flop that is no scan flop: on trial r41's netlist it reads "8 of
+11172 flip-flops are no scan flops", and the selftest's ``bad_plain`` case
+fails it too. It failed r43's netlist, whose new flops were reset in shift,
+with "chain 3: 124 of 256 bits wrong".
+
+Sign-off run r46
+----------------
+
+Run r46 was one ``make signoff JOBS=8`` in a clean clone at 1c6f070 with the
+locked files beside it, from 00:06 to 02:55 (``build/stamps/times.log``):
+
+================  =============  ===================================================
+step              wall           result
+================  =============  ===================================================
+place             5 min 14 s     byte for byte as r21, r23 and r37 (MD5 a683701d...
+                                 of ``1_2_yosys.v``, f88c13b4... of
+                                 ``3_6_place_repair_timing.odb``)
+back end          1 h 20 min     ``base/6_final.odb`` 0ba624e7..., ``base_eco``
+                                 12936916..., ``base_eco4`` 42461f1f..., as r37
+ECO 4 stage       24 min 50 s    as trial r45: 553 cells added, 36 by repair, 91
+                                 removed; global route setup +0.071 ns, hold
+                                 +0.194 ns through the new cells; router 0
+                                 violations, ``drt::check_drc`` 0 faults; routed
+                                 timing with no violating endpoint;
+                                 ``eco4/6_final.odb`` MD5 ad9de937..., as r45
+sign-off          56 min 39 s    SIGNOFF PASS on ``ths_chip_eco4``, 30 passed
+own checks        2 min 37 s     all pass
+supply report     1 s            failed: "report.json: 2 layouts among the run's
+                                 inputs"
+merge latency     6 s            6 cycles (limit 6)
+pictures          3 s            ``runs/eco4_chip.png``, ``runs/eco4_patch.png``
+================  =============  ===================================================
+
+The make ended with status 1 because of the supply report:
+``scripts/power_report.py`` did not expand ``$variant`` in ``files.odb`` and
+so could not tell the layout from the ``[frozen]`` start among the run's
+inputs. Commit 86dc0ef mends it (and adds two selftest cases), and
+``make em-ir-report RUN_LABEL=r46`` on r46's folder wrote
+``runs/em_ir_eco4``: VDD drop 3.87 mV (0.323 %), EM 50.7 % of the derated
+limit; VSS drop 3.67 mV (0.305 %), EM 56.1 % of the derated limit on a Metal1
+rail. No ``make signoff`` after 86dc0ef has run.
+
+Figures of r46's sign-off (``build/signoff/ths_chip_eco4/report.json``,
+recorded in ``runs/signoff.csv``): lock 2 of 2, bench 17 of 17 (1.0 hit per
+cycle), coverage 99.8 % of lines and 96.9 % of branches, mutants 28 of 30 and
+17 of 20 in control, gatesim 24 of 24, equivalence 6 of 6, RTL 6 of 6,
+frozen 7 of 7 (589 cells added, 91 removed, 1,259 nets rerouted, none moved
+or resized), crossings 10 of 10, slack 36 of 36 (setup +0.0611 ns at slow,
+hold +0.0910 ns at fast in both modes), electrical 19 of 19, clocks 19 of 19,
+power 5 of 5 (46.90 mW), IR 0.32 % VDD and 0.31 % VSS, routing 4 of 4 (0
+router violations), antenna 1 of 1, DRC 0, LVS 25 of 25, goals 5 of 5.
+Own checks: EM 28.05 % of the LEF value on a VSS Metal1 rail (bar 35 %),
+VDD 25.36 %; ``clk_sys`` insertion 3.116, 2.097 and 1.496 ns at slow,
+typical and fast (at most 3.50); utilization 53.1 % placed and 59.8 %
+routed; trunks, signal layers, pinout, TopMetal2 spacing, reset_x; the scan
+flush traced 686, 1,427, 1,670, 1,428, 1,427, 1,428, 1,670 and 1,436 flops
+on chains 0 to 7, 11,172 scan flops and no other flip-flop, and shifted 256
+bits in order through each.
+
 Open points
 -----------
 
-* Release 1.4 is not signed off: no ``make signoff`` from a clean checkout of
-  its final design and flow commit has run to its end. Trial r41 ran the
-  final stage on r23's database, which r37 showed a clean ``make signoff``
-  rebuilds byte for byte, but a trial is no sign-off.
-* The eight registers that ECO 4 adds are plain ``sg13g2_dfrbpq_1`` flops on
-  no scan chain (the scan flush check passes on the eight chains as
-  stitched).
+* r46's ``make signoff`` ended with status 1 at its supply report step (the
+  sign-off and own checks passed); the supply report was rerun from r46's
+  folder with the mended script, and no later ``make signoff`` has run.
+* The patch's cut points are matched on functional values with ``test_mode``
+  at 0, so in test mode the copied logic may read other nets than the RTL
+  would; only the new flops' clocks, resets, other control pins and scan
+  pins are matched by structure. Scan patterns are to be generated from the
+  final netlist.
 * ECO 4's stage no longer holds the tree's clock nets near the patch aside,
   so the router may reroute them as neighbours; their cells, places and sinks
   stay, as the frozen check reads.
-* The patch copies the data-input cones of 42 registers whole (554 cells with
+* The patch copies the data-input cones of 42 registers whole (553 cells with
   the registers and buffers, 36 more from repair), because ``cone.py`` cannot
   tell release 1.3's nets apart from the patch's under the rare condition
   ``fill_done``; sign-off's equivalence check is the only proof that the copy

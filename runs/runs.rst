@@ -551,3 +551,53 @@ table give the cause and the fix for every run that decided something.
      - router 0; check_drc 0; sign-off routing 4 of 4; LVS 25 of 25; DRC not finished
      -
      - ``eco4.rst``
+   * - r42
+     - 1e1c889
+     - ``make signoff`` in a clean clone; stopped in the back end when the new registers were made scan flops
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``eco4.rst``
+   * - r43
+     - 945e07e
+     - ECO 4 stage on r23's database with the new registers as scan flops: routed, ``drt::check_drc`` 0 faults, routed timing met; scan flush failed on chain 3 (124 of 256 bits wrong: the new flops' reset was a delayed copy of ``core_run``)
+     - +0.0611
+     - 0
+     - +0.0910 (fast)
+     - 0
+     - router 0; check_drc 0
+     -
+     - ``eco4.rst``
+   * - r44
+     - 945e07e
+     - ``make signoff`` in a clean clone; stopped in clock-tree synthesis after r43's scan flush
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``eco4.rst``
+   * - r45
+     - 1c6f070
+     - ECO 4 stage on r23's database, the new flops' resets from ``rst_core_n``'s tree: routed, ``drt::check_drc`` 0 faults, routed timing met, scan flush passed (chain 7 1,436 flops); sign-off of the result (no ``--record``): 29 passed, record and DRC failed, DRC on the unfilled GDS that the flow's own copy left when ``6_final.gds`` was named as a goal after the stage; DRC 3 of 3 on the GDS with seal ring and fill
+     - +0.0611 (sign-off)
+     - 0
+     - +0.0910 (sign-off, fast)
+     - 0
+     - router 0; check_drc 0; DRC 0 (filled GDS); LVS 25 of 25
+     -
+     - ``eco4.rst``
+   * - r46
+     - 1c6f070
+     - ``make signoff JOBS=8`` in a clean clone: release 1.3 byte for byte as r37, ECO 4 byte for byte as r45, SIGNOFF PASS on ``ths_chip_eco4`` (30 passed), own checks pass; the supply report step failed (fixed in 86dc0ef, rerun on r46's folder)
+     - +0.0611 (sign-off)
+     - 0
+     - +0.0910 (sign-off, fast)
+     - 0
+     - router 0; check_drc 0; DRC 0; LVS 25 of 25
+     - 1,405,271
+     - ``eco4.rst``
