@@ -85,8 +85,11 @@ print-ci-steps:
 # checks of the layout (hours; outside CI). The layout judged is ECO 4's
 # (flow/eco4/eco4.mk) on release 1.3's, which is the ECO stage's fourth pass
 # (flow/backend/eco.tcl), each pass taking its targets from its input
-# database's own extraction and timing.
-FINAL = build/flow_backend/results/ihp-sg13g2/ths_chip/eco4
+# database's own extraction and timing, with the hardened blocks' antenna
+# diodes on it (variant eco4d). The GDS antenna check takes about half an
+# hour at ANTENNA_THREADS.
+FINAL = build/flow_backend/results/ihp-sg13g2/ths_chip/eco4d
+ANTENNA_THREADS ?= 8
 OWN_RUN = build/signoff/ths_chip_eco4
 OWN_RTL = $(RELEASE_SOURCES)/rtl/ths_pkg.sv $$(ls $(RELEASE_SOURCES)/rtl/*.sv | grep -v '/ths_pkg.sv$$' | tr '\n' ' ')
 own-checks: release-sources
@@ -99,6 +102,7 @@ own-checks: release-sources
 	python3 scripts/check_utilization.py $(PLACED_ODB) $(FINAL)/6_final.odb
 	bash scripts/scan_flush.sh $(FINAL)/6_final.v
 	bash scripts/reset_xcheck.sh $(OWN_RTL)
+	python3 scripts/check_antenna_gds.py $(FINAL)/6_final.gds --report $(OWN_RUN)/antenna_gds.lyrdb --threads $(ANTENNA_THREADS)
 
 # The same checks on ECO 1's layout and patched sources
 ECO1_FINAL = build/flow_backend/results/ihp-sg13g2/ths_chip/eco1
@@ -128,6 +132,7 @@ signoff:
 	bash scripts/memory_log.sh $(STAMPS)/memory.log $(STAMPS)/memory.pid
 	$(TIMED) place $(MAKE) -j1 place && $(TIMED) back-end $(MAKE) -j1 -f Makefile -f flow/backend.mk eco \
 	  && $(TIMED) eco4 $(MAKE) -j1 -f Makefile -f flow/backend.mk -f flow/eco4/eco4.mk eco4 \
+	  && $(TIMED) diodes $(MAKE) -j1 -f Makefile -f flow/backend.mk -f flow/eco4/eco4.mk diodes \
 	  || { kill $$(cat $(STAMPS)/memory.pid); exit 1; }
 	failed=0; \
 	$(TIMED) signoff-ths_chip_eco4 signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --record --out build/signoff/ths_chip_eco4 || failed=1; \

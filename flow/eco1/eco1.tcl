@@ -166,6 +166,7 @@ foreach pin [get_pins -of_objects [all_registers] -filter "direction == input"] 
 set_false_path -to [concat $other_ends [all_outputs]]
 proc patch_slack {ends} {
   set worst Inf
+  if {[llength $ends] == 0} { return $worst }
   foreach path_end [find_timing_paths -to $ends -path_delay max -group_path_count [llength $ends] -endpoint_path_count 1] {
     set worst [expr {min($worst, [get_property $path_end slack])}]
   }
@@ -283,8 +284,13 @@ foreach inst $added {
 }
 report::line $channel [format "$::eco_label $view: through the new cells, setup WNS %.3f ns, hold WNS %.3f ns" \
   [dict get $worst setup] [dict get $worst hold]]
-report_checks -path_delay max -to $patch_ends -group_path_count 3 -fields {slew cap fanout} -digits 3 \
-  > $::env(REPORTS_DIR)/6_0_${::eco_prefix}_paths.rpt
+if {[llength $patch_ends] > 0} {
+  report_checks -path_delay max -to $patch_ends -group_path_count 3 -fields {slew cap fanout} -digits 3 \
+    > $::env(REPORTS_DIR)/6_0_${::eco_prefix}_paths.rpt
+} else {
+  report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 3 \
+    > $::env(REPORTS_DIR)/6_0_${::eco_prefix}_paths.rpt
+}
 report_check_types -max_slew -max_capacitance -max_fanout -violators \
   > $::env(REPORTS_DIR)/6_0_${::eco_prefix}_electrical.rpt
 if {[dict get $worst setup] < $setup_floor || [dict get $worst hold] < 0} {

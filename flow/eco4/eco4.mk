@@ -98,3 +98,66 @@ $(FOURTH_ECO_AFTER)/done: $(FOURTH_ECO_RESULTS)/6_final.odb $(FOURTH_ECO_DRC) $(
 	@touch $@
 
 eco4: $(FOURTH_ECO_RESULTS)/6_final.gds $(FOURTH_ECO_AFTER)/done
+
+# Antenna diodes at the hardened blocks' edges, on ECO 4's routed database
+# (variant eco4d), by ECO 1's script: flow/eco4/diodes.tcl writes one
+# sg13g2_antennanp beside each signal input of an SRAM or pad and beside each
+# standard-cell input that an SRAM or pad drives, as a patch of new cells
+# only. The nets that take a diode are routed again, with the clock trunks
+# held aside as in ECO 4.
+DIODE_VARIANT = eco4d
+DIODE_RESULTS = $(BACKEND_WORK)/results/ihp-sg13g2/ths_chip/$(DIODE_VARIANT)
+DIODE_REPORTS = $(BACKEND_WORK)/reports/ihp-sg13g2/ths_chip/$(DIODE_VARIANT)
+DIODE_LOGS = $(BACKEND_WORK)/logs/ihp-sg13g2/ths_chip/$(DIODE_VARIANT)
+DIODE_PATCH = $(DIODE_REPORTS)/patch.json
+DIODE_AFTER = $(DIODE_REPORTS)/routed_timing
+DIODE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(abspath $(BACKEND_CONFIG)) WORK_HOME=$(abspath $(BACKEND_WORK)) \
+  FLOW_VARIANT=$(DIODE_VARIANT) NUM_CORES=$(BACKEND_CORES)
+
+.PHONY: diodes diodes-patch
+
+$(DIODE_PATCH): $(FOURTH_ECO_RESULTS)/6_final.odb flow/eco4/diodes.tcl
+	@mkdir -p $(dir $@)
+	DIODE_SOURCE=$(abspath $<) DIODE_PATCH=$(abspath $@) DIODE_PREFIX=$(DIODE_VARIANT) \
+	  openroad -no_init -no_splash -exit flow/eco4/diodes.tcl > $(DIODE_REPORTS)/diodes.log 2>&1 \
+	  || { tail -20 $(DIODE_REPORTS)/diodes.log; exit 1; }
+	@grep '^diodes:' $(DIODE_REPORTS)/diodes.log
+
+diodes-patch: $(DIODE_PATCH)
+
+$(DIODE_RESULTS)/6_1_fill.odb: $(FOURTH_ECO_RESULTS)/6_final.odb $(FOURTH_ECO_AFTER)/done $(DIODE_PATCH) flow/eco1/eco1.tcl
+	@mkdir -p $(dir $@) $(ECO_OBJECTS)/$(DIODE_VARIANT)
+	cp -r $(ECO_OBJECTS)/$(BACKEND_VARIANT)/. $(ECO_OBJECTS)/$(DIODE_VARIANT)/
+	ECO_SOURCE=$(abspath $(FOURTH_ECO_RESULTS)/6_final.odb) ECO_TIMING=$(abspath $(FOURTH_ECO_AFTER)) \
+	  ECO_PATCH=$(abspath $(DIODE_PATCH)) ECO_PREFIX=$(DIODE_VARIANT) ECO_LABEL="Block diodes" ECO_GRT_JUDGE=1 \
+	  $(DIODE_ORFS) run RUN_SCRIPT=$(abspath flow/eco1/eco1.tcl) RUN_LOG_NAME_STEM=6_0_eco4d
+
+$(DIODE_RESULTS)/6_final.odb $(DIODE_RESULTS)/6_1_merged.gds: $(DIODE_RESULTS)/6_1_fill.odb
+	$(DIODE_ORFS) do-6_report do-gds
+
+$(DIODE_RESULTS)/6_final.gds: $(DIODE_RESULTS)/6_1_merged.gds $(GDS_INPUTS)
+	$(call finish_gds,$<,$@,$(DIODE_LOGS))
+
+DIODE_DRC = $(DIODE_REPORTS)/6_final_drc.rpt
+$(DIODE_DRC): $(DIODE_RESULTS)/6_final.odb
+	@rm -f $@
+	printf 'read_db %s\ndrt::check_drc -output_file %s\n' $(abspath $<) $(abspath $@).tmp > $(DIODE_REPORTS)/6_final_drc.tcl
+	openroad -no_init -no_splash -threads $(BACKEND_CORES) -exit $(DIODE_REPORTS)/6_final_drc.tcl \
+	  > $(DIODE_LOGS)/6_final_drc.log 2>&1 || { tail -20 $(DIODE_LOGS)/6_final_drc.log; exit 1; }
+	@test -f $@.tmp || { echo "Block diodes: no report from the router's checker"; exit 1; }
+	@faults=$$(grep -c 'violation type:' $@.tmp); \
+	  if [ $$faults -ne 0 ]; then grep -A1 'violation type:' $@.tmp | head -20; echo "Block diodes: $$faults routing faults in 6_final.odb"; exit 1; fi; \
+	  if [ -s $@.tmp ]; then echo "Block diodes: unread report of the router's checker"; exit 1; fi
+	@mv $@.tmp $@
+	@echo "Block diodes: 6_final.odb has no routing fault (drt::check_drc)"
+
+$(DIODE_AFTER)/done: $(DIODE_RESULTS)/6_final.odb $(DIODE_DRC) $(BACKEND_FLOW)/backend/routed_timing.tcl
+	@rm -f $@
+	$(call routed_timing,$(abspath $<),$(DIODE_AFTER))
+	@cat $(DIODE_AFTER)/*/*/summary.txt | awk '/^ *violating endpoints/ { lines++; if ($$NF != 0) missed++ } \
+	  END { if (lines != 10) { print "Block diodes: " lines " of 10 endpoint counts in the routed timing"; exit 1 } \
+	        if (missed) { print "Block diodes: " missed " routed timing checks with violating endpoints"; exit 1 } }'
+	@touch $@
+
+diodes: $(DIODE_RESULTS)/6_final.gds $(DIODE_AFTER)/done

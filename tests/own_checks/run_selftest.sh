@@ -62,6 +62,14 @@ expect tm2_good pass '^PASS tm2_spacing$' "$PYTHON_EXE" scripts/check_tm2_spacin
 expect tm2_bad fail '^FAIL TM2\.bR at \(0\.00, 310\.00\)' "$PYTHON_EXE" scripts/check_tm2_spacing.py $out/tm2/bad.gds
 expect tm2_missing_gds fail '^FAIL no GDS' "$PYTHON_EXE" scripts/check_tm2_spacing.py $out/none.gds
 
+# Antenna ratios on the GDS, with no diffusion joined
+"$PYTHON_EXE" $cases/antenna/make_cases.py $out/antenna > "$out/antenna_cases.log" 2>&1
+expect antenna_good pass '^PASS antenna_gds: no marker' \
+  python3 scripts/check_antenna_gds.py $out/antenna/good.gds --top top --report $out/antenna/good.lyrdb --threads 2
+expect antenna_bad fail '^FAIL Ant\.b_Metal2 at \(0\.00, 0\.75\) to \(0\.50, 1\.25\) um: ratio 401\.0' \
+  python3 scripts/check_antenna_gds.py $out/antenna/bad.gds --top top --report $out/antenna/bad.lyrdb --threads 2
+expect antenna_missing_gds fail '^FAIL no GDS' python3 scripts/check_antenna_gds.py $out/none.gds
+
 # Utilization
 expect utilization_good pass '^PASS final .*: 53\.0 %' \
   python3 scripts/check_utilization.py $cases/utilization/good.def $cases/utilization/good.def
@@ -131,7 +139,7 @@ layouts() {
 }
 cp -r $out/power_report_window $out/power_report_eco
 layouts $out/power_report_eco/report.json build/flow_backend/results/ihp-sg13g2/ths_chip/base_eco4/6_final.odb \
-  build/flow_backend/results/ihp-sg13g2/ths_chip/eco4/6_final.odb
+  build/flow_backend/results/ihp-sg13g2/ths_chip/eco4d/6_final.odb
 expect power_report_eco pass '^VDD: drop 1\.20 mV' \
   python3 scripts/power_report.py --run $out/power_report_eco --label case --out $out/power_report_eco_out \
   --config signoff/ths_chip_eco4.toml --def $cases/em/grid.def --nets VDD
