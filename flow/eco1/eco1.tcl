@@ -196,11 +196,18 @@ foreach item [dict get $patch connect] {
   }
 }
 # The margins of the flow's own repair: a gate of ECO 4's second trial drove
-# 114 fF at 1.72 ns of slew, inside the bare limits, and cost 0.8 ns of setup
-repair_design -slew_margin 40 -cap_margin 40
-foreach inst $patch_registers { $inst setDoNotTouch 1 }
-foreach net $marked_nets { $net setDoNotTouch 0 }
-repair_timing -setup -setup_margin 0.0
+# 114 fF at 1.72 ns of slew, inside the bare limits, and cost 0.8 ns of setup.
+# A patch of new cells only, with no register input to time (the blocks'
+# diodes), has nothing to repair: the resizer would see only the placement
+# estimates of the release's paths, which are false or not its to change.
+if {[llength $patch_ends] > 0} {
+  repair_design -slew_margin 40 -cap_margin 40
+  foreach inst $patch_registers { $inst setDoNotTouch 1 }
+  foreach net $marked_nets { $net setDoNotTouch 0 }
+  repair_timing -setup -setup_margin 0.0
+} else {
+  foreach net $marked_nets { $net setDoNotTouch 0 }
+}
 foreach object $marked { $object setDoNotTouch 0 }
 report::line $channel [format "$::eco_label placed, after repair: worst setup slack at the changed registers %.3f ns" [patch_slack $patch_ends]]
 
