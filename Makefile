@@ -86,9 +86,10 @@ print-ci-steps:
 # (flow/eco4/eco4.mk) on release 1.3's, which is the ECO stage's fourth pass
 # (flow/backend/eco.tcl), each pass taking its targets from its input
 # database's own extraction and timing, with the hardened blocks' antenna
-# diodes on it (variant eco4d). The GDS antenna check takes about half an
+# diodes on it (variant eco4d) and one buffer that mends the setup they cost
+# (variant eco4t). The GDS antenna check takes about half an
 # hour at ANTENNA_THREADS.
-FINAL = build/flow_backend/results/ihp-sg13g2/ths_chip/eco4d
+FINAL = build/flow_backend/results/ihp-sg13g2/ths_chip/eco4t
 ANTENNA_THREADS ?= 8
 OWN_RUN = build/signoff/ths_chip_eco4
 OWN_RTL = $(RELEASE_SOURCES)/rtl/ths_pkg.sv $$(ls $(RELEASE_SOURCES)/rtl/*.sv | grep -v '/ths_pkg.sv$$' | tr '\n' ' ')
@@ -133,6 +134,7 @@ signoff:
 	$(TIMED) place $(MAKE) -j1 place && $(TIMED) back-end $(MAKE) -j1 -f Makefile -f flow/backend.mk eco \
 	  && $(TIMED) eco4 $(MAKE) -j1 -f Makefile -f flow/backend.mk -f flow/eco4/eco4.mk eco4 \
 	  && $(TIMED) diodes $(MAKE) -j1 -f Makefile -f flow/backend.mk -f flow/eco4/eco4.mk diodes \
+	  && $(TIMED) split $(MAKE) -j1 -f Makefile -f flow/backend.mk -f flow/eco4/eco4.mk split \
 	  || { kill $$(cat $(STAMPS)/memory.pid); exit 1; }
 	failed=0; \
 	$(TIMED) signoff-ths_chip_eco4 signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --record --out build/signoff/ths_chip_eco4 || failed=1; \

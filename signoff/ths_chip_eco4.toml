@@ -5,9 +5,10 @@ patience = 4
 # Release 1.4: ECO 4 on release 1.3's routed database (variant base_eco4), from
 # the RTL with the patches of ECO 1 to ECO 4 applied (eco/apply.sh --eco4),
 # with antenna diodes at the hardened blocks' edges on ECO 4's routed
-# database (variant eco4d, flow/eco4/eco4.mk)
+# database (variant eco4d) and a buffer that mends the setup they cost
+# (variant eco4t, flow/eco4/eco4.mk)
 [vars]
-variant = "eco4d"
+variant = "eco4t"
 
 [files]
 synth = "build/eco4_flow/results/ihp-sg13g2/ths_chip/base/1_2_yosys.v"
