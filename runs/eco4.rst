@@ -309,6 +309,73 @@ flush traced 686, 1,427, 1,670, 1,428, 1,427, 1,428, 1,670 and 1,436 flops
 on chains 0 to 7, 11,172 scan flops and no other flip-flop, and shifted 256
 bits in order through each.
 
+Antenna diodes at the blocks' edges
+-----------------------------------
+
+OpenROAD's ``check_antennas`` reads an SRAM's or pad's pins with their LEF
+values only: the metal and gates inside the block, and the layer on which a
+diffusion joins a net there, it does not see. ``scripts/check_antenna_gds.py``
+runs a copy of the kit's antenna deck on the GDS, written at run time, in
+which a net's metal on a layer counts unless a diffusion of more than
+0.16 um2 (a driver or a diode) joins the gate through that layer or one
+below it, judged against the limit without a diode (Ant.b, 200). Run r47
+rebuilt release 1.3's layout and ECO 4 byte for byte as r46 (MD5 42461f1f...
+of ``base_eco4/6_final.odb``, ad9de937... of ``eco4/6_final.odb``). On both
+GDS files the check reads markers on six nets into the SRAMs of streams 4
+and 5, each from Metal3 up to TopMetal2, at 256.5, 238.5, 234.0 (from
+Metal4), 224.0, 223.9 and 205.3 (``base_eco4``: 22 min 35 s at three
+threads, 3.5 GB).
+
+Two stages follow ECO 4's in ``flow/eco4/eco4.mk``, each by ECO 1's script
+``flow/eco1/eco1.tcl`` with a patch of new cells, which skips the resizer
+when the patch changes no register input:
+
+``eco4d``
+   ``flow/eco4/diodes.tcl`` writes one ``sg13g2_antennanp`` beside each
+   signal input of an SRAM or pad and beside each standard-cell input that an
+   SRAM or pad drives: 3,387 diodes on 3,356 nets (2,945 and 442). The
+   blocks' 36 clock inputs, on the tree's nets, take none. The legalizer puts
+   the diodes outside the SRAMs' 40 um halo, so of the block-input diodes 203
+   lie 25 to 50 um from their pins, 1,730 lie 50 to 100 um and 977 farther;
+   of the diodes beside gates, 169 lie within 10 um, 248 within 100 um and 47
+   farther. All 3,356 nets were routed again: router 0 violations,
+   ``check_antennas`` 10 and then 1 net repaired in two rounds,
+   ``drt::check_drc`` 0 faults. The routed timing read setup -0.0267 ns at
+   slow in the functional mode on five copies of the clock gate
+   ``u_core.u_merge.stream[6].entry[1].u_gate``: the neighbours that the new
+   routes displaced add load along the path, 0.26 ns against ECO 4's
+   database, most at ``_52015_`` (``sg13g2_nand3_1``, 92.6 fF at 1.26 ns of
+   slew). The GDS check read one net above the limit, at 231.4 from Metal3
+   up, on the gates of an input stage inside stream 5's SRAM at
+   (1784.75, 1471.5 to 1474.1) um, beside its ``B_ADDR[1:0]``, ``B_MEN`` and
+   ``B_CLK`` pins. The markers of the other five nets are gone (20 min 53 s
+   at six threads).
+
+``eco4t``
+   The committed patch ``flow/eco4/split.json`` adds an ``sg13g2_buf_4``
+   beside ``_52015_``, which takes over its wire, and a second diode on
+   ``net14540`` (``B_ADDR[0]``), so that the net is routed again; the
+   legalizer placed that diode 245 um from the first, since the rows by the
+   pin are full. Router 0 violations, ``drt::check_drc`` 0 faults; routed
+   timing: setup +0.0321 ns at slow (``u_core.u_merge.order[1]``), hold
+   +0.0819 ns at fast, no violating endpoint. The GDS check reads the same
+   marker, 231.4 from Metal3 up at the same gates (26 min 34 s at eight
+   threads beside the sign-off run), although ``net14540`` now has 219 um2 of
+   Metal2 and Metal3 instead of 34: the marker lies on another net. Of the
+   SRAM's pins there, only ``B_ADDR[1]`` (``net14539``) has lower metal that
+   the diode stage changed and ``eco4t`` kept (33 um2 of Metal2 and Metal3),
+   and its diode, 57 um below the pin, joins it from Metal4 and Metal5. This
+   was read from the wires of the database, not traced in the GDS. A diode
+   that joins such a net on Metal2 needs a site inside the halo by the pin,
+   or the net's route held to Metal2 and Metal3; neither has been run.
+
+With the diodes the routed utilization is 60.3 %, above the bound of 60 %
+(59.8 % in r46); the diodes take 18,400 um2.
+
+The sign-off configuration judges ``eco4t``. Its goals are sized for the
+diodes: 629 + 3,387 = 4,016 cells added and 2,056 + 2 x 3,356 = 8,768 nets
+rerouted at most.
+
 Open points
 -----------
 

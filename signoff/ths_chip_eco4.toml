@@ -3,12 +3,9 @@ design = "build/eco4/design.json"
 patience = 4
 
 # Release 1.4: ECO 4 on release 1.3's routed database (variant base_eco4), from
-# the RTL with the patches of ECO 1 to ECO 4 applied (eco/apply.sh --eco4),
-# with antenna diodes at the hardened blocks' edges on ECO 4's routed
-# database (variant eco4d) and a buffer that mends the setup they cost
-# (variant eco4t, flow/eco4/eco4.mk)
+# the RTL with the patches of ECO 1 to ECO 4 applied (eco/apply.sh --eco4)
 [vars]
-variant = "eco4t"
+variant = "eco4"
 
 [files]
 synth = "build/eco4_flow/results/ihp-sg13g2/ths_chip/base/1_2_yosys.v"
@@ -129,14 +126,10 @@ reason = "the matcher's new registers are new sinks of the clk_core tree; the ot
 # (the first version of the patch needed twelve in trial r24). The router also
 # reroutes neighbours of the nets it must route, up to as many again as those
 # nets (1028 with the buffers). The exceptions above are cone.py's removed
-# cells. The hardened blocks' antenna diodes add 3,387 cells on 3,356 nets
-# (flow/eco4/diodes.tcl on release 1.3's routed database: 2,945 beside SRAM
-# and pad inputs, 442 beside gates that they drive), each of those nets routed
-# again with up to as many neighbours: 629 + 3,387 = 4,016 cells added and
-# 2,056 + 2 x 3,356 = 8,768 nets rerouted at most.
+# cells.
 [[goal]]
 figure = "cells_added"
-max = 4016
+max = 629
 
 [[goal]]
 figure = "cells_removed"
@@ -144,7 +137,7 @@ max = 91
 
 [[goal]]
 figure = "nets_rerouted"
-max = 8768
+max = 2056
 
 # Corners, with the pad ring's views beside the core cells
 [[corner]]

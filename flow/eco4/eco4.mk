@@ -104,7 +104,11 @@ eco4: $(FOURTH_ECO_RESULTS)/6_final.gds $(FOURTH_ECO_AFTER)/done
 # sg13g2_antennanp beside each signal input of an SRAM or pad and beside each
 # standard-cell input that an SRAM or pad drives, as a patch of new cells
 # only. The nets that take a diode are routed again, with the clock trunks
-# held aside as in ECO 4.
+# held aside as in ECO 4. A trial outside the release, which make signoff
+# does not run: the legalizer finds sites for the diodes only outside the
+# SRAMs' 40 um halo, up to 370 um from their pins, and in run r47 the layout
+# of the next stage (split) failed sign-off's slew and capacitance checks on
+# the SRAMs' nets (runs/eco4.rst).
 DIODE_VARIANT = eco4d
 DIODE_RESULTS = $(BACKEND_WORK)/results/ihp-sg13g2/ths_chip/$(DIODE_VARIANT)
 DIODE_REPORTS = $(BACKEND_WORK)/reports/ihp-sg13g2/ths_chip/$(DIODE_VARIANT)
@@ -172,11 +176,12 @@ diodes: $(DIODE_RESULTS)/6_final.gds $(DIODE_AFTER)/done
 # along the path (0.26 ns against ECO 4's database), and its slowest stage is
 # the sg13g2_nand3_1 _52015_, which drives 92.6 fF over 400 um to _52025_/B
 # at 1.26 ns of slew (1.10 ns). An sg13g2_buf_4 beside _52015_ takes over that
-# wire. The GDS antenna check (scripts/check_antenna_gds.py) read one net of
-# eco4d above the limit: net14540, B_ADDR[0] of stream 5's SRAM, at 231.4 on
-# Metal3, whose diode 57 um below the pin (outside the SRAMs' halo) the router
-# joined only from Metal4; the patch gives it a second diode beside the first,
-# so that the net is routed again.
+# wire. The patch also gives net14540 (B_ADDR[0] of stream 5's SRAM) a
+# second diode, so that the net is routed again: the GDS antenna check
+# (scripts/check_antenna_gds.py) read one net of eco4d above the limit, at
+# 231.4 from Metal3 up on gates inside that SRAM beside the pin. The marker
+# is unchanged in eco4t, so it lies on another net of the SRAM
+# (runs/eco4.rst); the legalizer placed the second diode 245 um away.
 SPLIT_VARIANT = eco4t
 SPLIT_RESULTS = $(BACKEND_WORK)/results/ihp-sg13g2/ths_chip/$(SPLIT_VARIANT)
 SPLIT_REPORTS = $(BACKEND_WORK)/reports/ihp-sg13g2/ths_chip/$(SPLIT_VARIANT)
