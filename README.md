@@ -17,11 +17,16 @@ scan flops on chain 7, so the chip stays full scan. Release 1.4 is **signed
 off**: run r46, one `make signoff JOBS=8` from a clean checkout at 1c6f070
 with the locked files beside it, built release 1.3's layout (byte for byte as
 r21, r23 and r37), ran ECO 4's stage on it and gave SIGNOFF PASS on
-`ths_chip_eco4` (30 passed) 2 h 47 min after its start; every own check passed. Its last
+`ths_chip_eco4` (30 passed) 2 h 47 min after its start; every own check that it ran passed. Its last
 step, the supply report, stopped on a fault of `scripts/power_report.py`
 (two layouts among an ECO run's inputs), so the make ended with status 1;
 86dc0ef mends the script, and `make em-ir-report RUN_LABEL=r46` on r46's
-sign-off folder wrote `runs/em_ir_eco4`. Every release, with its full figures
+sign-off folder wrote `runs/em_ir_eco4`. The GDS antenna check
+(`scripts/check_antenna_gds.py`), which counts the SRAMs' own metal and gates
+that the router's antenna check does not see, reads six nets into two SRAMs
+above the limit on this layout (run r47); they are a listed miss, and a trial
+with diodes at every SRAM and pad pin (r47) failed sign-off's slew and
+capacitance checks (see What is open). Every release, with its full figures
 and how to rebuild it, is in [doc/releases.rst](doc/releases.rst), and every
 run in [runs/runs.rst](runs/runs.rst).
 
@@ -46,6 +51,7 @@ run in [runs/runs.rst](runs/runs.rst).
 | supply EM | every segment and via below 70 % of the derated limit (35 % of the LEF value) at peak current | 56.1 % of the derated limit, 28.05 % of the LEF value (VSS Metal1); VDD 50.7 % | r46, own check |
 | static IR drop | 1.6 % at the workload's power | 0.32 % (3.87 mV, VDD), VSS 0.31 % (3.67 mV) | r46 |
 | own layout checks | trunks, `clk_sys` insertion, layers, TopMetal2, scan, reset, utilization | pass (insertion 3.116 ns at slow; 8 chains flushed) | r46 |
+| antennas in the GDS, the SRAMs' own metal and gates included | every ratio below 200 (kit's Ant.b), a diffusion counted only from the metal that joins it | **missed**: six nets into the SRAMs of streams 4 and 5, 205.3 to 256.5 from Metal3 up | r47, own check |
 | routing, DRC, LVS | clean, no waiver | router 0 violations, `drt::check_drc` 0 faults; routing 4 of 4; DRC 0; LVS 25 of 25 | r46 |
 
 Release 1.3 (the RTL with the patches of ECO 1 to ECO 3, laid out anew with
@@ -63,7 +69,21 @@ still run and printed. A row keyed by a sign-off check (`NAME:CHECK`) turns
 that failure into SIGNOFF OPEN, and a row whose reason begins with `tool:`
 records a fault of the `signoff` command itself and names the own check that
 stands in. No `tool:` row is listed now, and every row has a key of the
-project's own and concerns earlier releases only:
+project's own. One concerns release 1.4:
+
+- `antenna_gds` (releases 1.3 and 1.4): the GDS antenna check reads six nets
+  into the SRAMs of streams 4 and 5 above the limit of 200, from Metal3 up
+  (256.5, 238.5, 234.0, 224.0, 223.9, 205.3; r47). Sign-off's antenna
+  item and the router's antenna check pass; the router's check does not see
+  the SRAMs' own wire and gates. Trial r47 put a diode beside every SRAM and pad input and every
+  gate that they drive (3,389 diodes, `flow/eco4/diodes.tcl`, targets
+  `diodes` and `split`): one net stayed at 231.4, and the layout failed
+  sign-off's slew and capacitance checks (57 and 14 pins at slow), because
+  the diodes stand outside the SRAMs' 40 um halo, up to 370 um from their
+  pins ([runs/eco4.rst](runs/eco4.rst)). While this misses, `make
+  own-checks`, and so `make signoff`, end with status 1 at that check.
+
+The others concern earlier releases only:
 
 - `window_expiry` (release 1.0): a time marker in the cycle right after a
   hit does not expire that hit's entry. ECO 1 fixes it.
@@ -117,7 +137,7 @@ checks in `scripts/`, the sign-off configurations and pending items in
 | `make synth floorplan place` | the flow stages, into `build/flow/` |
 | `make function` | the sources' sign-off checks as CI runs them |
 | `make signoff` | release 1.4 from a clean checkout to GDS (hours, outside CI): release 1.3's layout, ECO 4 on it (`flow/eco4/eco4.mk`), the sign-off run recorded in `runs/signoff.csv`, the own checks, the supply reports in `runs/em_ir_eco4/`, the merge latency and the layout pictures |
-| `make own-checks` | the own checks of release 1.4's layout |
+| `make own-checks` | the own checks of release 1.4's layout, the GDS antenna check last (about half an hour) |
 | `make views` | the hand-off views of release 1.4, each read back once |
 
 The sign-off tool is the machine's `signoff` command, with
