@@ -59,6 +59,15 @@ r46's sign-off folder wrote ``runs/em_ir_eco4``. Trial r45, the same stage at
 the same commit on r23's database, wrote the same ``eco4/6_final.odb`` (MD5
 ad9de937...).
 
+The GDS antenna check (``scripts/check_antenna_gds.py``), which counts the
+SRAMs' own metal and gates that the router's antenna check does not see,
+reads six nets into the SRAMs of streams 4 and 5 above the limit of 200 on
+this layout, from Metal3 up (256.5 to 205.3; run r47, on the databases
+rebuilt byte for byte as r46's), and on release 1.3's. They stand as a listed
+miss (``antenna_gds``). Run r47's trial stages, with a diode beside every
+SRAM and pad input and every gate that they drive, failed sign-off's slew
+and capacitance checks and are not part of the release (``runs/eco4.rst``).
+
 .. image:: ../runs/eco4_chip.png
    :alt: Release 1.4, the routed chip of run r46
 
@@ -81,6 +90,8 @@ supply EM, worst segment                    56.1 % of the derated limit      r46
 ``clk_sys`` insertion, slow, typical, fast  3.116, 2.097, 1.496 ns           r46
 utilization                                 59.8 %                           r46
 routing; DRC; LVS                           4 of 4; 0; 25 of 25              r46
+antennas in the GDS, SRAMs' own metal       six nets over 200, 205.3 to      r47
+included                                    256.5 (missed)
 =========================================== ================================ ======
 
 The run record is ``runs/eco4.rst``. ``make signoff`` runs these steps:

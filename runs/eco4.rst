@@ -309,8 +309,8 @@ flush traced 686, 1,427, 1,670, 1,428, 1,427, 1,428, 1,670 and 1,436 flops
 on chains 0 to 7, 11,172 scan flops and no other flip-flop, and shifted 256
 bits in order through each.
 
-Antenna diodes at the blocks' edges
------------------------------------
+Antenna diodes at the blocks' edges (trial r47)
+-----------------------------------------------
 
 OpenROAD's ``check_antennas`` reads an SRAM's or pad's pins with their LEF
 values only: the metal and gates inside the block, and the layer on which a
@@ -326,7 +326,8 @@ and 5, each from Metal3 up to TopMetal2, at 256.5, 238.5, 234.0 (from
 Metal4), 224.0, 223.9 and 205.3 (``base_eco4``: 22 min 35 s at three
 threads, 3.5 GB).
 
-Two stages follow ECO 4's in ``flow/eco4/eco4.mk``, each by ECO 1's script
+Two trial stages follow ECO 4's in ``flow/eco4/eco4.mk`` (targets
+``diodes`` and ``split``, outside ``make signoff``), each by ECO 1's script
 ``flow/eco1/eco1.tcl`` with a patch of new cells, which skips the resizer
 when the patch changes no register input:
 
@@ -372,12 +373,32 @@ when the patch changes no register input:
 With the diodes the routed utilization is 60.3 %, above the bound of 60 %
 (59.8 % in r46); the diodes take 18,400 um2.
 
-The sign-off configuration judges ``eco4t``. Its goals are sized for the
-diodes: 629 + 3,387 = 4,016 cells added and 2,056 + 2 x 3,356 = 8,768 nets
-rerouted at most.
+The sign-off run on ``eco4t`` (``ths_chip_eco4`` with ``variant = "eco4t"``
+and goals sized for the diodes, 4,016 cells added and 8,768 nets rerouted at
+most; commit 302d8c5; ``runs/signoff.csv`` keeps r46's figures, the release's;
+excerpts in ``runs/r47_excerpts.rst``) failed the
+electrical check, 7 of 19 items: 57 pins over the slew limit at slow, worst
+``u_core.stream[2].u_buffer.u_ram.u_macro/A_DIN[11]`` at 4.067 ns (at most
+0.5952 ns), and 14 over the capacitance limit, worst that SRAM's
+``B_DOUT[12]`` net at 404.6 fF (at most 64 fF). The diodes of those nets
+lie far from their pins: ``B_ADDR[2]``'s 320 um above it, ``A_DIN[11]``'s
+and ``B_DOUT[12]``'s 180 um to the side, so each net carries a long branch
+that the stage's routed timing, which judges setup and hold only, did not
+weigh. The other 29 checks passed, among them slack 36 of 36, frozen 7 of 7, goals 5 of 5, DRC 3 of 3 and LVS 25 of 25 (SIGNOFF FAIL, 29 passed). Release 1.4 therefore stays ECO 4's layout
+(variant ``eco4``), and its six antenna faults stand as a listed miss
+(``antenna_gds`` in ``signoff/pending``). A diode that protects these nets
+has to lie by the pin and join it on Metal2: a site inside the halo, room
+held for diodes before global routing, or the nets' routes held to Metal2
+and Metal3. None of these has been run.
 
 Open points
 -----------
+
+* The GDS antenna check reads six nets into the SRAMs of streams 4 and 5
+  above the limit (256.5 to 205.3 against 200, from Metal3 up) on release
+  1.4's layout, as on release 1.3's; the trial diode stages above left one
+  net but failed sign-off's slew and capacitance checks. Listed as
+  ``antenna_gds`` in ``signoff/pending``.
 
 * r46's ``make signoff`` ended with status 1 at its supply report step (the
   sign-off and own checks passed); the supply report was rerun from r46's

@@ -601,3 +601,13 @@ table give the cause and the fix for every run that decided something.
      - router 0; check_drc 0; DRC 0; LVS 25 of 25
      - 1,405,271
      - ``eco4.rst``
+   * - r47
+     - ea6213a to 302d8c5
+     - in the work folder, not a clean clone: release 1.3 and ECO 4 rebuilt byte for byte as r46 (MD5 42461f1f... of ``base_eco4/6_final.odb``, ad9de937... of ``eco4/6_final.odb``, ECO 4's stage at ea6213a); the GDS antenna check on both reads six nets over the limit (256.5 to 205.3); trial stage ``eco4d`` (e19b02f, 3,387 diodes at the SRAM and pad pins): routed, setup -0.0267 ns at slow on five clock gates, one net left at 231.4; trial stage ``eco4t`` (302d8c5, one buffer and one diode): routed timing met; sign-off on ``eco4t``: electrical 7 of 19 (57 pins over slew, 14 over capacitance at slow, diodes up to 370 um from their pins), the other 29 checks passed (DRC 3 of 3, LVS 25 of 25, goals 5 of 5), SIGNOFF FAIL; release 1.4 stays ``eco4``
+     - +0.0321 (routed timing, ``eco4t``)
+     - 0
+     - +0.0819 (routed timing, fast)
+     - 0
+     - router 0; check_drc 0; DRC 0; LVS 25 of 25 (``eco4t``)
+     -
+     - ``eco4.rst``
