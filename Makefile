@@ -85,12 +85,10 @@ print-ci-steps:
 # checks of the layout (hours; outside CI). The layout judged is ECO 4's
 # (flow/eco4/eco4.mk) on release 1.3's, which is the ECO stage's fourth pass
 # (flow/backend/eco.tcl), each pass taking its targets from its input
-# database's own extraction and timing. The GDS antenna check takes about
-# half an hour at ANTENNA_THREADS. The stages with antenna diodes at the
-# hardened blocks' edges (flow/eco4/eco4.mk, targets diodes and split) are
-# trials outside the release: their layout fails sign-off's slew and
-# capacitance checks (runs/eco4.rst).
-FINAL = build/flow_backend/results/ihp-sg13g2/ths_chip/eco4
+# database's own extraction and timing, with antenna diodes at the hardened
+# blocks' edges on it (flow/eco4/eco4.mk, target diodes, variant eco4d). The
+# GDS antenna check takes about half an hour at ANTENNA_THREADS.
+FINAL = build/flow_backend/results/ihp-sg13g2/ths_chip/eco4d
 ANTENNA_THREADS ?= 8
 OWN_RUN = build/signoff/ths_chip_eco4
 OWN_RTL = $(RELEASE_SOURCES)/rtl/ths_pkg.sv $$(ls $(RELEASE_SOURCES)/rtl/*.sv | grep -v '/ths_pkg.sv$$' | tr '\n' ' ')
@@ -134,6 +132,7 @@ signoff:
 	bash scripts/memory_log.sh $(STAMPS)/memory.log $(STAMPS)/memory.pid
 	$(TIMED) place $(MAKE) -j1 place && $(TIMED) back-end $(MAKE) -j1 -f Makefile -f flow/backend.mk eco \
 	  && $(TIMED) eco4 $(MAKE) -j1 -f Makefile -f flow/backend.mk -f flow/eco4/eco4.mk eco4 \
+	  && $(TIMED) diodes $(MAKE) -j1 -f Makefile -f flow/backend.mk -f flow/eco4/eco4.mk diodes \
 	  || { kill $$(cat $(STAMPS)/memory.pid); exit 1; }
 	failed=0; \
 	$(TIMED) signoff-ths_chip_eco4 signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --record --out build/signoff/ths_chip_eco4 || failed=1; \

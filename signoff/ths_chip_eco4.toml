@@ -3,9 +3,11 @@ design = "build/eco4/design.json"
 patience = 4
 
 # Release 1.4: ECO 4 on release 1.3's routed database (variant base_eco4), from
-# the RTL with the patches of ECO 1 to ECO 4 applied (eco/apply.sh --eco4)
+# the RTL with the patches of ECO 1 to ECO 4 applied (eco/apply.sh --eco4),
+# with antenna diodes at the hardened blocks' edges on ECO 4's routed database
+# (variant eco4d, flow/eco4/eco4.mk)
 [vars]
-variant = "eco4"
+variant = "eco4d"
 
 [files]
 synth = "build/eco4_flow/results/ihp-sg13g2/ths_chip/base/1_2_yosys.v"
@@ -126,10 +128,14 @@ reason = "the matcher's new registers are new sinks of the clk_core tree; the ot
 # (the first version of the patch needed twelve in trial r24). The router also
 # reroutes neighbours of the nets it must route, up to as many again as those
 # nets (1028 with the buffers). The exceptions above are cone.py's removed
-# cells.
+# cells. The hardened blocks' antenna diodes add 873 cells on 855 nets
+# (flow/eco4/diodes.tcl on ECO 4's routed database: 431 beside SRAM and pad
+# inputs, 442 beside gates that they drive), each of those nets routed again
+# with up to as many neighbours: 629 + 873 = 1,502 cells added and
+# 2,056 + 2 x 855 = 3,766 nets rerouted at most.
 [[goal]]
 figure = "cells_added"
-max = 629
+max = 1502
 
 [[goal]]
 figure = "cells_removed"
@@ -137,7 +143,7 @@ max = 91
 
 [[goal]]
 figure = "nets_rerouted"
-max = 2056
+max = 3766
 
 # Corners, with the pad ring's views beside the core cells
 [[corner]]

@@ -100,20 +100,22 @@ $(FOURTH_ECO_AFTER)/done: $(FOURTH_ECO_RESULTS)/6_final.odb $(FOURTH_ECO_DRC) $(
 eco4: $(FOURTH_ECO_RESULTS)/6_final.gds $(FOURTH_ECO_AFTER)/done
 
 # Antenna diodes at the hardened blocks' edges, on ECO 4's routed database
-# (variant eco4d), by ECO 1's script: flow/eco4/diodes.tcl writes one
-# sg13g2_antennanp beside each signal input of an SRAM or pad and beside each
-# standard-cell input that an SRAM or pad drives, as a patch of new cells
-# only. The nets that take a diode are routed again, with the clock trunks
-# held aside as in ECO 4. A trial outside the release, which make signoff
-# does not run: the legalizer finds sites for the diodes only outside the
-# SRAMs' 40 um halo, up to 370 um from their pins, and in run r47 the layout
-# of the next stage (split) failed sign-off's slew and capacitance checks on
-# the SRAMs' nets (runs/eco4.rst).
+# (variant eco4d), by ECO 1's script: the release's last stage.
+# OpenROAD's check_antennas does not see the SRAMs' own wires and gates, so
+# flow/eco4/diodes.tcl writes a patch of new cells only: one sg13g2_antennanp
+# beside each signal input of an SRAM or pad whose driver stands further
+# than DIODE_NEAR_UM from the pin, aimed at the edge of the halo in front of
+# the pin, and one beside each standard-cell input that an SRAM or pad
+# drives. The nets that take a diode are routed again, with the clock trunks
+# held aside as in ECO 4. scripts/check_antenna_gds.py judges the GDS with
+# the blocks' internals (make own-checks).
 DIODE_VARIANT = eco4d
 DIODE_RESULTS = $(BACKEND_WORK)/results/ihp-sg13g2/ths_chip/$(DIODE_VARIANT)
 DIODE_REPORTS = $(BACKEND_WORK)/reports/ihp-sg13g2/ths_chip/$(DIODE_VARIANT)
 DIODE_LOGS = $(BACKEND_WORK)/logs/ihp-sg13g2/ths_chip/$(DIODE_VARIANT)
 DIODE_PATCH = $(DIODE_REPORTS)/patch.json
+DIODE_HALO_UM := $(shell python3 -c 'import json; print(json.load(open("flow/floorplan.json"))["halo_um"])')
+DIODE_NEAR_UM = 100
 DIODE_AFTER = $(DIODE_REPORTS)/routed_timing
 DIODE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath $(BACKEND_CONFIG)) WORK_HOME=$(abspath $(BACKEND_WORK)) \
@@ -121,9 +123,10 @@ DIODE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 .PHONY: diodes diodes-patch
 
-$(DIODE_PATCH): $(FOURTH_ECO_RESULTS)/6_final.odb flow/eco4/diodes.tcl
+$(DIODE_PATCH): $(FOURTH_ECO_RESULTS)/6_final.odb flow/eco4/diodes.tcl flow/floorplan.json
 	@mkdir -p $(dir $@)
 	DIODE_SOURCE=$(abspath $<) DIODE_PATCH=$(abspath $@) DIODE_PREFIX=$(DIODE_VARIANT) \
+	  DIODE_HALO_UM=$(DIODE_HALO_UM) DIODE_NEAR_UM=$(DIODE_NEAR_UM) \
 	  openroad -no_init -no_splash -exit flow/eco4/diodes.tcl > $(DIODE_REPORTS)/diodes.log 2>&1 \
 	  || { tail -20 $(DIODE_REPORTS)/diodes.log; exit 1; }
 	@grep '^diodes:' $(DIODE_REPORTS)/diodes.log
@@ -156,76 +159,13 @@ $(DIODE_DRC): $(DIODE_RESULTS)/6_final.odb
 	@mv $@.tmp $@
 	@echo "Block diodes: 6_final.odb has no routing fault (drt::check_drc)"
 
-# Routed timing of the diode stage, which the next stage (split) reads back
-# and whose misses it repairs; that stage's timing must have none
+# Routed timing of the diode stage on its own extraction; a miss stops the stage
 $(DIODE_AFTER)/done: $(DIODE_RESULTS)/6_final.odb $(DIODE_DRC) $(BACKEND_FLOW)/backend/routed_timing.tcl
 	@rm -f $@
 	$(call routed_timing,$(abspath $<),$(DIODE_AFTER))
 	@cat $(DIODE_AFTER)/*/*/summary.txt | awk '/^ *violating endpoints/ { lines++; if ($$NF != 0) missed++ } \
 	  END { if (lines != 10) { print "Block diodes: " lines " of 10 endpoint counts in the routed timing"; exit 1 } \
-	        print "Block diodes: " missed + 0 " routed timing checks with violating endpoints, for the next stage" }'
+	        if (missed) { print "Block diodes: " missed " routed timing checks with violating endpoints"; exit 1 } }'
 	@touch $@
 
 diodes: $(DIODE_RESULTS)/6_final.gds $(DIODE_AFTER)/done
-
-# A buffer and a diode on two nets of the diode stage's database (variant
-# eco4t), by ECO 1's script with the committed patch flow/eco4/split.json. The routed
-# timing of eco4d read setup -0.0267 ns at slow in the functional mode at the
-# clock gate u_core.u_merge.stream[6].entry[1].u_gate.u_cell_copy_3 and four
-# of its copies: the neighbours that the diodes' routes displaced add load
-# along the path (0.26 ns against ECO 4's database), and its slowest stage is
-# the sg13g2_nand3_1 _52015_, which drives 92.6 fF over 400 um to _52025_/B
-# at 1.26 ns of slew (1.10 ns). An sg13g2_buf_4 beside _52015_ takes over that
-# wire. The patch also gives net14540 (B_ADDR[0] of stream 5's SRAM) a
-# second diode, so that the net is routed again: the GDS antenna check
-# (scripts/check_antenna_gds.py) read one net of eco4d above the limit, at
-# 231.4 from Metal3 up on gates inside that SRAM beside the pin. The marker
-# is unchanged in eco4t, so it lies on another net of the SRAM
-# (runs/eco4.rst); the legalizer placed the second diode 245 um away.
-SPLIT_VARIANT = eco4t
-SPLIT_RESULTS = $(BACKEND_WORK)/results/ihp-sg13g2/ths_chip/$(SPLIT_VARIANT)
-SPLIT_REPORTS = $(BACKEND_WORK)/reports/ihp-sg13g2/ths_chip/$(SPLIT_VARIANT)
-SPLIT_LOGS = $(BACKEND_WORK)/logs/ihp-sg13g2/ths_chip/$(SPLIT_VARIANT)
-SPLIT_PATCH = flow/eco4/split.json
-SPLIT_AFTER = $(SPLIT_REPORTS)/routed_timing
-SPLIT_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(abspath $(BACKEND_CONFIG)) WORK_HOME=$(abspath $(BACKEND_WORK)) \
-  FLOW_VARIANT=$(SPLIT_VARIANT) NUM_CORES=$(BACKEND_CORES)
-
-.PHONY: split
-
-$(SPLIT_RESULTS)/6_1_fill.odb: $(DIODE_RESULTS)/6_final.odb $(DIODE_AFTER)/done $(SPLIT_PATCH) flow/eco1/eco1.tcl
-	@mkdir -p $(dir $@) $(ECO_OBJECTS)/$(SPLIT_VARIANT)
-	cp -r $(ECO_OBJECTS)/$(BACKEND_VARIANT)/. $(ECO_OBJECTS)/$(SPLIT_VARIANT)/
-	ECO_SOURCE=$(abspath $(DIODE_RESULTS)/6_final.odb) ECO_TIMING=$(abspath $(DIODE_AFTER)) \
-	  ECO_PATCH=$(abspath $(SPLIT_PATCH)) ECO_PREFIX=$(SPLIT_VARIANT) ECO_LABEL="Timing split" ECO_GRT_JUDGE=1 \
-	  $(SPLIT_ORFS) run RUN_SCRIPT=$(abspath flow/eco1/eco1.tcl) RUN_LOG_NAME_STEM=6_0_eco4t
-
-$(SPLIT_RESULTS)/6_final.odb $(SPLIT_RESULTS)/6_1_merged.gds: $(SPLIT_RESULTS)/6_1_fill.odb
-	$(SPLIT_ORFS) do-6_report do-gds
-
-$(SPLIT_RESULTS)/6_final.gds: $(SPLIT_RESULTS)/6_1_merged.gds $(GDS_INPUTS)
-	$(call finish_gds,$<,$@,$(SPLIT_LOGS))
-
-SPLIT_DRC = $(SPLIT_REPORTS)/6_final_drc.rpt
-$(SPLIT_DRC): $(SPLIT_RESULTS)/6_final.odb
-	@rm -f $@
-	printf 'read_db %s\ndrt::check_drc -output_file %s\n' $(abspath $<) $(abspath $@).tmp > $(SPLIT_REPORTS)/6_final_drc.tcl
-	openroad -no_init -no_splash -threads $(BACKEND_CORES) -exit $(SPLIT_REPORTS)/6_final_drc.tcl \
-	  > $(SPLIT_LOGS)/6_final_drc.log 2>&1 || { tail -20 $(SPLIT_LOGS)/6_final_drc.log; exit 1; }
-	@test -f $@.tmp || { echo "Timing split: no report from the router's checker"; exit 1; }
-	@faults=$$(grep -c 'violation type:' $@.tmp); \
-	  if [ $$faults -ne 0 ]; then grep -A1 'violation type:' $@.tmp | head -20; echo "Timing split: $$faults routing faults in 6_final.odb"; exit 1; fi; \
-	  if [ -s $@.tmp ]; then echo "Timing split: unread report of the router's checker"; exit 1; fi
-	@mv $@.tmp $@
-	@echo "Timing split: 6_final.odb has no routing fault (drt::check_drc)"
-
-$(SPLIT_AFTER)/done: $(SPLIT_RESULTS)/6_final.odb $(SPLIT_DRC) $(BACKEND_FLOW)/backend/routed_timing.tcl
-	@rm -f $@
-	$(call routed_timing,$(abspath $<),$(SPLIT_AFTER))
-	@cat $(SPLIT_AFTER)/*/*/summary.txt | awk '/^ *violating endpoints/ { lines++; if ($$NF != 0) missed++ } \
-	  END { if (lines != 10) { print "Timing split: " lines " of 10 endpoint counts in the routed timing"; exit 1 } \
-	        if (missed) { print "Timing split: " missed " routed timing checks with violating endpoints"; exit 1 } }'
-	@touch $@
-
-split: $(SPLIT_RESULTS)/6_final.gds $(SPLIT_AFTER)/done
