@@ -142,11 +142,12 @@ signoff:
 	$(TIMED) pictures $(MAKE) -j1 pictures || failed=1; \
 	kill $$(cat $(STAMPS)/memory.pid) 2>/dev/null; exit $$failed
 
-# Layout pictures of the routed chip and of the patch for the run record
+# Layout pictures of the routed chip and of the diode stage's cells for the
+# run record (runs/eco4d_chip.png, runs/eco4d_patch.png). Release 1.4's
+# pictures of ECO 4's patch (runs/eco4_*.png) are made at commit 9dbea54.
 pictures:
-	ECO_ODB=$(abspath $(FINAL))/6_final.odb ECO_PICTURES=$(abspath runs) ECO_PREFIX=eco4 QT_QPA_PLATFORM=offscreen \
-	  ECO_REGISTERS="*u_matcher.served_* *u_matcher.fetch_served* *u_matcher.item_served* *u_matcher.cfg_applied* *u_window.cand_fill_apply*" \
-	  openroad -no_init -no_splash -exit flow/eco1/picture.tcl > build/picture.log 2>&1 \
+	ECO_ODB=$(abspath $(FINAL))/6_final.odb ECO_PICTURES=$(abspath runs) ECO_PREFIX=eco4d QT_QPA_PLATFORM=offscreen \
+	  ECO_REGISTERS="" openroad -no_init -no_splash -exit flow/eco1/picture.tcl > build/picture.log 2>&1 \
 	  || { tail -20 build/picture.log; exit 1; }
 
 # Supply reports per rail from the whole sign-off run, for the hand-off
