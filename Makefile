@@ -86,9 +86,11 @@ print-ci-steps:
 # (flow/eco4/eco4.mk) on release 1.3's, which is the ECO stage's fourth pass
 # (flow/backend/eco.tcl), each pass taking its targets from its input
 # database's own extraction and timing, with antenna diodes at the hardened
-# blocks' edges on it (flow/eco4/eco4.mk, target diodes, variant eco4d). The
-# GDS antenna check takes about half an hour at ANTENNA_THREADS.
-FINAL = build/flow_backend/results/ihp-sg13g2/ths_chip/eco4d
+# blocks' edges on it (flow/eco4/eco4.mk, target diodes, variant eco4d) and
+# the wires too close to a clock trunk routed again (target spacing, variant
+# eco4s): release 1.5. The GDS antenna check takes about 20 minutes at
+# ANTENNA_THREADS.
+FINAL = build/flow_backend/results/ihp-sg13g2/ths_chip/eco4s
 ANTENNA_THREADS ?= 8
 OWN_RUN = build/signoff/ths_chip_eco4
 OWN_RTL = $(RELEASE_SOURCES)/rtl/ths_pkg.sv $$(ls $(RELEASE_SOURCES)/rtl/*.sv | grep -v '/ths_pkg.sv$$' | tr '\n' ' ')
@@ -133,6 +135,7 @@ signoff:
 	$(TIMED) place $(MAKE) -j1 place && $(TIMED) back-end $(MAKE) -j1 -f Makefile -f flow/backend.mk eco \
 	  && $(TIMED) eco4 $(MAKE) -j1 -f Makefile -f flow/backend.mk -f flow/eco4/eco4.mk eco4 \
 	  && $(TIMED) diodes $(MAKE) -j1 -f Makefile -f flow/backend.mk -f flow/eco4/eco4.mk diodes \
+	  && $(TIMED) spacing $(MAKE) -j1 -f Makefile -f flow/backend.mk -f flow/eco4/eco4.mk spacing \
 	  || { kill $$(cat $(STAMPS)/memory.pid); exit 1; }
 	failed=0; \
 	$(TIMED) signoff-ths_chip_eco4 signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --record --out build/signoff/ths_chip_eco4 || failed=1; \
@@ -143,8 +146,9 @@ signoff:
 	kill $$(cat $(STAMPS)/memory.pid) 2>/dev/null; exit $$failed
 
 # Layout pictures of the routed chip and of the diode stage's cells for the
-# run record (runs/eco4d_chip.png, runs/eco4d_patch.png). Release 1.4's
-# pictures of ECO 4's patch (runs/eco4_*.png) are made at commit 9dbea54.
+# run record (runs/eco4d_chip.png, runs/eco4d_patch.png), on release 1.5's
+# layout. Release 1.4's pictures of ECO 4's patch (runs/eco4_*.png) are made
+# at commit 9dbea54.
 pictures:
 	ECO_ODB=$(abspath $(FINAL))/6_final.odb ECO_PICTURES=$(abspath runs) ECO_PREFIX=eco4d QT_QPA_PLATFORM=offscreen \
 	  ECO_REGISTERS="" openroad -no_init -no_splash -exit flow/eco1/picture.tcl > build/picture.log 2>&1 \

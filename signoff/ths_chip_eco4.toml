@@ -5,9 +5,10 @@ patience = 4
 # Release 1.4: ECO 4 on release 1.3's routed database (variant base_eco4), from
 # the RTL with the patches of ECO 1 to ECO 4 applied (eco/apply.sh --eco4),
 # with antenna diodes at the hardened blocks' edges on ECO 4's routed database
-# (variant eco4d, flow/eco4/eco4.mk)
+# (variant eco4d) and the nets that ran too close to a clock trunk routed
+# again (variant eco4s, flow/eco4/eco4.mk): release 1.5
 [vars]
-variant = "eco4d"
+variant = "eco4s"
 
 [files]
 synth = "build/eco4_flow/results/ihp-sg13g2/ths_chip/base/1_2_yosys.v"
@@ -130,12 +131,13 @@ reason = "the matcher's new registers are new sinks of the clk_core tree; the ot
 # nets (1028 with the buffers). The exceptions above are cone.py's removed
 # cells. The hardened blocks' antenna diodes add 873 cells on 855 nets
 # (flow/eco4/diodes.tcl on ECO 4's routed database: 431 beside SRAM and pad
-# inputs, 442 beside gates that they drive), each of those nets routed again
-# with up to as many neighbours: 629 + 873 = 1,502 cells added and
-# 2,056 + 2 x 855 = 3,766 nets rerouted at most.
+# inputs, 442 beside gates that they drive), which sign-off's count of added
+# cells leaves out (589 in run r50), and each of those nets is routed again
+# with up to as many neighbours: 2,056 + 2 x 855 = 3,766 nets rerouted at
+# most. The trunk spacing stage routes a few of those nets again.
 [[goal]]
 figure = "cells_added"
-max = 1502
+max = 629
 
 [[goal]]
 figure = "cells_removed"

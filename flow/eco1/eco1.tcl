@@ -99,6 +99,14 @@ foreach item [dict get $patch connect] {
   dict set touched [$net getName] 1
 }
 
+# Routed nets that the patch routes again unchanged (optional key reroute)
+if {[dict exists $patch reroute]} {
+  foreach name [dict get $patch reroute] {
+    find_net [list routed $name]
+    dict set touched $name 1
+  }
+}
+
 # Gates left without a load, with the antenna diodes of their nets
 foreach name [dict get $patch remove] {
   set inst [find_inst $name]
@@ -443,6 +451,20 @@ dict for {name flag} $held_nets {
   odb::dbWire_destroy $wire
 }
 report::line $channel "$::eco_label: [dict size $held_wires] [expr {[dict size $held_wires] == [dict size $trunk_nets] ? "trunk" : "trunk and clock"}] nets held aside as [llength $obstructions] routing obstructions"
+# Further obstructions from the patch while the router runs (optional key
+# keep_out: layer and corners in um), such as a band beside a held trunk
+# wire where the router would keep only the minimum spacing from it
+if {[dict exists $patch keep_out]} {
+  set tech [[ord::get_db] getTech]
+  foreach item [dict get $patch keep_out] {
+    lassign $item name x0 y0 x1 y1
+    set layer [$tech findLayer $name]
+    if {$layer == "NULL"} { utl::error FLW 979 "$::eco_label: no layer $name for a keep-out." }
+    lappend obstructions [odb::dbObstruction_create $block $layer \
+      [ord::microns_to_dbu $x0] [ord::microns_to_dbu $y0] [ord::microns_to_dbu $x1] [ord::microns_to_dbu $y1]]
+  }
+  report::line $channel "$::eco_label: [llength [dict get $patch keep_out]] keep-outs beside held wires"
+}
 
 proc router_violations {} {
   set stream [open $::env(REPORTS_DIR)/6_0_${::eco_prefix}_drc.rpt]

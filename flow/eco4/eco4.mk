@@ -169,3 +169,72 @@ $(DIODE_AFTER)/done: $(DIODE_RESULTS)/6_final.odb $(DIODE_DRC) $(BACKEND_FLOW)/b
 	@touch $@
 
 diodes: $(DIODE_RESULTS)/6_final.gds $(DIODE_AFTER)/done
+
+# Trunk spacing, on the diode stage's routed database (variant eco4s), by
+# ECO 1's script: the stages hold the clock trunks aside as routing
+# obstructions, from which the router keeps only the minimum spacing, so a
+# rerouted wire may run beside a 0.40 um trunk wire at less than the LEF's
+# spacing for wide wires (r50: net1052 at 0.235 um from clk_core_trunk_0 on
+# Metal2 over 2.3 um, against 0.24). flow/eco4/trunk_spacing.tcl measures
+# every signal wire against the trunks' wires and writes a patch that routes
+# the nets at fault again, with a band beside the held trunk as wide as the
+# spacing missing; the same script must then find no fault on the result.
+SPACING_VARIANT = eco4s
+SPACING_RESULTS = $(BACKEND_WORK)/results/ihp-sg13g2/ths_chip/$(SPACING_VARIANT)
+SPACING_REPORTS = $(BACKEND_WORK)/reports/ihp-sg13g2/ths_chip/$(SPACING_VARIANT)
+SPACING_LOGS = $(BACKEND_WORK)/logs/ihp-sg13g2/ths_chip/$(SPACING_VARIANT)
+SPACING_PATCH = $(SPACING_REPORTS)/patch.json
+SPACING_AFTER = $(SPACING_REPORTS)/routed_timing
+SPACING_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(abspath $(BACKEND_CONFIG)) WORK_HOME=$(abspath $(BACKEND_WORK)) \
+  FLOW_VARIANT=$(SPACING_VARIANT) NUM_CORES=$(BACKEND_CORES)
+
+.PHONY: spacing
+
+$(SPACING_PATCH): $(DIODE_RESULTS)/6_final.odb flow/eco4/trunk_spacing.tcl
+	@mkdir -p $(dir $@)
+	SPACING_SOURCE=$(abspath $<) SPACING_PATCH=$(abspath $@) \
+	  openroad -no_init -no_splash -exit flow/eco4/trunk_spacing.tcl > $(SPACING_REPORTS)/trunk_spacing_before.log 2>&1 \
+	  || { tail -20 $(SPACING_REPORTS)/trunk_spacing_before.log; exit 1; }
+	@grep '^FAULT\|^trunk spacing:' $(SPACING_REPORTS)/trunk_spacing_before.log
+
+$(SPACING_RESULTS)/6_1_fill.odb: $(DIODE_RESULTS)/6_final.odb $(DIODE_AFTER)/done $(SPACING_PATCH) flow/eco1/eco1.tcl
+	@mkdir -p $(dir $@) $(ECO_OBJECTS)/$(SPACING_VARIANT)
+	cp -r $(ECO_OBJECTS)/$(BACKEND_VARIANT)/. $(ECO_OBJECTS)/$(SPACING_VARIANT)/
+	ECO_SOURCE=$(abspath $(DIODE_RESULTS)/6_final.odb) ECO_TIMING=$(abspath $(DIODE_AFTER)) \
+	  ECO_PATCH=$(abspath $(SPACING_PATCH)) ECO_PREFIX=$(SPACING_VARIANT) ECO_LABEL="Trunk spacing" ECO_GRT_JUDGE=1 \
+	  $(SPACING_ORFS) run RUN_SCRIPT=$(abspath flow/eco1/eco1.tcl) RUN_LOG_NAME_STEM=6_0_eco4s
+
+$(SPACING_RESULTS)/6_final.odb $(SPACING_RESULTS)/6_1_merged.gds: $(SPACING_RESULTS)/6_1_fill.odb
+	$(SPACING_ORFS) do-6_report do-gds
+
+$(SPACING_RESULTS)/6_final.gds: $(SPACING_RESULTS)/6_1_merged.gds $(GDS_INPUTS)
+	$(call finish_gds,$<,$@,$(SPACING_LOGS))
+
+# The router's own checker, then the trunk spacing again, on the result
+SPACING_DRC = $(SPACING_REPORTS)/6_final_drc.rpt
+$(SPACING_DRC): $(SPACING_RESULTS)/6_final.odb flow/eco4/trunk_spacing.tcl
+	@rm -f $@
+	printf 'read_db %s\ndrt::check_drc -output_file %s\n' $(abspath $<) $(abspath $@).tmp > $(SPACING_REPORTS)/6_final_drc.tcl
+	openroad -no_init -no_splash -threads $(BACKEND_CORES) -exit $(SPACING_REPORTS)/6_final_drc.tcl \
+	  > $(SPACING_LOGS)/6_final_drc.log 2>&1 || { tail -20 $(SPACING_LOGS)/6_final_drc.log; exit 1; }
+	@test -f $@.tmp || { echo "Trunk spacing: no report from the router's checker"; exit 1; }
+	@faults=$$(grep -c 'violation type:' $@.tmp); \
+	  if [ $$faults -ne 0 ]; then grep -A1 'violation type:' $@.tmp | head -20; echo "Trunk spacing: $$faults routing faults in 6_final.odb"; exit 1; fi; \
+	  if [ -s $@.tmp ]; then echo "Trunk spacing: unread report of the router's checker"; exit 1; fi
+	SPACING_SOURCE=$(abspath $<) openroad -no_init -no_splash -exit flow/eco4/trunk_spacing.tcl \
+	  > $(SPACING_REPORTS)/trunk_spacing_after.log 2>&1 || { grep '^FAULT\|ERROR' $(SPACING_REPORTS)/trunk_spacing_after.log; exit 1; }
+	@grep '^trunk spacing:' $(SPACING_REPORTS)/trunk_spacing_after.log
+	@mv $@.tmp $@
+	@echo "Trunk spacing: 6_final.odb has no routing fault (drt::check_drc) and no wire too close to a trunk"
+
+# Routed timing on its own extraction; a miss stops the stage
+$(SPACING_AFTER)/done: $(SPACING_RESULTS)/6_final.odb $(SPACING_DRC) $(BACKEND_FLOW)/backend/routed_timing.tcl
+	@rm -f $@
+	$(call routed_timing,$(abspath $<),$(SPACING_AFTER))
+	@cat $(SPACING_AFTER)/*/*/summary.txt | awk '/^ *violating endpoints/ { lines++; if ($$NF != 0) missed++ } \
+	  END { if (lines != 10) { print "Trunk spacing: " lines " of 10 endpoint counts in the routed timing"; exit 1 } \
+	        if (missed) { print "Trunk spacing: " missed " routed timing checks with violating endpoints"; exit 1 } }'
+	@touch $@
+
+spacing: $(SPACING_RESULTS)/6_final.gds $(SPACING_AFTER)/done

@@ -139,7 +139,7 @@ layouts() {
 }
 cp -r $out/power_report_window $out/power_report_eco
 layouts $out/power_report_eco/report.json build/flow_backend/results/ihp-sg13g2/ths_chip/base_eco4/6_final.odb \
-  build/flow_backend/results/ihp-sg13g2/ths_chip/eco4d/6_final.odb
+  build/flow_backend/results/ihp-sg13g2/ths_chip/eco4s/6_final.odb
 expect power_report_eco pass '^VDD: drop 1\.20 mV' \
   python3 scripts/power_report.py --run $out/power_report_eco --label case --out $out/power_report_eco_out \
   --config signoff/ths_chip_eco4.toml --def $cases/em/grid.def --nets VDD
