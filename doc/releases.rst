@@ -9,10 +9,12 @@ previous release's routed database, each a scripted stage under ``flow/``
 with a sign-off configuration of its own (the chip's limits, a ``[frozen]``
 table and its own targets). Release 1.3 is laid out anew from the RTL with
 the patches of ECO 1, ECO 2 and ECO 3 applied, because its power grid had to
-change. Release 1.4 is ECO 4 on release 1.3's routed database. ``make
-signoff`` builds release 1.3's layout and release 1.4 on it from a clean
-checkout and signs off release 1.4. Release 1.3 builds and signs off alone
-with ``make signoff`` at commit 8ec9d48, and releases 1.0 to 1.2 at commit ef1c266,
+change. Release 1.4 is ECO 4 on release 1.3's routed database, and release
+1.5 adds antenna diodes at the hardened blocks' edges to release 1.4's
+routed database. ``make signoff`` builds release 1.3's layout, release 1.4
+and release 1.5 on it from a clean checkout and signs off release 1.5.
+Release 1.4 builds and signs off alone with ``make signoff`` at commit
+9dbea54, release 1.3 at commit 8ec9d48, and releases 1.0 to 1.2 at commit ef1c266,
 where their stages and configurations run as described below; their scripts,
 patches and configurations stay in the tree, outside the build and CI. The run
 table (``runs/runs.rst``) and the run records beside it give the cause and fix
@@ -21,12 +23,87 @@ behind each figure below.
 =======  ==================================  =========  ============  ===========
 release  change                              commit     sign-off run  state
 =======  ==================================  =========  ============  ===========
+1.5      antenna diodes on 1.4               24f8495    r51           signed off
 1.4      ECO 4 on 1.3, fixes DR-29           1c6f070    r46           signed off
 1.3      new layout, ECO 3, DR-25 to DR-28   f77d023    r23, r21      signed off
 1.2      ECO 2 on 1.1, fixes DR-24           fdb47a2    r19, r18      signed off
 1.1      ECO 1 on 1.0, fixes DR-23           1f03ae3    r15           signed off
 1.0      first release                       f4437d1    r13           signed off
 =======  ==================================  =========  ============  ===========
+
+Release 1.5: antenna diodes
+---------------------------
+
+Release 1.5 is release 1.4 with an ``sg13g2_antennanp`` diode at the edges
+of the SRAMs and pads, on ECO 4's routed database (variant ``eco4d``, the
+stage ``diodes`` in ``flow/eco4/eco4.mk``). It changes no logic. The
+router's antenna check does not see the SRAMs' own wires and gates, and the
+GDS antenna check (``scripts/check_antenna_gds.py``), which does, reads six
+nets into the SRAMs of streams 4 and 5 above the limit of 200 on release
+1.3's and 1.4's layouts (run r47). ``flow/eco4/diodes.tcl`` writes one diode
+for each SRAM or pad input whose driver stands more than 100 um from the
+pin, aimed at the halo's edge in front of the pin, and one beside each gate
+that an SRAM or pad drives: 873 diodes on 855 nets, each net routed again.
+A second stage (``spacing``, variant ``eco4s``) routes again the one net that
+the first left 0.235 um from a clock trunk's wire, against 0.24 um
+(``flow/eco4/trunk_spacing.tcl``). Its sign-off configuration is
+``signoff/ths_chip_eco4.toml`` with ``variant = "eco4s"``, the same limits
+and ``[frozen]`` table as release 1.4, and goals that allow the diodes'
+nets.
+
+It is design and flow as at commit 24f8495, signed off in run r51, which
+continued the work folder's databases: release 1.3's layout and ECO 4 as
+r46's clean ``make signoff`` built them (MD5 42461f1f... of
+``base_eco4/6_final.odb``, ad9de937... of ``eco4/6_final.odb``), the diode
+stage of run r50 and the spacing stage (19 min). Sign-off gave SIGNOFF PASS
+on ``ths_chip_eco4``, 30 checks passed (1 h 8 min at eight jobs); the own
+checks, the GDS antenna check among them, the merge latency, the supply
+report and the pictures passed. No ``make signoff`` in a clean clone has run
+with the two new stages. Run r50's sign-off of the diode stage alone failed
+routing and DRC on the one Metal2 spacing fault that the spacing stage
+mends (``runs/eco4d.rst``).
+
+.. image:: ../runs/eco4d_chip.png
+   :alt: Release 1.5, the routed chip of run r50, with the diodes highlighted
+
+=========================================== ================================ ======
+figure                                      measured                         run
+=========================================== ================================ ======
+sign-off                                    SIGNOFF PASS, 30 passed          r51
+antennas in the GDS, SRAMs' own metal       no marker in 31 rules            r51
+included
+diodes                                      873 on 855 nets                  r50
+frozen; equivalence                         7 of 7; 6 of 6                   r51
+cells added (without diodes); removed       589; 91                          r51
+scan flops; chain 7                         11,172, no other flip-flop;      r51
+                                            1,436 flops
+bench; mutants; control                     17 of 17; 28 of 30; 17 of 20     r51
+coverage, lines and branches                99.8 %, 96.9 %                   r51
+setup WNS, slow                             +0.0486 ns                       r51
+hold WNS, fast                              +0.0950 ns                       r51
+power at the full-rate frames               46.92 mW                         r51
+static IR drop                              0.32 % VDD, 0.31 % VSS           r51
+supply EM, worst segment                    56.2 % of the derated limit      r51
+                                            (VSS Metal1)
+``clk_sys`` insertion, slow, typical, fast  3.117, 2.098, 1.497 ns           r51
+utilization                                 59.9 %                           r51
+routing; DRC; LVS                           4 of 4; 0; 25 of 25              r51
+=========================================== ================================ ======
+
+The run record is ``runs/eco4d.rst``. ``make signoff`` runs these steps:
+
+.. code-block:: sh
+
+   make place
+   make -f Makefile -f flow/backend.mk eco                           # release 1.3's layout
+   make -f Makefile -f flow/backend.mk -f flow/eco4/eco4.mk eco4     # ECO 4 on it
+   make -f Makefile -f flow/backend.mk -f flow/eco4/eco4.mk diodes   # the blocks' diodes
+   make -f Makefile -f flow/backend.mk -f flow/eco4/eco4.mk spacing  # nets too close to a trunk
+   signoff run signoff/ths_chip_eco4.toml --record --out build/signoff/ths_chip_eco4
+   make own-checks
+   make em-ir-report
+   make latency
+   make pictures
 
 Release 1.4: ECO 4
 ------------------
@@ -64,9 +141,10 @@ SRAMs' own metal and gates that the router's antenna check does not see,
 reads six nets into the SRAMs of streams 4 and 5 above the limit of 200 on
 this layout, from Metal3 up (256.5 to 205.3; run r47, on the databases
 rebuilt byte for byte as r46's), and on release 1.3's. They stand as a listed
-miss (``antenna_gds``). Run r47's trial stages, with a diode beside every
-SRAM and pad input and every gate that they drive, failed sign-off's slew
-and capacitance checks and are not part of the release (``runs/eco4.rst``).
+miss of both releases (``antenna_gds``), which release 1.5 mends. Run r47's
+trial stages, with a diode beside every SRAM and pad input and every gate
+that they drive, failed sign-off's slew and capacitance checks
+(``runs/eco4.rst``).
 
 .. image:: ../runs/eco4_chip.png
    :alt: Release 1.4, the routed chip of run r46
@@ -94,7 +172,7 @@ antennas in the GDS, SRAMs' own metal       six nets over 200, 205.3 to      r47
 included                                    256.5 (missed)
 =========================================== ================================ ======
 
-The run record is ``runs/eco4.rst``. ``make signoff`` runs these steps:
+The run record is ``runs/eco4.rst``. ``make signoff`` at 9dbea54 runs these steps:
 
 .. code-block:: sh
 

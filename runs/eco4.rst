@@ -326,8 +326,9 @@ and 5, each from Metal3 up to TopMetal2, at 256.5, 238.5, 234.0 (from
 Metal4), 224.0, 223.9 and 205.3 (``base_eco4``: 22 min 35 s at three
 threads, 3.5 GB).
 
-Two trial stages follow ECO 4's in ``flow/eco4/eco4.mk`` (targets
-``diodes`` and ``split``, outside ``make signoff``), each by ECO 1's script
+Two trial stages followed ECO 4's in ``flow/eco4/eco4.mk`` at commit
+302d8c5 (targets ``diodes`` and ``split``, outside ``make signoff``; release
+1.5's diode stage has since taken the target ``diodes``), each by ECO 1's script
 ``flow/eco1/eco1.tcl`` with a patch of new cells, which skips the resizer
 when the patch changes no register input:
 
@@ -353,7 +354,7 @@ when the patch changes no register input:
    at six threads).
 
 ``eco4t``
-   The committed patch ``flow/eco4/split.json`` adds an ``sg13g2_buf_4``
+   The patch ``flow/eco4/split.json`` of commit 302d8c5 adds an ``sg13g2_buf_4``
    beside ``_52015_``, which takes over its wire, and a second diode on
    ``net14540`` (``B_ADDR[0]``), so that the net is routed again; the
    legalizer placed that diode 245 um from the first, since the rows by the
@@ -368,7 +369,7 @@ when the patch changes no register input:
    and its diode, 57 um below the pin, joins it from Metal4 and Metal5. This
    was read from the wires of the database, not traced in the GDS. A diode
    that joins such a net on Metal2 needs a site inside the halo by the pin,
-   or the net's route held to Metal2 and Metal3; neither has been run.
+   or the net's route held to Metal2 and Metal3; neither was run in r47.
 
 With the diodes the routed utilization is 60.3 %, above the bound of 60 %
 (59.8 % in r46); the diodes take 18,400 um2.
@@ -387,9 +388,11 @@ that the stage's routed timing, which judges setup and hold only, did not
 weigh. The other 29 checks passed, among them slack 36 of 36, frozen 7 of 7, goals 5 of 5, DRC 3 of 3 and LVS 25 of 25 (SIGNOFF FAIL, 29 passed). Release 1.4 therefore stays ECO 4's layout
 (variant ``eco4``), and its six antenna faults stand as a listed miss
 (``antenna_gds`` in ``signoff/pending``). A diode that protects these nets
-has to lie by the pin and join it on Metal2: a site inside the halo, room
-held for diodes before global routing, or the nets' routes held to Metal2
-and Metal3. None of these has been run.
+has to lie by the pin and join it low: a site inside the halo, room held
+for diodes before global routing, or the nets' routes held to Metal2 and
+Metal3. Release 1.5 (runs r48 to r50, ``runs/eco4d.rst``) aims each diode at
+the halo's edge in front of its pin and leaves out inputs whose driver
+stands within 100 um.
 
 Open points
 -----------
@@ -398,7 +401,8 @@ Open points
   above the limit (256.5 to 205.3 against 200, from Metal3 up) on release
   1.4's layout, as on release 1.3's; the trial diode stages above left one
   net but failed sign-off's slew and capacitance checks. Listed as
-  ``antenna_gds`` in ``signoff/pending``.
+  ``antenna_gds`` in ``signoff/pending`` for both releases; release 1.5
+  (``runs/eco4d.rst``) mends it.
 
 * r46's ``make signoff`` ended with status 1 at its supply report step (the
   sign-off and own checks passed); the supply report was rerun from r46's

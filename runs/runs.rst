@@ -611,3 +611,43 @@ table give the cause and the fix for every run that decided something.
      - router 0; check_drc 0; DRC 0; LVS 25 of 25 (``eco4t``)
      -
      - ``eco4.rst``
+   * - r48
+     - before c059d46, uncommitted diode rule (tie cells within 80 um)
+     - in the work folder, not a clean clone, on r46's databases (ECO 4's ``eco4/6_final.odb`` ad9de937...): diode stage ``eco4d`` with 1,181 diodes (every SRAM and pad input but those tied within 80 um, every gate that they drive); GDS antenna check PASS, no marker; sign-off electrical (``--only electrical``) 17 of 19: three SRAM pins over slew at slow, worst 0.7132 ns against 0.5952 (stream 4's ``A_DIN[9]``, driven by a ``nand2_1`` 86 um away)
+     -
+     -
+     -
+     - 0
+     - router 0; check_drc 0
+     -
+     - ``eco4d.rst``
+   * - r49
+     - before c059d46, uncommitted diode rule (drivers within 80 um)
+     - as r48 with inputs whose driver stands within 80 um left out (1,028 diodes); electrical 17 of 19, one pin over (0.726 ns, stream 4's ``A_DIN[9]``); stopped before the GDS check
+     -
+     -
+     -
+     - 0
+     - router 0; check_drc 0
+     -
+     - ``eco4d.rst``
+   * - r50
+     - c059d46
+     - in the work folder, on r46's databases: diode stage ``eco4d`` with 873 diodes on 855 nets (inputs whose driver stands within 100 um left out); GDS antenna check PASS, no marker; electrical 19 of 19; sign-off FAIL, 28 passed: routing and DRC on one Metal2 spacing fault, ``net1052`` 0.235 um from the trunk ``clk_core_trunk_0`` (0.24 required); own checks pass
+     - +0.0486
+     - 0
+     - +0.0950
+     - 0
+     - router 0; check_drc 0; DRC 1 (M2.e); LVS 25 of 25
+     - 1,410,039
+     - ``eco4d.rst``
+   * - r51
+     - 24f8495
+     - in the work folder, on r50's ``eco4d``: stage ``spacing`` (``eco4s``) routed ``net1052`` again beside a keep-out band, no spacing fault left; SIGNOFF PASS on ``ths_chip_eco4`` (30 passed); own checks pass, GDS antenna check no marker; merge latency 6; release 1.5
+     - +0.0486
+     - 0
+     - +0.0950
+     - 0
+     - router 0; check_drc 0; routing 4 of 4; DRC 0; LVS 25 of 25
+     - 1,410,039
+     - ``eco4d.rst``

@@ -60,16 +60,16 @@ ths_chip_eco3,wire_length_um,5.00844e+06
 ths_chip_eco4,bench_full_rate_from_ns,30763
 ths_chip_eco4,bench_full_rate_to_ns,61444
 ths_chip_eco4,bench_hits_per_cycle,1
-ths_chip_eco4,cell_area_um2,1.40527e+06
+ths_chip_eco4,cell_area_um2,1.41004e+06
 ths_chip_eco4,core_area_um2,4.00799e+06
 ths_chip_eco4,die_area_um2,7.701e+06
-ths_chip_eco4,excepted_endpoints,2148
+ths_chip_eco4,excepted_endpoints,2166
 ths_chip_eco4,exceptions,8
-ths_chip_eco4,hold_slack_ns,0.091033
+ths_chip_eco4,hold_slack_ns,0.094956
 ths_chip_eco4,max_delays_ns,8
 ths_chip_eco4,period_ns,8.333
-ths_chip_eco4,power_mw,46.898
-ths_chip_eco4,setup_slack_ns,0.061104
+ths_chip_eco4,power_mw,46.9175
+ths_chip_eco4,setup_slack_ns,0.048554
 ths_chip_eco4,synth_cells,57643
-ths_chip_eco4,timed_endpoints,56298
-ths_chip_eco4,wire_length_um,5.06337e+06
+ths_chip_eco4,timed_endpoints,56307
+ths_chip_eco4,wire_length_um,5.07988e+06

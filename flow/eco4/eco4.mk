@@ -174,8 +174,8 @@ diodes: $(DIODE_RESULTS)/6_final.gds $(DIODE_AFTER)/done
 # ECO 1's script: the stages hold the clock trunks aside as routing
 # obstructions, from which the router keeps only the minimum spacing, so a
 # rerouted wire may run beside a 0.40 um trunk wire at less than the LEF's
-# spacing for wide wires (r50: net1052 at 0.235 um from clk_core_trunk_0 on
-# Metal2 over 2.3 um, against 0.24). flow/eco4/trunk_spacing.tcl measures
+# spacing for wide wires (0.24 um on Metal2 over a parallel run of more than
+# 1 um, where the router may leave 0.21). flow/eco4/trunk_spacing.tcl measures
 # every signal wire against the trunks' wires and writes a patch that routes
 # the nets at fault again, with a band beside the held trunk as wide as the
 # spacing missing; the same script must then find no fault on the result.
