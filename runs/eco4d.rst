@@ -189,12 +189,18 @@ Open points
 * r50 and r51 continued the work folder's databases; no ``make signoff`` in
   a clean clone has run with the diode and spacing stages. The databases
   they started from are byte for byte those of r46's clean run.
-* The trunk spacing check measures signal wires against the trunks only,
+* The spacing stage's script measures signal wires against the trunks only,
   the nets that the stages hold aside; sign-off's routing and DRC checks
   judge every other pair.
-* The 100 um reach for a driver's own diffusion rests on r48 to r50: no net
-  without a diode reads a marker in r50's GDS, and a new route can change
-  that. The GDS antenna check (``make own-checks``) judges every layout.
+* Not every input of a hardened block has a diode of its own: 2,325
+  inputs of SRAMs and pads tied by a tie cell and 189 driven by a gate within 100 um of the
+  pin rely on that driver's diffusion. A diode on every input and every
+  driven gate (r47's 3,387) takes the routed utilization to 60.3 %, above
+  the bound of 60 %, and diodes on inputs with near single-strength drivers
+  broke the slew limit in r48 and r49. The 100 um reach rests on r48 to r51:
+  no net without a diode reads a marker in r50's or r51's GDS, and a new
+  route can change that. The GDS antenna check (``make own-checks``) judges
+  every layout.
 * The stage places the diodes with the release's cells locked, so each lands
   on the nearest free site; 58 of the block-input diodes stand more than
   100 um from their pins.

@@ -85,8 +85,7 @@ releases only:
   into the SRAMs of streams 4 and 5 above the limit of 200, from Metal3 up
   (256.5, 238.5, 234.0, 224.0, 223.9, 205.3; r47), where sign-off's antenna
   item and the router's antenna check pass. Release 1.5's diodes mend it:
-  no marker in r50.
-
+  no marker in r50 and r51.
 - `window_expiry` (release 1.0): a time marker in the cycle right after a
   hit does not expire that hit's entry. ECO 1 fixes it.
 - `config_after_core_reset` (releases 1.0 and 1.1): an update accepted after
@@ -110,9 +109,10 @@ resets and scan pins are matched by structure), and scan patterns are to be
 generated from the final netlist. Open in release 1.5's run record
 (runs/eco4d.rst, Open points): r51 continued the work folder's databases
 (byte for byte those of r46's clean run), and no `make signoff` in a clean
-clone has run with the diode and spacing stages; inputs whose driver stands within 100 um
-of the pin rely on that driver's diffusion, which the GDS antenna check
-judges on every layout.
+clone has run with the diode and spacing stages; inputs whose driver stands
+within 100 um of the pin rely on that driver's diffusion, which the GDS
+antenna check judges on every layout; the GDS antenna check is not in CI,
+since CI builds no layout.
 
 ## Building, testing and sign-off
 
